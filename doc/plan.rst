@@ -1,0 +1,645 @@
+===========================================
+KPB kurtosis and pulse-blanking detector
+===========================================
+
+1 Design
+========
+
+KPB takes V and H samples of four beams from the ADC capture block at its
+west edge, blanks radio-frequency interference pulses with guards on both
+sides, and passes the blanked samples and blank flags to the subband
+channelizer at its east edge. Every window of 256 samples it forms a record of
+moments and cross-correlations for each beam, tests the window's kurtosis, and
+adds the records of clean windows into ping-pong moment banks that a host
+reads over AHB-Lite. The block is built in IHP SG13G2 and runs at 136 MHz, one
+sample per polarization per beam in every cycle.
+
+The design has two levels, named in the table below.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Partition
+     - ``kpb_beam``
+     - ``u_beam0`` to ``u_beam3``
+     - Detector, guards, delay line, read side, tracker, moments,
+       cross-correlator, kurtosis test, record store
+   * - Top
+     - ``kpb_top``
+     - the block
+     - Input and output registers, combiner, time base, four
+       read-modify-write engines with eight moment banks, AHB-Lite slave,
+       crossings, root clock gates, reset synchronizers
+
+The partition is hardened once and placed four times. All of it runs on the
+sample clock. The ports and registers are specified in the interface
+document, *KPB interface*.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, listed below. They are asynchronous to each other.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Function period
+     - Shift period
+     - Uncertainty (setup / hold)
+   * - ``smp_clk``
+     - ``smp_clk``, west
+     - 7.352 ns (136 MHz)
+     - 40 ns
+     - 0.2 / 0.05 ns
+   * - ``hclk``
+     - ``hclk``, north
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.5 / 0.05 ns
+
+Every path between the two clocks is a listed crossing with a
+``set_max_delay -ignore_clock_latency`` of 7.352 ns and no hold check.
+
+2.2 Modes
+---------
+
+The design is timed in two modes.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - both at 25 MHz
+
+In ``test_mode`` every clock gate is open and both reset synchronizers are
+bypassed, so that the tester controls the resets directly.
+
+2.3 Resets
+----------
+
+``smp_rst_n`` and ``hresetn`` are active low. Each is asserted asynchronously
+and released through a two-flop synchronizer in its own domain. The released
+sample reset reaches the partitions as the timed input ``rst_n``.
+
+Each domain also receives a copy of the other domain's reset, synchronized on
+both edges by a two-flop synchronizer. While the far copy is asserted, the
+domain holds its side of every handshake at 0 and masks every capture from the
+other domain. Data captured from the other domain is used only if the far copy
+is still deasserted three cycles after the capture. Otherwise the capture is
+discarded, because a reset that falls during the capture can tear the data.
+
+A reset of one domain alone clears that domain only.
+
+* While the sample domain is in reset, the beam inputs are ignored, the east
+  outputs are 0, and the AHB slave answers every access that needs the sample
+  domain with an ERROR response.
+* While the fabric domain is in reset, the sample domain keeps its applied
+  configuration and keeps processing. An apply, snapshot, bank read or event
+  that was in flight returns to idle and is lost.
+
+The minimum low time of each reset is 4 cycles of the slower clock, which is
+80 ns in mode ``func``. This covers the two-flop synchronizer of the own domain
+and the two-flop synchronizer of the far copy, so every handshake sees the
+reset before it is released.
+
+3 Cycle timing of the sample path
+=================================
+
+3.1 Reference cycle
+-------------------
+
+Cycle 0 is the first rising edge of ``smp_clk`` at which ``smp_rst_n`` is
+sampled high. The synchronized reset is released after edge 1, so the first
+active edge of the sample domain is edge 2. A register that "changes at edge
+n" holds its new value in cycle n, between edges n and n + 1.
+
+3.2 Sample pipeline
+-------------------
+
+The registers that a sample passes are listed below, with the edge at which
+each takes the sample that is on the west ports before edge k. D is the delay
+setting.
+
+.. list-table:: Sample pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+   * - k
+     - West input register (``adc<b>_*``)
+     - top
+   * - k + 1
+     - Input stage (``in_v``, ``in_h``, ``in_valid``)
+     - partition
+   * - k + 1 + D
+     - Read register at the delay line's read port
+     - partition
+   * - k + 2 + D
+     - Read side output (``out_v``, ``out_h``, ``out_valid``, ``out_blank``)
+     - partition
+   * - k + 3 + D
+     - East output register (``out<b>_*``)
+     - top
+
+The west-to-east latency is therefore D + 4 cycles, 259 cycles at the largest
+D of 255, and the same on every beam, because every beam uses the one applied
+value of D.
+
+3.3 Decision chain
+------------------
+
+The detection of a sample reaches the read side through the registers below.
+
+.. list-table:: Decision chain
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - k
+     - West input register
+   * - k + 1
+     - Input stage
+   * - k + 2
+     - Power p = V² + H²
+   * - k + 3
+     - Running sum of the last 16 powers
+   * - k + 4
+     - Compare, ``det_out``
+   * - k + 5
+     - Combiner, ``det_comb`` (top)
+   * - k + 6
+     - Guard logic: interval queue
+   * - k + 7
+     - Read side output, ``out_blank``
+
+The decision latency L_dec, from a sample on the west ports to the first blank
+that it can cause at the read side, is 8 cycles. The blank at edge k + 7
+applies to the sample in the read register, which entered the input stage at
+edge k + 6 − D, that is D − 5 samples before the detected one. The
+specification keeps 3 cycles of this margin and limits the pre-guard to
+D − L_dec = D − 8. At D = 250 the largest pre-guard is 242 samples, and at
+D = 255 it is 247, so the 240 samples of the requirement hold for D ≥ 248.
+
+4 Partition units
+=================
+
+4.0 Partition ports
+-------------------
+
+The ports of ``kpb_beam`` are listed below. Every input drives only registers
+inside the partition, and every output is driven by a register, so that one
+constraint set holds at all four positions. The ``cfg_*`` inputs carry the
+applied configuration, which changes only in the cycle of ``win_start``.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Function
+   * - West
+     - ``smp_clk``
+     - in
+     - 1
+     - Gated sample clock
+   * - West
+     - ``rst_n``
+     - in
+     - 1
+     - Synchronized sample reset, active low
+   * - West
+     - ``in_v``, ``in_h``
+     - in
+     - 10 each
+     - Sample from the top's west input register
+   * - West
+     - ``in_valid``
+     - in
+     - 1
+     - Sample valid
+   * - West
+     - ``det_out``
+     - out
+     - 1
+     - This beam's detection
+   * - West
+     - ``det_comb``
+     - in
+     - 1
+     - Combined detection
+   * - East
+     - ``out_v``, ``out_h``, ``out_valid``, ``out_blank``
+     - out
+     - 10, 10, 1, 1
+     - Read side output
+   * - East
+     - ``rec_valid``
+     - out
+     - 1
+     - Record word valid, at most every second cycle
+   * - East
+     - ``rec_tag``
+     - out
+     - 2
+     - Window tag of the record
+   * - East
+     - ``rec_index``
+     - out
+     - 4
+     - Word index, 0 to 15
+   * - East
+     - ``rec_data``
+     - out
+     - 64
+     - Record word
+   * - East
+     - ``win_start``, ``win_tag``
+     - in
+     - 1, 2
+     - Window start and its tag
+   * - East
+     - ``cfg_delay``, ``cfg_pre``, ``cfg_post``, ``cfg_thresh``
+     - in
+     - 8 each
+     - D, PRE, POST, THRESH
+   * - East
+     - ``cfg_alpha``, ``cfg_seed``
+     - in
+     - 4, 16
+     - Tracker shift and seed
+   * - East
+     - ``cfg_blank_max``, ``cfg_pause``
+     - in
+     - 12, 8
+     - Blank limit and pause
+   * - East
+     - ``cfg_k_lo``, ``cfg_k_hi``, ``cfg_a_min``, ``cfg_n_min``
+     - in
+     - 16, 16, 16, 9
+     - Kurtosis test bounds
+   * - East
+     - ``busy``
+     - out
+     - 1
+     - Partition holds work (section 4.13)
+   * - East
+     - ``sts_pauses``, ``sts_blanked``, ``sts_released``, ``sts_dropped``
+     - out
+     - 16, 24, 16, 16
+     - Status counters, wrapping
+   * - South
+     - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - Test controls
+   * - South
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - Scan chains
+
+4.1 Sample numbering
+--------------------
+
+Each partition counts the cycles at its input stage with a 16-bit sample
+index. An invalid sample (``in_valid`` low) is written into the delay line as
+zero with its valid bit clear, is output as zero with ``out_valid`` low, and
+is left out of every count. Guards count samples as cycles, valid or not.
+
+4.2 Pulse detector
+------------------
+
+The power p = V² + H² (19 bits) is summed over the last 16 cycles (23 bits).
+The compare sets ``det_out`` when
+
+    S16 > THRESH · BG
+
+where THRESH is the 8-bit threshold register (a ratio of THRESH / 16 between
+the running sum and its expected value 16·BG) and BG is the 19-bit integer
+part of the background tracker, taken one cycle late so that the product is
+registered. Detection runs from the first cycle after reset. It is not
+inhibited after a configuration change or a wake-up.
+
+4.3 Combiner
+------------
+
+The top counts the beams that are enabled in ``COMBINE.BEAMS`` and have
+``det_out`` set, and sets ``det_comb`` to all four partitions at the next edge
+when the count is at least max(``COMBINE.MIN``, 1).
+
+4.4 Guard logic
+---------------
+
+A run of cycles with ``det_comb`` set, for samples s1 to s2, gives the blank
+interval from s1 − PRE_eff to s2 + POST, in sample indices, where
+PRE_eff = min(PRE, D − 8). ``det_comb`` at the partition port in cycle c refers
+to the sample that the input stage held in cycle c − 4. Intervals are kept in a queue of four. A new run
+whose interval starts at or before the end of the last queued interval plus
+one extends that interval. When the queue is full, the new interval is merged
+into the last one, which then ends at the new end, so that blanking is only
+ever extended, never lost. The queue is cleared by reset and by a change of D.
+
+4.5 Delay line
+--------------
+
+The delay line is an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind a wrapper,
+written on port A and read on port B in every cycle. A word holds V (bits 9 to
+0), H (bits 19 to 10) and the valid bit (bit 20). The read register holds the
+sample that the input stage held D cycles before. D ranges from 16 to 255, so
+that the read and the write of a cycle never meet on one address.
+
+After reset, and after a change of D, the read side treats every word as
+invalid until D cycles have passed, the guard queue is cleared, and every
+window that holds one of these cycles fails.
+
+4.6 Read side and blank limit
+-----------------------------
+
+The read side drives ``out_v``, ``out_h``, ``out_valid`` and ``out_blank``.
+A sample is blanked when its index lies in the interval at the head of the
+queue; its V and H are then output as 0 and ``out_blank`` is set.
+``out_valid`` stays as written. The head is removed once the read index passes
+its end.
+
+The read side counts consecutive blanked cycles. When the count reaches
+BLANK_MAX (a value of 0 disables the limit), the next PAUSE samples are passed
+unblanked, ``out_blank`` low, so that the tracker can follow a changed
+background. The pause is counted in ``PAUSES`` and the count restarts after it.
+
+4.7 Background tracker
+----------------------
+
+The tracker keeps an exponential average of p over the valid, unblanked
+samples at the read side:
+
+    ACC ← ACC + p − (ACC >> ALPHA),    BG = ACC >> ALPHA
+
+with ACC of 31 bits and ALPHA from 1 to 12. The tracker takes the sample in
+the cycle after it leaves the read side, together with that sample's own
+``out_blank`` and ``out_valid``, so that a blanked sample is never taken. At
+reset ACC is loaded with SEED << ALPHA. A change of ALPHA reloads ACC with
+BG << ALPHA. The tracker keeps its value across a clock-gated standby.
+
+4.8 Windows
+-----------
+
+The top's ``win_start`` is high for one cycle every 256 cycles, with the
+window's 2-bit tag ``win_tag``. If ``win_start`` is high at the partition port
+in cycle c, the window holds the read-side samples output in cycles c + 2 to
+c + 257. All beams therefore share one time base.
+
+4.9 Moments and cross-correlations
+----------------------------------
+
+For each window and polarization the partition sums x, x², x³ and x⁴ over the
+read-side outputs (blanked samples are 0). N is the number of valid, unblanked
+samples; N_valid counts the valid ones. The multipliers are exact. The table
+below gives the widths, from |x| ≤ 512 and 256 samples.
+
+.. list-table:: Sum widths
+   :header-rows: 1
+
+   * - Sum
+     - Bound
+     - Bits
+   * - Σx
+     - 2^8 · 2^9 = 2^17
+     - 18, signed
+   * - Σx²
+     - 2^8 · 2^18 = 2^26
+     - 27, unsigned
+   * - Σx³
+     - 2^8 · 2^27 = 2^35
+     - 36, signed
+   * - Σx⁴
+     - 2^8 · 2^36 = 2^44
+     - 45, unsigned
+   * - C_k
+     - 2^8 · 2^18 = 2^26
+     - 28, signed
+
+The cross-correlator forms C_k = Σ V[n] · H[n − k] for k from −(L − 1)/2 to
+(L − 1)/2, where L = ``NUM_LAGS`` and n runs over the window. H[n − k] is the
+read-side H output k cycles before (or −k after) V[n], taken from the
+neighbouring window where n − k lies outside the window. A blanked or invalid
+sample is 0, so a product counts only when both samples are unblanked.
+
+4.10 Window record
+------------------
+
+At the end of each window the sums are copied into holding registers, so that
+the next window starts at once, and written into the record store as 16 words
+of 64 bits. Each sum is sign-extended (or zero-extended) to 64 bits.
+
+.. list-table:: Record words
+   :header-rows: 1
+
+   * - Index
+     - Content
+   * - 0
+     - Header: windows (bits 63 to 48, 1 in a record), N_valid (bits 47 to
+       24), N (bits 23 to 0)
+   * - 1 to 4
+     - ΣV, ΣV², ΣV³, ΣV⁴
+   * - 5 to 8
+     - ΣH, ΣH², ΣH³, ΣH⁴
+   * - 9 to 8 + L
+     - C_k for k from −(L − 1)/2 upwards
+   * - 9 + L to 15
+     - 0
+
+A bank slot holds at most 65,535 windows, so the header fields cannot carry
+into each other (65,535 · 256 < 2^24), and no sum overflows 64 bits
+(2^44 · 2^16 = 2^60).
+
+4.11 Kurtosis test
+------------------
+
+For each polarization, with S1 to S4 its sums,
+
+    A = N·S2 − S1²
+    B = N³·S4 − 4·N²·S1·S3 + 6·N·S1²·S2 − 3·S1⁴
+
+The polarization passes when A ≥ max(A_MIN, 1) and
+K_LO · A² ≤ 2^12 · B ≤ K_HI · A². The window passes when both polarizations
+pass, N ≥ N_MIN, and the window is complete (section 4.12). B / A² is the
+sample kurtosis, so K_LO and K_HI are kurtosis bounds in units of 2^−12
+(3.0 is 12288). The comparison is exact and needs no division.
+
+The operands need these widths: A < 2^35, A² < 2^70, |B| < 2^74, and the
+products K · A² and 2^12 · B fit 87 bits. The test is sequential and finishes
+both polarizations within 160 cycles of the window's end.
+
+4.12 Record store and release
+-----------------------------
+
+The record store is an ``RM_IHPSG13_1P_64x64_c2_bm_bist`` behind a wrapper,
+with four slots of 16 words, slot = window tag. A window is complete unless it
+began before the partition's last resynchronization (reset, change of D,
+wake-up) or holds a cycle of the delay line's refill (section 4.5).
+
+The record of window w is released when windows w − 1, w and w + 1 all passed,
+and dropped otherwise. The decision is taken when the test of w + 1 ends, and
+the release ends within cycle 200 of window w + 2. The released record is sent
+on the record bus as 16 words, one every two cycles at most, each with the
+window's tag and its index. ``RELEASED`` and ``DROPPED`` count the decisions.
+
+4.13 Busy and resynchronization
+-------------------------------
+
+``busy`` is high while the partition holds work: a valid sample written in
+the last 256 cycles, a queued blank interval, ``det_comb`` in the last 8
+cycles, a window record not yet decided or released, or a test in progress.
+When ``busy`` falls, the partition marks the window in progress as
+incomplete and takes its window phase and tag from the next ``win_start``.
+
+5 Top units
+===========
+
+5.1 Time base
+-------------
+
+The time base counts cycles within a window, windows within a slot
+(``SLOT_WINDOWS``, 8 to 255), and slots within an integration (16). It drives
+``win_start`` first in cycle 2 (section 3.1) and every 256 cycles after. The
+tag ``win_tag`` is the window number modulo 4. For each tag the top keeps the
+bank (the integration's parity) and the slot of that window, so that a record
+released later still lands in its own bank and slot.
+
+5.2 Bank swap and strobe
+------------------------
+
+Each beam has two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks. Integration i
+uses bank i mod 2, 16 slots of 16 words, word address = slot · 16 + index.
+At the window start two windows after the last window of an integration ends
+(the start of window w + 3, where w is the last window), the bank of that
+integration becomes the readout bank of every beam, the other bank becomes
+active and its written bits are cleared, and ``int_strobe`` is high for that
+one cycle. Every release of window w has landed by then (section 4.12).
+
+5.3 Read-modify-write engine
+----------------------------
+
+Each beam's engine adds each record word into its bank: it reads the word at
+an even cycle of its own sequence, registers the read data, adds, and writes
+three cycles after the read, so that reads and writes alternate and one word
+every two cycles is sustained. A slot whose written bit is clear is written
+with the record word instead of the sum, and its written bit is set with the
+record's last word. A read from the host of a slot whose written bit is clear
+returns 0. No clearing pass is needed.
+
+5.4 AHB-Lite slave and crossings
+--------------------------------
+
+The slave on ``hclk`` holds the shadow configuration, the interrupt status and
+enable, and the windows onto the four readout banks. The crossings are listed
+below. Each is a four-phase request and acknowledge that rests at 0.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Data
+   * - Apply
+     - hclk to smp
+     - Shadow configuration copied into staging; the staging values take
+       effect at the next window start
+   * - Snapshot
+     - hclk to smp and back
+     - Status counters of four beams copied at one edge
+   * - Bank read
+     - hclk to smp and back
+     - One 64-bit word of a readout bank
+   * - Swap event
+     - smp to hclk
+     - None
+
+5.5 Root clock gates and standby
+--------------------------------
+
+Each partition's clock passes a root clock gate at the top, an
+``sg13g2_slgcp_1`` behind a wrapper with ``test_mode`` on its test enable. The
+gate is open in a cycle when the partition's ``busy`` is high, its west input
+register holds a valid sample, ``det_comb`` is high, or ``det_comb`` was high
+in one of the last 4 cycles. The last term keeps the gate open until a short
+``det_comb`` has raised ``busy``. A first valid sample after standby is
+captured by the input stage at the same edge as in steady state, because the
+gate opens on the west input register.
+
+The engines of the banks and the AHB register file have gates of their own.
+The time base and the AHB address phase keep running.
+
+6 Floorplan
+===========
+
+6.1 Sizes
+---------
+
+The partition outline is derived from the synthesized area as
+
+    outline area = (cell area · 1.35 + SRAM area) / 0.53
+
+where 1.35 allows for scan (about 13%) and for the clock tree and repairs
+(about 20%), until a routed run measures it. Utilization is counted on the
+final database as standard cells and macros over the core area, without fill.
+The figures from the first synthesis are in section 8.
+
+6.2 Placement
+-------------
+
+The partitions form one column of four rows at the west of the die,
+``u_beam0`` at the north. In each partition the delay line and the record
+store sit along the north edge with their pins facing south into the logic, in
+the order of the pipeline. Plain channels of at most 40 µm separate the rows.
+
+A west spine between the die edge and the partitions holds the input
+registers, the sample reset synchronizer, the clock entry, the root clock
+gates beside each partition's clock pin, and the combiner at mid-height. An
+east spine carries the configuration broadcast, the time base and the readout
+bus. East of it, each beam's two banks face each other across a channel at the
+height of that beam's row, with the engine in the channel. The AHB-Lite block
+sits at the north-east corner.
+
+7 Power and test
+================
+
+Signals use Metal1 to Metal5 at both levels. A partition has Metal1 rails,
+horizontal Metal5 straps and vertical TopMetal1 straps, with its supply pins on
+TopMetal1. The top has TopMetal1 and TopMetal2, and crosses each bank's
+vertical Metal4 supply pins with Metal5 straps. TopMetal2 lines wider than
+5 µm keep 5 µm from any neighbour that runs beside them for over 50 µm. The
+static drop of 3% per rail is shared as 1.5% in the partition and 1.5% at the
+top.
+
+All registers are scanned, except the first stage of each synchronizer, in
+chains that never mix clocks: two in each partition, two in the sample domain
+and one in the fabric domain of the top, 11 in all. The SRAMs' BIST inputs are
+tied inactive, and A_DLY and B_DLY are tied to 1.
+
+8 Sizes from synthesis
+======================
+
+This section is filled from the first synthesis run.

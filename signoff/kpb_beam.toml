@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# kpb_beam.toml
+# Sign-off configuration of the beam partition
+# ----------------------------------------------------------------------------
+include = "signoff/kpb_beam.limits.toml"
+design  = "designs/kpb_beam.json"
+patience = 2
+
+[files]
+synth = "build/kpb_beam/results/ihp-sg13g2/kpb_beam/base/1_2_yosys.v"
+odb   = "build/kpb_beam/results/ihp-sg13g2/kpb_beam/base/6_final.odb"
+gds   = "build/kpb_beam/results/ihp-sg13g2/kpb_beam/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["flow/kpb_beam/kpb_beam.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/kpb_beam/kpb_beam.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# kpb_top.toml
+# Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/kpb_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/kpb_top/results/ihp-sg13g2/kpb_top/base/1_2_yosys.v"
+odb   = "build/kpb_top/results/ihp-sg13g2/kpb_top/base/6_final.odb"
+gds   = "build/kpb_top/results/ihp-sg13g2/kpb_top/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["flow/kpb_top/kpb_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/kpb_top/kpb_top.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "kpb_beam"
+lef  = "build/kpb_beam/results/ihp-sg13g2/kpb_beam/base/kpb_beam.lef"
+gds  = "build/kpb_beam/results/ihp-sg13g2/kpb_beam/base/6_final.gds"
+lib  = { slow = "build/kpb_beam/views/kpb_beam_slow.lib", typical = "build/kpb_beam/views/kpb_beam_typ.lib", fast = "build/kpb_beam/views/kpb_beam_fast.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["smp_rst_n", "hresetn"]
+modes  = ["func"]
+reason = "asynchronous resets, released through two-flop synchronizers"
