@@ -1,0 +1,221 @@
+// ----------------------------------------------------------------------------
+// kpb_rmw_engine.sv
+// Record accumulation into one beam's two moment banks
+// ----------------------------------------------------------------------------
+module kpb_rmw_engine (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_mode,
+  input  logic            rec_valid,
+  input  logic            rec_edge,
+  input  logic [1:0]      rec_tag,
+  input  logic [3:0]      rec_index,
+  input  logic [63:0]     rec_data,
+  input  logic [3:0]      tag_bank,
+  input  logic [3:0][3:0] tag_slot,
+  input  logic            clear,
+  input  logic            clear_bank,
+  input  logic            host_valid,
+  input  logic            host_bank,
+  input  logic [7:0]      host_word,
+  output logic            host_ready,
+  output logic            host_data_valid,
+  output logic [63:0]     host_data
+);
+
+  logic eclk;
+  logic enable;
+  logic take;
+  logic phase;
+
+  // Record stage
+  logic        rec_q_valid;
+  logic        rec_q_bank;
+  logic [7:0]  rec_q_addr;
+  logic [63:0] rec_q_data;
+  logic        issue;
+
+  // Read stage, two cycles deep
+  logic        read_valid;
+  logic        add_valid;
+  logic        read_bank;
+  logic        read_written;
+  logic [7:0]  read_addr;
+  logic [63:0] read_data;
+
+  // Write stage
+  logic        write_valid;
+  logic        write_bank;
+  logic [7:0]  write_addr;
+  logic [63:0] write_sum;
+
+  // Host read pipeline
+  logic        host_valid_1;
+  logic        host_valid_2;
+  logic        host_bank_1;
+  logic        host_bank_2;
+  logic        host_written_1;
+  logic        host_written_2;
+
+  logic [31:0]      written;
+  logic [1:0]       bank_read;
+  logic [1:0]       bank_write;
+  logic [1:0]       bank_host;
+  logic [1:0][7:0]  bank_addr;
+  logic [1:0][63:0] bank_rdata;
+  logic [63:0]      addend;
+  logic [63:0]      sum;
+
+  assign take  = rec_valid && rec_edge;
+  assign issue = rec_q_valid && !phase;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  assign enable = take || rec_q_valid || read_valid || add_valid || write_valid ||
+                  host_valid || host_valid_1 || host_valid_2 || clear;
+
+  kpb_clock_gate u_gate_engine (
+    .clk       (clk),
+    .enable    (enable),
+    .test_mode (test_mode),
+    .gclk      (eclk)
+  );
+
+  // ==========================================================================
+  // Bank port selection
+  // ==========================================================================
+
+  // Engine reads fall in even cycles and writes three cycles later in odd
+  // ones, so they never meet. A host read waits for a cycle in which the
+  // engine leaves its bank alone.
+  assign bank_read  = {issue && rec_q_bank, issue && !rec_q_bank};
+  assign bank_write = {write_valid && write_bank, write_valid && !write_bank};
+  assign host_ready = host_valid && !bank_read[host_bank] && !bank_write[host_bank];
+  assign bank_host  = {host_ready && host_bank, host_ready && !host_bank};
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_write[bank]) begin
+        bank_addr[bank] = write_addr;
+      end else if (bank_read[bank]) begin
+        bank_addr[bank] = rec_q_addr;
+      end else begin
+        bank_addr[bank] = host_word;
+      end
+    end
+  end
+
+  kpb_sram_1p_256x64 u_bank0 (
+    .clk     (eclk),
+    .enable  (bank_read[0] || bank_write[0] || bank_host[0]),
+    .write   (bank_write[0]),
+    .read    (bank_read[0] || bank_host[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (write_sum),
+    .rdata_q (bank_rdata[0])
+  );
+
+  kpb_sram_1p_256x64 u_bank1 (
+    .clk     (eclk),
+    .enable  (bank_read[1] || bank_write[1] || bank_host[1]),
+    .write   (bank_write[1]),
+    .read    (bank_read[1] || bank_host[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (write_sum),
+    .rdata_q (bank_rdata[1])
+  );
+
+  // ==========================================================================
+  // Pipeline control
+  // ==========================================================================
+
+  always_ff @(posedge eclk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase        <= 1'b0;
+      rec_q_valid  <= 1'b0;
+      read_valid   <= 1'b0;
+      add_valid    <= 1'b0;
+      write_valid  <= 1'b0;
+      host_valid_1 <= 1'b0;
+      host_valid_2 <= 1'b0;
+    end else begin
+      phase        <= !phase;
+      rec_q_valid  <= take || (rec_q_valid && !issue);
+      read_valid   <= issue;
+      add_valid    <= read_valid;
+      write_valid  <= add_valid;
+      host_valid_1 <= host_ready;
+      host_valid_2 <= host_valid_1;
+    end
+  end
+
+  // ==========================================================================
+  // Written bits
+  // ==========================================================================
+
+  // A slot is written by the last word of its first record, and the bank
+  // that becomes active at a swap is cleared.
+  always_ff @(posedge eclk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= 32'd0;
+    end else begin
+      if (clear) begin
+        written[{clear_bank, 4'd0} +: 16] <= 16'd0;
+      end
+      if (write_valid && (write_addr[3:0] == 4'd15)) begin
+        written[{write_bank, write_addr[7:4]}] <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read-modify-write data
+  // ==========================================================================
+
+  // Records are released at least one window apart, so a word address never
+  // repeats within the four cycles from read to write.
+  always_ff @(posedge eclk) begin
+    if (take) begin
+      rec_q_bank <= tag_bank[rec_tag];
+      rec_q_addr <= {tag_slot[rec_tag], rec_index};
+      rec_q_data <= rec_data;
+    end
+
+    if (issue) begin
+      read_bank    <= rec_q_bank;
+      read_addr    <= rec_q_addr;
+      read_data    <= rec_q_data;
+      read_written <= written[{rec_q_bank, rec_q_addr[7:4]}];
+    end
+
+    if (add_valid) begin
+      write_bank <= read_bank;
+      write_addr <= read_addr;
+      write_sum  <= sum;
+    end
+  end
+
+  // The written bit gates the read word ahead of the adder, so that no
+  // select follows the carry chain.
+  assign addend = read_written ? bank_rdata[read_bank] : 64'd0;
+  assign sum    = addend + read_data;
+
+  // ==========================================================================
+  // Host read
+  // ==========================================================================
+
+  always_ff @(posedge eclk) begin
+    if (host_ready) begin
+      host_bank_1    <= host_bank;
+      host_written_1 <= written[{host_bank, host_word[7:4]}];
+    end
+    host_bank_2    <= host_bank_1;
+    host_written_2 <= host_written_1;
+  end
+
+  assign host_data_valid = host_valid_2;
+  assign host_data       = host_written_2 ? bank_rdata[host_bank_2] : 64'd0;
+
+endmodule
