@@ -39,6 +39,7 @@ module kpb_xcheck_tb;
 
   integer      errors = 0;
   integer      cycle = 0;
+  integer      valid_seen = 0;
   bit          no_reset;
 
   always #3.676 smp_clk = ~smp_clk;
@@ -127,10 +128,14 @@ module kpb_xcheck_tb;
   end
 
   // Control outputs after reset
+  // A reduction XOR is used because Icarus 13 reports a known concatenation
+  // as unknown in $isunknown.
   always @(negedge smp_clk) begin
     cycle = cycle + 1;
+    if (out_valid[0] === 1'b1)
+      valid_seen = valid_seen + 1;
     if (cycle > 40) begin
-      if ($isunknown({out_valid, out_blank, int_strobe})) begin
+      if ((^{out_valid, out_blank, int_strobe}) === 1'bx) begin
         errors = errors + 1;
         if (errors < 10)
           $display("unknown sample-domain control output at %0t: valid %b blank %b strobe %b", $time, out_valid, out_blank, int_strobe);
@@ -140,7 +145,7 @@ module kpb_xcheck_tb;
 
   always @(negedge hclk) begin
     if (cycle > 40) begin
-      if ($isunknown({hreadyout, hresp, irq})) begin
+      if ((^{hreadyout, hresp, irq}) === 1'bx) begin
         errors = errors + 1;
         if (errors < 10)
           $display("unknown fabric control output at %0t: hreadyout %b hresp %b irq %b", $time, hreadyout, hresp, irq);
@@ -150,8 +155,12 @@ module kpb_xcheck_tb;
 
   initial begin
     #(7.352 * 1200);
+    if (valid_seen == 0) begin
+      errors = errors + 1;
+      $display("beam 0 never output a valid sample");
+    end
     if (errors == 0)
-      $display("XCHECK PASS: no unknown control output in %0d cycles", cycle - 40);
+      $display("XCHECK PASS: no unknown control output in %0d cycles, %0d valid samples on beam 0", cycle - 40, valid_seen);
     else
       $display("XCHECK FAIL: %0d unknown control output samples", errors);
     $finish;
