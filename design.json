@@ -64,12 +64,31 @@
   ],
   "bench": {
     "top": "kpb_tb",
-    "files": [],
+    "files": [
+      "tb/kpb_tb_pkg.sv",
+      "tb/kpb_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/ahb.hex",
+      "tests/cases/delay.hex",
+      "tests/cases/guards.hex",
+      "tests/cases/kurtosis.hex",
+      "tests/cases/resets.hex",
+      "tests/cases/standby.hex",
+      "tests/cases/testmode.hex",
+      "tests/cases/workload.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=guards",
+      "+test=kurtosis",
+      "+test=resets",
+      "+test=ahb",
+      "+test=standby",
+      "+test=delay",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",

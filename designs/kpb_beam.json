@@ -1,18 +1,104 @@
 {
   "top": "kpb_beam",
-  "files": [],
+  "files": [
+    "rtl/kpb_beam.sv",
+    "rtl/kpb_beam_status.sv",
+    "rtl/kpb_booth_enc.sv",
+    "rtl/kpb_csa_tree.sv",
+    "rtl/kpb_csbooth.sv",
+    "rtl/kpb_cssq.sv",
+    "rtl/kpb_delay_line.sv",
+    "rtl/kpb_detector.sv",
+    "rtl/kpb_guard.sv",
+    "rtl/kpb_kmul.sv",
+    "rtl/kpb_kurtosis.sv",
+    "rtl/kpb_read_side.sv",
+    "rtl/kpb_record_store.sv",
+    "rtl/kpb_segacc.sv",
+    "rtl/kpb_sram_1p_64x64.sv",
+    "rtl/kpb_sram_2p_256x32.sv",
+    "rtl/kpb_tracker.sv",
+    "rtl/kpb_window_frame.sv",
+    "rtl/kpb_window_sums.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "smp_clk", "period_ns": 7.352, "target_ns": 7.352}
+    {
+      "port": "smp_clk",
+      "period_ns": 7.352,
+      "target_ns": 7.352
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "kpb_tb", "files": [], "inc": [], "data": [], "seconds": 40,
-            "instance": "dut.u_beam0", "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "kpb_tb",
+    "files": [
+      "rtl/kpb_ahb_slave.sv",
+      "rtl/kpb_bank_fetch.sv",
+      "rtl/kpb_clock_gate.sv",
+      "rtl/kpb_combiner.sv",
+      "rtl/kpb_config.sv",
+      "rtl/kpb_gate_control.sv",
+      "rtl/kpb_handshake_request.sv",
+      "rtl/kpb_handshake_respond.sv",
+      "rtl/kpb_reset_sync.sv",
+      "rtl/kpb_rmw_engine.sv",
+      "rtl/kpb_sram_1p_256x64.sv",
+      "rtl/kpb_status_snapshot.sv",
+      "rtl/kpb_swap_event.sv",
+      "rtl/kpb_sync.sv",
+      "rtl/kpb_timebase.sv",
+      "rtl/kpb_top.sv",
+      "tb/kpb_tb_pkg.sv",
+      "tb/kpb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/ahb.hex",
+      "tests/cases/delay.hex",
+      "tests/cases/guards.hex",
+      "tests/cases/kurtosis.hex",
+      "tests/cases/resets.hex",
+      "tests/cases/standby.hex",
+      "tests/cases/testmode.hex",
+      "tests/cases/workload.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_beam0",
+    "plusargs": [
+      "+test=workload",
+      "+test=guards",
+      "+test=kurtosis",
+      "+test=resets",
+      "+test=ahb",
+      "+test=standby",
+      "+test=delay",
+      "+test=testmode"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/kpb_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/kpb_beam/config.mk", "sdc": ["flow/kpb_beam/kpb_beam.sdc"]},
-  "goal": {"figure": "power_mw", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/kpb_beam/config.mk",
+    "sdc": [
+      "flow/kpb_beam/kpb_beam.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "power_mw",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -322,7 +322,7 @@ module kpb_beam #(
     .v         (out_v),
     .h         (out_h),
     .valid     (out_valid),
-    .unblanked (!out_blank),
+    .unblanked (out_valid && !out_blank),
     .first     (first),
     .n         (n),
     .n_valid   (n_valid),

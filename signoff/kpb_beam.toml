@@ -30,3 +30,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The top's banks, which the bench simulates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -1,0 +1,798 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py
+# Generates the kpb_top testbench case files
+# ----------------------------------------------------------------------------
+
+import os
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from kpb_case import (OP_STORM, BURST_INCR, BURST_INCR4, BURST_WRAP4,  # noqa: E402
+                      COUNTERS, ID_VALUE, INT_APPLIED, INT_OVERRUN, INT_SWAP,
+                      KIND_BUSY, KIND_IDLE, KIND_READ, KIND_WRITE, REG,
+                      RESP_ANY, RESP_EITHER, RESP_ERROR, RESP_OKAY, Run,
+                      SHADOW, STATUS_APPLY, STATUS_READOUT, STATUS_SMP_RESET,
+                      STATUS_SNAPSHOT, TRANS_NONSEQ, TRANS_SEQ, Transfer,
+                      bank_addr, counter_addr)
+from kpb_model import WINDOW, Config, EpochModel, ModelError  # noqa: E402
+from kpb_stim import (MODE_GAPS, MODE_IDLE, MODE_SPARSE, MODE_VALID)  # noqa: E402
+
+GENERATOR = "tests/cases/gen_cases.py"
+NUM_LAGS = 5
+ALL = 0xF
+
+
+def require(condition, what):
+    if not condition:
+        raise ModelError("scenario does not reach: " + what)
+
+
+def drive_range(run, m):
+    """Drive cycles whose samples land in window m at the current D."""
+    d = run.epoch.applied.delay
+    c = run.abs_win_start(m)
+    return c + 2 - d - 3, c + WINDOW + 1 - d - 3
+
+
+def expect_int(run, value, mask=0x7):
+    run.read(REG["INT_STATUS"], value, mask)
+
+
+# ----------------------------------------------------------------------------
+# Workload
+# ----------------------------------------------------------------------------
+def workload():
+    run = Run("workload", [0x1234567, 0x2345678, 0x3456789, 0x456789A], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(20)
+    e0 = run.epoch.e0
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+
+    run.read(REG["ID"], ID_VALUE)
+    run.write(REG["INT_ENABLE"], INT_SWAP | INT_OVERRUN | INT_APPLIED)
+    run.configure(delay=255, pre=255, post=96)
+    run.apply(run.soon(60))
+    expect_int(run, INT_APPLIED)
+    run.check_irq(1)
+    run.write(REG["INT_STATUS"], INT_APPLIED)
+    expect_int(run, 0)
+    run.check_irq(0)
+
+    # pulses on all beams and on single beams
+    pulses = [(1400, 60, ALL, 420), (2800, 30, 0x1, 380), (5200, 120, 0x4, 300),
+              (7300, 20, ALL, 460), (9000, 45, 0x8, 350), (11500, 80, 0x2, 420),
+              (14100, 200, ALL, 330), (17900, 35, 0x5, 400), (21000, 60, 0xA, 450),
+              (24800, 25, ALL, 390), (28600, 90, 0x1, 310)]
+    for start, length, mask, amp in pulses:
+        stim.add_pulse(e0 + start, length, mask, amp)
+
+    # the 16-bit sample index wraps at 65536 cycles after reset
+    for start in (66100, 68300, 70900):
+        stim.add_pulse(e0 + start, 40, ALL if start != 68300 else 0x4, 420)
+
+    # decision latency pulse and latency marker
+    dec_pulse = e0 + 19500
+    stim.add_pulse(dec_pulse, 40, ALL, 470)
+    marker = e0 + 26000
+    stim.set_valid(marker, 0x1, MODE_IDLE)
+    stim.set_valid(marker + 1, 0x1, MODE_VALID)
+    run.figures[0] = marker
+    run.figures[1] = dec_pulse
+    run.figures[2] = e0 + 2000
+    run.figures[3] = 16384
+
+    # constant samples on beam 3 through slot 5, spikes in windows 77 and 127
+    first, _ = drive_range(run, 40)
+    _, last = drive_range(run, 47)
+    stim.set_noise(first, 0x8, 0, 24, -20)
+    stim.set_noise(last + 1, 0x8, 40)
+    first, last = drive_range(run, 127)
+    for k in range(6):
+        stim.add_pulse(first + 20 + 40 * k, 1, 0x4, 100)
+    first, last = drive_range(run, 77)
+    for k in range(5):
+        stim.add_pulse(first + 30 + 45 * k, 1, 0x2, 100)
+
+    for m in (12, 60, 100):
+        run.snapshot(run.abs_win_start(m) + 180)
+
+    swap = run.swap_cycle(0)
+    run.wait_strobe(swap, 40000)
+    run.poll(REG["INT_STATUS"], INT_SWAP, INT_SWAP, timeout=80)
+    expect_int(run, INT_SWAP)
+    run.check_irq(1)
+    run.read(REG["STATUS"], 0, STATUS_READOUT | STATUS_APPLY | STATUS_SNAPSHOT | STATUS_SMP_RESET)
+    run.write(REG["INT_STATUS"], INT_SWAP)
+    run.check_irq(0)
+    next_swap = run.swap_cycle(1)
+    for beam in range(4):
+        run.bank_dump(beam, 0, deadline=next_swap - 40, high_first=(beam == 2))
+    run.simulate(swap + 40000)
+
+    result = run.epochs[0].result
+    require(5 not in result.banks[(3, 0)], "slot 5 without records on beam 3")
+    require(not result.windows[2][127].passed and result.windows[0][127].passed,
+            "last window of the integration failing on beam 2 only")
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Guards, queue, blank limit, late valid, background step
+# ----------------------------------------------------------------------------
+def guards():
+    run = Run("guards", [0x9E3779B9, 0x7F4A7C15, 0x85EBCA6B, 0xC2B2AE35], NUM_LAGS)
+    # Pauses let the tracker learn a pulse, so the cycle at which detection
+    # stops moves with the tracker-to-compare lag. Only the specified lag
+    # (BG of the cycle before S16) is accepted in this run.
+    run.bg_lags = (2,)
+    stim = run.stim
+    run.first_reset(30)
+    e0 = run.epoch.e0
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    run.write(REG["INT_ENABLE"], 0)
+
+    # pre-guard at D - 8, post-guard 255, merging runs
+    run.configure(delay=100, pre=92, post=255, blank_max=0)
+    run.apply(run.soon(60))
+    w = run.abs_win_start
+    stim.add_pulse(w(3) + 40, 30, ALL, 400)
+    stim.add_pulse(w(5) + 10, 20, 0x2, 380)
+    stim.add_pulse(w(5) + 150, 25, 0x4, 420)
+    run.snapshot(w(8) + 180)
+
+    # pre-guard above D - 8 is clamped
+    run.configure(pre=200, post=40)
+    run.apply(w(9) + 145)
+    stim.add_pulse(w(11) + 100, 40, ALL, 400)
+    stim.add_pulse(w(12) + 60, 10, 0x8, 450)
+
+    # queue overflow: eight separate runs inside one read delay
+    run.configure(delay=255, pre=0, post=8)
+    run.apply(w(14) + 145)
+    for k in range(8):
+        stim.add_pulse(w(17) + 20 + 30 * k, 2, ALL, 450)
+    run.snapshot(w(17) + 180)
+
+    # PRE raised between two runs: the second interval starts before the
+    # first one and the queued interval grows at both ends
+    run.configure(pre=10, post=100)
+    run.apply(w(19) + 40)
+    stim.add_pulse(w(20) + 150, 4, ALL, 450)
+    run.configure(pre=247)
+    run.apply(w(20) + 100)
+    stim.add_pulse(w(21) + 60, 4, ALL, 450)
+
+    # blank limit with pauses on a long pulse
+    run.configure(delay=60, pre=52, post=100, blank_max=100, pause=4)
+    run.apply(w(22) + 145)
+    stim.add_pulse(w(25) + 30, 400, ALL, 160)
+    run.snapshot(w(29) + 180)
+
+    # silent valid samples drive BG to 0, noise then blanks until pauses teach BG
+    run.configure(pause=64, blank_max=300)
+    run.apply(w(30) + 145)
+    stim.set_noise(w(32), ALL, 0)
+    stim.set_noise(w(36) + 17, ALL, 40)
+    run.snapshot(w(41) + 180)
+
+    # standby, then wake into a background nine times stronger
+    stim.set_valid(w(42) + 100, ALL, MODE_IDLE)
+    stim.set_noise(w(42) + 100, ALL, 0)
+    stim.set_valid(w(50) + 190, ALL, MODE_VALID)
+    stim.set_noise(w(50) + 190, ALL, 120)
+    run.snapshot(w(56) + 180)
+
+    # sample reset alone at its shortest, then valid samples long after it
+    reset_at = w(57) + 100
+    run.smp_reset(reset_at, reset_at + 11, background=True)
+    stim.set_valid(reset_at, ALL, MODE_IDLE)
+    stim.set_noise(reset_at, ALL, 40)
+    late = run.abs_win_start(11) + 200
+    stim.set_valid(late, ALL, MODE_VALID)
+    stim.add_pulse(run.abs_win_start(15) + 50, 30, ALL, 400)
+    run.wait_resets()
+    run.read(REG["DELAY"], 60)
+    run.snapshot(run.abs_win_start(17) + 180)
+    run.simulate(run.abs_win_start(19))
+
+    result = run.epochs[0].result
+    require(all(len(result.merges[b]) >= 4 for b in range(4)), "full-queue merges")
+    require(result.queue_peak[0] == 4, "four queued intervals")
+    require(len(result.pause_events[0]) >= 6, "blank limit pauses")
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Kurtosis test and release rule
+# ----------------------------------------------------------------------------
+def spoil(run, m, mask=ALL):
+    """Constant samples through window m, so that it fails under any bounds."""
+    first, last = drive_range(run, m)
+    run.stim.set_noise(first, mask, 0, 20, -20)
+    run.stim.set_noise(last + 1, mask, 40)
+
+
+def kurtosis():
+    run = Run("kurtosis", [0x51ED270B, 0x2545F491, 0x6C8E9CF5, 0x3C6EF372], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(25)
+    e0 = run.epoch.e0
+    w = run.abs_win_start
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    run.configure(delay=100)
+    run.apply(run.soon(50))
+
+    # constant windows on beam 0, sparse valid on beam 2, spikes on beam 3
+    first, _ = drive_range(run, 4)
+    _, last = drive_range(run, 5)
+    stim.set_noise(first, 0x1, 0, 23, -23)
+    stim.set_noise(last + 1, 0x1, 40)
+    first, _ = drive_range(run, 4)
+    _, last = drive_range(run, 9)
+    stim.set_valid(first, 0x4, MODE_SPARSE)
+    stim.set_valid(last + 1, 0x4, MODE_VALID)
+    for m in (6, 10):
+        first, _ = drive_range(run, m)
+        for k in range(5):
+            stim.add_pulse(first + 25 + 47 * k, 1, 0x8, 110)
+
+    # saturation on beam 1: raise the noise in steps the tracker can follow
+    amp = 40
+    step_at = drive_range(run, 3)[0]
+    while amp < 1000:
+        amp = min(int(amp * 1.4), 1000)
+        step_at += 256
+        stim.set_noise(step_at, 0x2, amp)
+    stim.set_noise(step_at + 700, 0x2, 40)
+    run.snapshot(w(11) + 180)
+
+    # N_MIN above the sparse count
+    spoil(run, 14)
+    run.configure(n_min=200)
+    run.apply(w(14) + 145)
+    first, _ = drive_range(run, 16)
+    _, last = drive_range(run, 18)
+    stim.set_valid(first, 0x4, MODE_SPARSE)
+    stim.set_valid(last + 1, 0x4, MODE_VALID)
+    run.snapshot(w(21) + 180)
+
+    # narrow bounds around the Gaussian value
+    spoil(run, 22)
+    run.configure(n_min=128, k_lo=11059, k_hi=12288)
+    run.apply(w(22) + 145)
+    run.snapshot(w(33) + 180)
+
+    # least A above small-signal windows
+    spoil(run, 34)
+    run.configure(k_lo=8192, k_hi=16384, a_min=65535, combine=0x1E)
+    run.apply(w(34) + 145)
+    first, _ = drive_range(run, 36)
+    _, last = drive_range(run, 39)
+    stim.set_noise(first, 0x1, 1)
+    stim.set_noise(last + 1, 0x1, 40)
+    run.snapshot(w(41) + 180)
+
+    # N_MIN of 256 against rare gaps, and A_MIN of 0
+    spoil(run, 42)
+    run.configure(a_min=0, n_min=256, combine=0x1F)
+    run.apply(w(42) + 145)
+    first, _ = drive_range(run, 44)
+    _, last = drive_range(run, 47)
+    stim.set_valid(first, 0x8, MODE_GAPS)
+    stim.set_valid(last + 1, 0x8, MODE_VALID)
+    run.snapshot(w(49) + 180)
+
+    # empty bounds, then the widest
+    spoil(run, 50)
+    run.configure(n_min=0, k_lo=20000, k_hi=10000)
+    run.apply(w(50) + 145)
+    spoil(run, 54)
+    run.configure(k_lo=0, k_hi=65535)
+    run.apply(w(54) + 145)
+    run.snapshot(w(59) + 180)
+    run.simulate(w(61))
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Resets of either domain, alone and together, inside every handshake
+# ----------------------------------------------------------------------------
+def read_defaults(run):
+    run.read_shadows()
+    run.read(REG["INT_ENABLE"], 0)
+    expect_int(run, 0)
+
+
+def read_zero_counters(run):
+    for beam in range(4):
+        for name in COUNTERS:
+            run.read(counter_addr(beam, name), 0)
+
+
+def resets():
+    run = Run("resets", [0xA5A5A5A5, 0x5A5A5A5B, 0x12345679, 0x87654321], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(20)
+    e0 = run.epoch.e0
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 1, ALL, MODE_VALID)
+    for k in range(40):
+        stim.add_pulse(e0 + 900 + 997 * k, 20 + 7 * (k % 5), [ALL, 0x1, 0x6, 0x8][k % 4], 400)
+    unwritten = bank_addr(2, 255, 0)
+
+    # hresetn alone, with a shadow write that was never applied
+    run.snapshot(run.soon(180))
+    run.write_reg("THRESH", 70)
+    run.write(REG["INT_ENABLE"], 7)
+    run.wait_smp(run.soon(30))
+    run.h_reset(4, delay_ps=3300)
+    run.read(REG["ID"], ID_VALUE)
+    read_defaults(run)
+    read_zero_counters(run)
+
+    # hresetn through each phase of an apply, a snapshot and a bank read
+    run.wait_smp(run.soon(20))
+    for k in range(12):
+        run.h_reset(4, delay_ps=1000 + 13000 * k, background=True)
+        run.write(REG["APPLY"], 1, RESP_ANY)
+        run.wait_resets()
+        run.poll(REG["STATUS"], STATUS_APPLY | STATUS_SNAPSHOT, 0)
+        expect_int(run, 0)
+    run.snapshot(run.soon(180))
+    for k in range(10):
+        run.h_reset(4, delay_ps=1000 + 17000 * k, background=True)
+        run.write(REG["SNAPSHOT"], 1, RESP_ANY)
+        run.wait_resets()
+        run.poll(REG["STATUS"], STATUS_SNAPSHOT, 0)
+    read_zero_counters(run)
+    for k in range(10):
+        run.h_reset(4, delay_ps=1000 + 17000 * k, background=True)
+        run.read(unwritten, 0, resp=RESP_ANY)
+        run.wait_resets()
+        run.read(unwritten, 0)
+    run.read(REG["ID"], ID_VALUE)
+
+    # sample reset alone, long enough to access the block while it lasts
+    taken = run.soon(180)
+    run.snapshot(taken)
+    epoch = run.epoch
+    start = run.soon(60)
+    run.smp_reset(start, start + 300, background=True)
+    run.wait_smp(start + 30)
+    run.read(REG["STATUS"], STATUS_SMP_RESET, STATUS_SMP_RESET | STATUS_APPLY | STATUS_SNAPSHOT)
+    run.write(REG["APPLY"], 1, RESP_ERROR)
+    run.write(REG["SNAPSHOT"], 1, RESP_ERROR)
+    run.read(unwritten, 0, resp=RESP_ERROR)
+    run.read(bank_addr(0, 3, 1), 0, resp=RESP_ERROR)
+    run.read_counters(epoch, taken - epoch.e0)
+    run.write_reg("POST", 90)
+    run.read(REG["POST"], 90)
+    run.wait_resets()
+    run.read(unwritten, 0, resp=RESP_EITHER)
+    run.wait_hclk(5)
+    run.read(unwritten, 0)
+    run.read(REG["STATUS"], 0, STATUS_SMP_RESET)
+
+    # sample reset at its shortest through each phase of an apply, a
+    # snapshot and a bank read; the applied configuration returns to reset
+    # values and the shadows stay
+    for k in range(6):
+        at = run.soon(40 + 2 * k)
+        run.wait_smp(at)
+        run.smp_reset(at + 4 + 3 * k, at + 15 + 3 * k, background=True)
+        run.write(REG["APPLY"], 1, RESP_EITHER)
+        run.wait_resets()
+        run.poll(REG["STATUS"], STATUS_APPLY | STATUS_SMP_RESET, 0)
+        run.read(REG["POST"], 90)
+    for k in range(4):
+        at = run.soon(100)
+        run.wait_smp(at)
+        run.smp_reset(at + 4 + 4 * k, at + 15 + 4 * k, background=True)
+        run.write(REG["SNAPSHOT"], 1, RESP_EITHER)
+        run.wait_resets()
+        run.poll(REG["STATUS"], STATUS_SNAPSHOT | STATUS_SMP_RESET, 0)
+    for k in range(4):
+        at = run.soon(100)
+        run.wait_smp(at)
+        run.smp_reset(at + 4 + 4 * k, at + 15 + 4 * k, background=True)
+        run.read(unwritten, 0, resp=RESP_EITHER)
+        run.wait_resets()
+    run.wait_hclk(5)
+    run.read(unwritten, 0)
+
+    # both domains together at their shortest
+    at = run.soon(77)
+    run.wait_smp(at - 6)
+    run.smp_reset(at, at + 11, background=True)
+    run.h_reset(4, delay_ps=5000)
+    run.wait_resets()
+    run.read(REG["ID"], ID_VALUE)
+    read_defaults(run)
+    run.snapshot(run.soon(180))
+
+    # hresetn cuts an apply of a new configuration: the sample domain keeps
+    # the old one or takes the whole new one
+    run.configure(delay=200, pre=100, post=30, thresh=48, blank_max=250, pause=10)
+    change = run.torn_apply(run.soon(40), delay_ps=41000)
+    for k in range(3):
+        stim.add_pulse(change + 500 + 300 * k, 60, ALL, 300)
+    run.wait_smp(change + 1500)
+    run.simulate(change + 1520)
+    return run
+
+
+# ----------------------------------------------------------------------------
+# AHB-Lite slave: registers, responses, bursts, waits, interrupts
+# ----------------------------------------------------------------------------
+UNMAPPED = (0x0018, 0x001C, 0x0058, 0x00FC, 0x0140, 0x01FC, 0x0200, 0x1000, 0x1FFC, 0x4000, 0xFFFC)
+READ_ONLY = (REG["ID"], REG["STATUS"], 0x0100, 0x0114, 0x0128, 0x013C, 0x2000, 0x2804, 0x3FFC)
+
+
+def rd(addr, expect=None, mask=0xFFFFFFFF, resp=RESP_OKAY, size=2, burst=0, trans=TRANS_NONSEQ, gap=0):
+    if expect is None:
+        expect, mask = 0, 0
+    return Transfer(KIND_READ, addr, expect, mask, resp, size, burst, trans, gap)
+
+
+def wr(addr, data, resp=RESP_OKAY, size=2, burst=0, trans=TRANS_NONSEQ, gap=0):
+    return Transfer(KIND_WRITE, addr, data, 0, resp, size, burst, trans, gap)
+
+
+def ahb():
+    run = Run("ahb", [0x0BADF00D, 0x1BADB002, 0x2FEEDFACE & 0xFFFFFFFF, 0x3C0FFEE], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(18)
+    e0 = run.epoch.e0
+    w = run.abs_win_start
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 3, ALL, MODE_VALID)
+
+    # reset values
+    run.read(REG["ID"], ID_VALUE)
+    run.read(REG["STATUS"], 0, 0xF)
+    run.read(REG["APPLY"], 0)
+    run.read(REG["SNAPSHOT"], 0)
+    read_defaults(run)
+    read_zero_counters(run)
+    run.read(bank_addr(1, 17, 0), 0)
+    run.read(bank_addr(1, 17, 1), 0)
+
+    # reads of every size return the whole word
+    run.seq([rd(REG["ID"], ID_VALUE, size=0), rd(0x0003, ID_VALUE, size=0),
+             rd(0x0002, ID_VALUE, size=1), rd(REG["DELAY"], 250, size=1)])
+
+    # every writable register with its unused bits set
+    patterns = {"DELAY": 0xFFFFFF80, "PRE": 0xFFFFFF5A, "POST": 0x12345677, "THRESH": 0xFFFFFFC3,
+                "ALPHA": 0xFFFFFFF5, "SEED": 0xFFFF1234, "BLANK_MAX": 0xFFFFFABC, "PAUSE": 0x800000FE,
+                "K_LO": 0xFFFF0000, "K_HI": 0x0001FFFF, "A_MIN": 0xFFFF8001, "N_MIN": 0xFFFF0100,
+                "SLOT_WINDOWS": 0xFFFFFF09, "COMBINE": 0xFFFFFFB5}
+    for name, value in patterns.items():
+        run.write_reg(name, value)
+    run.write(REG["INT_ENABLE"], 0xFFFFFFF8)
+    run.read(REG["INT_ENABLE"], 0)
+    run.read_shadows()
+
+    # range limits, and writes that are out of range or narrow have no effect
+    for name, value in (("DELAY", 15), ("DELAY", 0x10F), ("DELAY", 0), ("DELAY", 16), ("DELAY", 255),
+                        ("ALPHA", 0), ("ALPHA", 13), ("ALPHA", 15), ("ALPHA", 0x11), ("ALPHA", 1),
+                        ("ALPHA", 12), ("N_MIN", 257), ("N_MIN", 511), ("N_MIN", 0),
+                        ("SLOT_WINDOWS", 7), ("SLOT_WINDOWS", 0), ("SLOT_WINDOWS", 255),
+                        ("SLOT_WINDOWS", 8), ("SEED", 0), ("BLANK_MAX", 0), ("PAUSE", 0)):
+        run.write_reg(name, value)
+        run.read(REG[name], run.reg_value(name))
+    for name in ("PRE", "COMBINE"):
+        run.write_reg(name, 0x11, size=0)
+        run.write_reg(name, 0x22, size=1)
+        run.read(REG[name], run.reg_value(name))
+    run.write(REG["INT_ENABLE"], 1, RESP_ERROR, size=0)
+    run.write(REG["APPLY"], 1, RESP_ERROR, size=1)
+
+    # unmapped and read-only addresses
+    for addr in UNMAPPED:
+        run.read(addr, resp=RESP_ERROR)
+        run.write(addr, 0xFFFFFFFF, RESP_ERROR)
+    for addr in READ_ONLY:
+        run.write(addr, 0x5A5A5A5A, RESP_ERROR)
+    run.read(REG["ID"], ID_VALUE)
+    run.read(bank_addr(0, 0, 0), 0)
+
+    # back to the reset values, written as one burst where they are adjacent
+    defaults = Config()
+    run.seq([wr(REG["DELAY"], 100, burst=BURST_INCR4),
+             wr(REG["PRE"], defaults.pre, burst=BURST_INCR4, trans=TRANS_SEQ),
+             wr(REG["POST"], defaults.post, burst=BURST_INCR4, trans=TRANS_SEQ),
+             wr(REG["THRESH"], defaults.thresh, burst=BURST_INCR4, trans=TRANS_SEQ)])
+    for name in SHADOW:
+        if name not in ("DELAY", "PRE", "POST", "THRESH"):
+            run.write_reg(name, getattr(defaults, SHADOW[name][0]))
+    run.shadow = defaults.copy(delay=100)
+
+    # bursts: INCR4 and WRAP4 reads, INCR with BUSY beats, an ERROR beat
+    run.seq([rd(0x0020, 100, burst=BURST_INCR4), rd(0x0024, 64, burst=BURST_INCR4, trans=TRANS_SEQ),
+             rd(0x0028, 128, burst=BURST_INCR4, trans=TRANS_SEQ), rd(0x002C, 64, burst=BURST_INCR4, trans=TRANS_SEQ)])
+    run.seq([rd(0x0028, 128, burst=BURST_WRAP4), rd(0x002C, 64, burst=BURST_WRAP4, trans=TRANS_SEQ),
+             rd(0x0020, 100, burst=BURST_WRAP4, trans=TRANS_SEQ), rd(0x0024, 64, burst=BURST_WRAP4, trans=TRANS_SEQ)])
+    run.seq([rd(0x0030, 6, burst=BURST_INCR),
+             Transfer(KIND_BUSY, 0x0034, burst=BURST_INCR, trans=1),
+             rd(0x0034, 0x400, burst=BURST_INCR, trans=TRANS_SEQ),
+             Transfer(KIND_BUSY, 0x0038, burst=BURST_INCR, trans=1),
+             Transfer(KIND_BUSY, 0x0038, burst=BURST_INCR, trans=1),
+             rd(0x0038, 1024, burst=BURST_INCR, trans=TRANS_SEQ)])
+    run.seq([rd(0x0050, 8, burst=BURST_INCR4), rd(0x0054, 0x1F, burst=BURST_INCR4, trans=TRANS_SEQ),
+             rd(0x0058, resp=RESP_ERROR, burst=BURST_INCR4, trans=TRANS_SEQ),
+             rd(0x005C, resp=RESP_ERROR, burst=BURST_INCR4, trans=TRANS_SEQ)])
+    run.seq([Transfer(KIND_IDLE, 0x0000), rd(REG["ID"], ID_VALUE), Transfer(KIND_IDLE, 0x0010),
+             Transfer(KIND_IDLE, 0x0014), wr(REG["PAUSE"], 33), rd(REG["PAUSE"], 33),
+             wr(REG["PAUSE"], 64), rd(REG["PAUSE"], 64), Transfer(KIND_IDLE, 0x0020, gap=2)])
+
+    # interrupt status: set, enable, clear, no clear on zero
+    run.write(REG["INT_ENABLE"], INT_APPLIED)
+    run.apply(w(8) + 30)
+    expect_int(run, INT_APPLIED)
+    run.check_irq(1)
+    run.write(REG["INT_STATUS"], INT_SWAP | INT_OVERRUN)
+    expect_int(run, INT_APPLIED)
+    run.write(REG["INT_ENABLE"], INT_SWAP)
+    run.check_irq(0)
+    run.write(REG["INT_ENABLE"], INT_APPLIED)
+    run.check_irq(1)
+    run.write(REG["INT_STATUS"], INT_APPLIED)
+    expect_int(run, 0)
+    run.check_irq(0)
+
+    # a clear in the cycle of a new APPLIED event loses to the event
+    run.wait_smp(w(10) + 20)
+    run.write(REG["APPLY"], 1)
+    run.op(OP_STORM, 48, payload=[(REG["INT_STATUS"] << 32) | INT_APPLIED, 1])
+    expect_int(run, 0)
+
+    # apply while an apply is in flight, and shadow writes in each cycle
+    # of the handshake: the copy must hold the old value
+    run.wait_smp(w(11) + 20)
+    run.seq([wr(REG["APPLY"], 1), wr(REG["APPLY"], 1)])
+    run.poll(REG["STATUS"], STATUS_APPLY, 0, deadline=w(12) - 12)
+    for g in range(14):
+        at = w(12 + g) + 30
+        run.wait_smp(at, slack=30)
+        run.seq([wr(REG["APPLY"], 1), wr(REG["DELAY"], 200, gap=g)])
+        run.read(REG["DELAY"], 200)
+        run.poll(REG["STATUS"], STATUS_APPLY, 0, deadline=w(13 + g) - 12)
+        run.write(REG["DELAY"], 100)
+    run.write(REG["INT_STATUS"], 7)
+
+    # pulses for the counters, then a snapshot
+    stim.add_pulse(w(27) + 70, 40, 0x3, 400)
+    stim.add_pulse(w(29) + 10, 15, 0x8, 420)
+    run.snapshot(w(31) + 180)
+    run.read(REG["STATUS"], 0, 0xF)
+
+    # Before the first swap bank 0 is both the readout and the active bank.
+    # Slots whose windows are all decided no longer change, so they are read
+    # here: waits inside pipelined pairs, high half first, another beam between.
+    bw = run.bank_word
+    run.seq([rd(bank_addr(3, 40, 0), bw(3, 0, 40, 0)), rd(bank_addr(3, 40, 1), bw(3, 0, 40, 1)),
+             rd(bank_addr(2, 40, 1), bw(2, 0, 40, 1)), rd(bank_addr(2, 41, 0), bw(2, 0, 41, 0), size=0),
+             rd(REG["ID"], ID_VALUE), rd(bank_addr(2, 41, 1), bw(2, 0, 41, 1)),
+             rd(bank_addr(1, 16, 1), bw(1, 0, 16, 1)), rd(bank_addr(1, 16, 0), bw(1, 0, 16, 0)),
+             rd(bank_addr(0, 36, 0), bw(0, 0, 36, 0)), rd(bank_addr(0, 36, 1), bw(0, 0, 36, 1))])
+    run.snapshot(w(33) + 180)
+    run.simulate(w(34))
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Standby, wake-up, swaps without traffic
+# ----------------------------------------------------------------------------
+def comb_runs(run, first, last):
+    """det_comb runs of epoch 0 between absolute cycles first and last."""
+    west = run.stim.render(last + 8)
+    epoch = run.epochs[0]
+    model = EpochModel(west, epoch.e0, last, epoch.changes, run.num_lags, bg_lags=run.bg_lags)
+    result = model.run()
+    runs = []
+    prev = None
+    for t in result.det_comb:
+        cycle = epoch.e0 + t
+        if cycle < first:
+            continue
+        if prev is not None and cycle == prev + 1:
+            runs[-1][1] += 1
+        else:
+            runs.append([cycle, 1])
+        prev = cycle
+    return runs
+
+
+def single_cycle_comb(run, start):
+    """Two strong pulses whose det_out overlap for one cycle (COMBINE.MIN = 2)."""
+    length = 10
+    run.stim.add_pulse(start, length, 0x1, 400)
+    run.stim.add_pulse(start + length + 14, 10, 0x2, 400)
+    runs = comb_runs(run, start - 20, start + 400)
+    if runs != [[runs[0][0], 1]] if runs else True:
+        raise ModelError("single-cycle det_comb not formed: %s" % runs)
+    return runs[0][0]
+
+
+def standby():
+    run = Run("standby", [0x6A09E667, 0xBB67AE85, 0x3C6EF372, 0xA54FF53A], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(21)
+    e0 = run.epoch.e0
+    w = run.abs_win_start
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    run.write(REG["INT_ENABLE"], INT_SWAP | INT_OVERRUN)
+    run.configure(combine=0x2F)
+    run.apply(w(1) + 40)
+    run.write(REG["INT_STATUS"], INT_APPLIED)
+
+    # beams 1, 2 and 3 idle for 4, 6 and 8 windows, each back late in a window
+    for beam, windows in ((1, 4), (2, 6), (3, 8)):
+        stop = drive_range(run, 8)[0] + 13 * beam
+        stim.set_valid(stop, 1 << beam, MODE_IDLE)
+        stim.set_valid(w(8 + windows) + 200, 1 << beam, MODE_VALID)
+
+    # pulses on beams 0 and 1 wake the sleeping beams through det_comb, the
+    # second one for a single cycle while beam 3 sleeps
+    stim.add_pulse(w(13) + 60, 30, 0x3, 400)
+    single = single_cycle_comb(run, w(15) + 20)
+    run.snapshot(w(21) + 180)
+
+    # everything idle across two swaps
+    quiet = drive_range(run, 24)[0] + 50
+    stim.set_valid(quiet, ALL, MODE_IDLE)
+    stim.set_noise(quiet, ALL, 0)
+    swap1 = run.swap_cycle(0)
+    run.wait_strobe(swap1, swap1 - run.rel(0) + 1000)
+    run.poll(REG["INT_STATUS"], INT_SWAP, INT_SWAP, timeout=80)
+    expect_int(run, INT_SWAP)
+    run.check_irq(1)
+    run.read(REG["STATUS"], 0, STATUS_READOUT)
+    for beam in range(4):
+        run.bank_dump(beam, 0, first=0, count=64, high_first=(beam == 1))
+    run.snapshot(run.soon(180))
+
+    swap2 = run.swap_cycle(1)
+    run.wait_strobe(swap2, 40000)
+    run.poll(REG["INT_STATUS"], INT_OVERRUN, INT_OVERRUN, timeout=80)
+    expect_int(run, INT_SWAP | INT_OVERRUN)
+    run.check_irq(1)
+    run.read(REG["STATUS"], STATUS_READOUT, STATUS_READOUT)
+    run.write(REG["INT_STATUS"], INT_SWAP)
+    expect_int(run, INT_OVERRUN)
+    run.check_irq(1)
+    run.write(REG["INT_STATUS"], INT_OVERRUN)
+    expect_int(run, 0)
+    run.check_irq(0)
+    for beam in range(4):
+        run.bank_dump(beam, 1, first=32 * beam, count=32)
+
+    # back from standby: first samples take the steady-state path
+    back = run.soon(77)
+    stim.set_noise(back, ALL, 40)
+    stim.set_valid(back, ALL, MODE_VALID)
+    last = run.window_at(back) + 8
+    run.snapshot(w(last) + 180)
+
+    # Integration 2 uses bank 0 again. Its slots 0 to 2 still hold the words
+    # of integration 0 in the SRAM, but their written bits are clear.
+    quiet = drive_range(run, last + 1)[0] + 40
+    stim.set_valid(quiet, ALL, MODE_IDLE)
+    stim.set_noise(quiet, ALL, 0)
+    # hresetn while the swap event crosses: the event is lost, the banks swap
+    swap3 = run.swap_cycle(2)
+    run.wait_strobe(swap3, swap3 - int(run.clock) + 1000)
+    run.h_reset(4, delay_ps=2000)
+    run.read(REG["ID"], ID_VALUE)
+    run.wait_hclk(20)
+    expect_int(run, 0)
+    run.check_irq(0)
+    run.read(REG["STATUS"], 0, STATUS_READOUT)
+    for beam in range(4):
+        run.bank_dump(beam, 2, first=0, count=96)
+    run.simulate(swap3 + 4000)
+
+    result = run.epochs[0].result
+    require(result.det_comb.count(single - run.epochs[0].e0) == 1, "single-cycle det_comb")
+    require(any(result.banks.get((b, 2)) for b in range(4)), "records in integration 2")
+    require(any(result.banks.get((b, 0), {}).get(1) for b in range(4)), "records in integration 0")
+    return run
+
+
+# ----------------------------------------------------------------------------
+# D raised and lowered while running, applies of several fields
+# ----------------------------------------------------------------------------
+def delay():
+    run = Run("delay", [0x243F6A88, 0x85A308D3, 0x13198A2E, 0x03707344], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(19)
+    e0 = run.epoch.e0
+    w = run.abs_win_start
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    stim.set_valid(w(8), 0x4, MODE_GAPS)
+    stim.set_valid(w(12), 0x4, MODE_VALID)
+
+    # each change of D is followed at once by a pulse, which must be blanked
+    steps = [(1, dict(delay=100, post=100)),
+             (6, dict(delay=200, pre=150, thresh=80)),
+             (10, dict(delay=16, pre=64, post=20)),
+             (14, dict(delay=255, post=128)),
+             (18, dict(alpha=9, thresh=64, combine=0x3F)),
+             (23, dict(delay=40, combine=0x0F, alpha=3, pre=20)),
+             (27, dict(delay=250, alpha=6, pre=64))]
+    for m, fields in steps:
+        run.configure(**fields)
+        change = run.apply(w(m) + 40)
+        stim.add_pulse(change + 6, 20, [ALL, 0x2, 0x8][m % 3], 420)
+    stim.add_pulse(w(4) + 100, 30, 0x4, 400)
+    stim.add_pulse(w(12) + 50, 12, 0x4, 430)
+    stim.add_pulse(w(16) + 20, 25, 0x1, 400)
+    stim.add_pulse(w(20) + 50, 40, 0x3, 420)
+    stim.add_pulse(w(21) + 50, 40, 0x7, 420)
+    stim.add_pulse(w(25) + 80, 40, 0x8, 420)
+    run.snapshot(w(30) + 180)
+    run.simulate(w(31))
+    return run
+
+
+# ----------------------------------------------------------------------------
+# test_mode: gates open, reset synchronizers bypassed
+# ----------------------------------------------------------------------------
+def testmode():
+    run = Run("testmode", [0x1F83D9AB, 0x5BE0CD19, 0x428A2F98, 0x71374491], NUM_LAGS)
+    run.test_mode = True
+    stim = run.stim
+    run.first_reset(17)
+    e0 = run.epoch.e0
+    w = run.abs_win_start
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    run.read(REG["ID"], ID_VALUE)
+    run.configure(delay=180, post=60)
+    change = run.apply(run.soon(60))
+    stim.add_pulse(change + 300, 30, 0x6, 410)
+    stim.add_pulse(change + 900, 25, ALL, 430)
+    run.snapshot(w(run.window_at(change) + 6) + 180)
+    at = run.soon(100)
+    run.smp_reset(at, at + 11, background=True)
+    run.wait_resets()
+    stim.add_pulse(run.abs_win_start(4) + 50, 30, ALL, 420)
+    run.snapshot(run.abs_win_start(6) + 180)
+    run.simulate(run.abs_win_start(7))
+    return run
+
+
+SCENARIOS = {
+    "workload": workload,
+    "guards": guards,
+    "kurtosis": kurtosis,
+    "resets": resets,
+    "ahb": ahb,
+    "standby": standby,
+    "delay": delay,
+    "testmode": testmode,
+}
+
+
+def main(argv):
+    names = argv[1:] or list(SCENARIOS)
+    for name in names:
+        t0 = time.time()
+        run = SCENARIOS[name]()
+        path = os.path.join(ROOT, "tests", "cases", name + ".hex")
+        words = run.write_case(path, GENERATOR)
+        print("%-10s %7d words  %6.1f s" % (name, words, time.time() - t0))
+
+
+if __name__ == "__main__":
+    main(sys.argv)
