@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module kpb_beam #(
-  parameter int NUM_LAGS = 5
+  parameter int NUM_LAGS = 3
 ) (
   input  logic        smp_clk,
   input  logic        rst_n,

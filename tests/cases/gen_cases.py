@@ -23,7 +23,7 @@ from kpb_model import WINDOW, Config, EpochModel, ModelError  # noqa: E402
 from kpb_stim import (MODE_GAPS, MODE_IDLE, MODE_SPARSE, MODE_VALID)  # noqa: E402
 
 GENERATOR = "tests/cases/gen_cases.py"
-NUM_LAGS = 5
+NUM_LAGS = 3
 ALL = 0xF
 
 
