@@ -19,8 +19,9 @@ from kpb_case import (OP_STORM, BURST_INCR, BURST_INCR4, BURST_WRAP4,  # noqa: E
                       SHADOW, STATUS_APPLY, STATUS_READOUT, STATUS_SMP_RESET,
                       STATUS_SNAPSHOT, TRANS_NONSEQ, TRANS_SEQ, Transfer,
                       bank_addr, counter_addr)
-from kpb_model import WINDOW, Config, EpochModel, ModelError  # noqa: E402
-from kpb_stim import (MODE_GAPS, MODE_IDLE, MODE_SPARSE, MODE_VALID)  # noqa: E402
+from kpb_model import WINDOW, Config, EpochModel, ModelError, win_start  # noqa: E402
+from kpb_stim import (H_MAX, H_MIN, MODE_GAPS, MODE_IDLE, MODE_SPARSE,  # noqa: E402
+                      MODE_VALID, clip, noise, xorshift32)
 
 GENERATOR = "tests/cases/gen_cases.py"
 NUM_LAGS = 3
@@ -41,6 +42,47 @@ def drive_range(run, m):
 
 def expect_int(run, value, mask=0x7):
     run.read(REG["INT_STATUS"], value, mask)
+
+
+def noise_words(seed, last):
+    """H noise words of one beam for west cycles 0 to last."""
+    words = []
+    state = seed
+    for _ in range(last + 1):
+        r_v = xorshift32(state)
+        r_h = xorshift32(r_v)
+        state = xorshift32(r_h)
+        words.append(r_h)
+    return words
+
+
+def h_fourth_moment(words, first, last, amp, dc_h):
+    total = 0
+    for n in range(first, last + 1):
+        h = clip(dc_h + noise(words[n], amp), H_MIN, H_MAX)
+        total += h ** 4
+    return total
+
+
+def full_segment_window(run, beam, m, amp, tail=8):
+    """Noise of window m on one beam whose H fourth-moment sum has bits 17 to 9 set.
+
+    The last samples of the window are zero, so that the segmented sum holds
+    no saved carry when the window closes and its second segment is all
+    ones. The noise level amp is restored after the window.
+    """
+    first, last = drive_range(run, m)
+    words = noise_words(run.stim.seeds[beam], last)
+    for level in range(amp, amp // 2, -1):
+        for dc_h in range(0, 64):
+            for sign in (1, -1):
+                total = h_fourth_moment(words, first, last - tail, level, sign * dc_h)
+                if (total >> 9) & 0x1FF == 0x1FF:
+                    run.stim.set_noise(first, 1 << beam, level, 0, sign * dc_h)
+                    run.stim.set_noise(last - tail + 1, 1 << beam, 0)
+                    run.stim.set_noise(last + 1, 1 << beam, amp)
+                    return total
+    raise ModelError("no noise level gives a full segment in window %d" % m)
 
 
 # ----------------------------------------------------------------------------
@@ -298,7 +340,31 @@ def kurtosis():
     run.configure(k_lo=0, k_hi=65535)
     run.apply(w(54) + 145)
     run.snapshot(w(59) + 180)
-    run.simulate(w(61))
+
+    # Full-scale samples under the widest bounds fill slot 8. Every 32 cycles
+    # the noise rises by 4 % and then the offset by 15, slow enough for the
+    # tracker, until V and H reach both clip limits. Window 69 of beam 3
+    # ends in zeros after a tuned H.
+    ramp = drive_range(run, 58)[0]
+    for k in range(48):
+        stim.set_noise(ramp + 32 * k, ALL, round(40 * 6.4 ** (k / 47)))
+    ramp = drive_range(run, 64)[0]
+    for k in range(20):
+        dc = 15 * (k + 1)
+        stim.set_noise(ramp + 32 * k, ALL, 256, dc, -dc)
+    stim.set_noise(drive_range(run, 67)[0], ALL, 256, -300, 300)
+    stim.set_noise(drive_range(run, 68)[0], ALL, 256)
+    stim.set_noise(drive_range(run, 72)[0], ALL, 40)
+    full_segment = full_segment_window(run, 3, 69, 256)
+    run.wait_smp(w(73) + 210)
+    for beam in range(4):
+        run.bank_dump(beam, 0, first=8 * 16, count=16)
+    run.simulate(w(80))
+
+    result = run.epochs[0].result
+    require(all(result.windows[b][m].released for b in range(4) for m in range(64, 72)),
+            "full-scale windows released into slot 8")
+    require(result.windows[3][69].words[8] == full_segment, "tuned window unblanked")
     return run
 
 
@@ -699,7 +765,13 @@ def standby():
     run.read(REG["STATUS"], 0, STATUS_READOUT)
     for beam in range(4):
         run.bank_dump(beam, 2, first=0, count=96)
-    run.simulate(swap3 + 4000)
+
+    # sample reset in the cycle of the fourth strobe, which must fall with
+    # the reset and not at the next edge
+    swap4 = run.swap_cycle(3)
+    run.smp_reset(swap4, swap4 + 12)
+    run.read(REG["ID"], ID_VALUE)
+    run.simulate(swap4 + 400)
 
     result = run.epochs[0].result
     require(result.det_comb.count(single - run.epochs[0].e0) == 1, "single-cycle det_comb")
@@ -741,7 +813,23 @@ def delay():
     stim.add_pulse(w(21) + 50, 40, 0x7, 420)
     stim.add_pulse(w(25) + 80, 40, 0x8, 420)
     run.snapshot(w(30) + 180)
-    run.simulate(w(31))
+
+    # ALPHA to values with bit 2 clear, each followed by a weak pulse on
+    # beam 3 alone that only a correctly reloaded background lets through
+    for m, alpha in ((32, 8), (34, 11), (36, 6)):
+        run.configure(alpha=alpha)
+        change = run.apply(w(m) + 40)
+        if alpha != 6:
+            stim.add_pulse(change + 40, 16, 0x8, 128)
+    run.snapshot(w(38) + 180)
+    run.simulate(w(39))
+
+    result = run.epochs[0].result
+    for m in (33, 35):
+        span = range(win_start(m) + 40, win_start(m) + 80)
+        beam3 = set(result.det_out[3]).intersection(span)
+        others = set().union(*result.det_out[:3]).intersection(span)
+        require(beam3 and not others, "weak pulse after the ALPHA change detected on beam 3 alone")
     return run
 
 
