@@ -583,11 +583,13 @@ below. Each is a four-phase request and acknowledge that rests at 0.
 Each partition's clock passes a root clock gate at the top, an
 ``sg13g2_slgcp_1`` behind a wrapper with ``test_mode`` on its test enable. The
 gate is open in a cycle when the sample reset is asserted, the partition's
-``busy`` is high, its west input register holds a valid sample, ``det_comb``
-is high, or ``det_comb`` was high in one of the last 4 cycles. The last term keeps the gate open until a short
-``det_comb`` has raised ``busy``. A first valid sample after standby is
-captured by the input stage at the same edge as in steady state, because the
-gate opens on the west input register.
+``busy`` is high, its west input register holds a valid sample or held one
+in the cycle before, ``det_comb`` is high, or ``det_comb`` was high in one of
+the last 4 cycles. The term for the cycle before lets the partition write a
+lone valid sample into the delay line before its ``busy`` has risen, and the
+last term keeps the gate open until a short ``det_comb`` has raised ``busy``.
+A first valid sample after standby is captured by the input stage at the same
+edge as in steady state, because the gate opens on the west input register.
 
 The engines of the banks and the AHB register file have gates of their own.
 The time base and the AHB address phase keep running.

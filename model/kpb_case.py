@@ -103,6 +103,7 @@ BURST_INCR4 = 3
 
 MAGIC = 0x4B50425443415345
 CASE_WORDS = 1 << 17
+HEADER_WORDS = 24
 
 # Script time estimate: smp cycles per hclk cycle, and an upper bound on
 # one crossing to the sample domain and back, in hclk cycles
@@ -151,6 +152,7 @@ class Run:
         self.bg_lags = (1, 2, 3, 4)
         self.clock = 0.0
         self.test_mode = False
+        self.probes = []
 
     # ------------------------------------------------------------------------
     # Epochs and configuration
@@ -442,6 +444,25 @@ class Run:
                 merged.append((cycle, mode, d))
         return merged
 
+    def probe_east(self, beam, cycle):
+        """Check the east port of one beam at one cycle against the model."""
+        self.probes.append((cycle, beam))
+
+    def probe_words(self):
+        words = []
+        for cycle, beam in sorted(self.probes):
+            epoch = [e for e in self.epochs if e.e0 <= cycle][-1]
+            # The east register shows in cycle e the read side output of e - 1.
+            t = cycle - epoch.e0 - 1
+            end = epoch.end if epoch.end is not None else self.length
+            if t < 0 or cycle >= end:
+                raise ModelError("%s: east probe at %d lies outside its epoch" % (self.name, cycle))
+            out_v, out_h, out_valid, out_blank = epoch.result.read_side[beam]
+            sample = ((out_valid[t] << 21) | (out_blank[t] << 20)
+                      | ((out_v[t] & 0x3FF) << 10) | (out_h[t] & 0x3FF))
+            words += [(beam << 48) | cycle, sample]
+        return words
+
     def strobes(self):
         out = []
         for epoch in self.epochs:
@@ -469,7 +490,7 @@ class Run:
         return words
 
     def write_case(self, path, generator):
-        words = [0] * 16
+        words = [0] * HEADER_WORDS
         sections = []
 
         def section(slot, items):
@@ -502,6 +523,7 @@ class Run:
             for lst in lists:
                 branch += lst
         section(15, branch)
+        section(16, self.probe_words())
 
         words[0] = MAGIC
         words[1] = self.num_lags | (int(self.test_mode) << 8)
@@ -511,7 +533,7 @@ class Run:
         words[4] = seeds[2] | (seeds[3] << 32)
         body = []
         for slot, items in sections:
-            words[slot] = ((16 + len(body)) << 32) | len(items)
+            words[slot] = ((HEADER_WORDS + len(body)) << 32) | len(items)
             body += items
         words += body
         if len(words) > CASE_WORDS:

@@ -99,6 +99,7 @@ class EpochResult:
     merges: list                     # per beam: rel cycles of full-queue merges
     configs: list                    # (rel window start, Config)
     notes: list = field(default_factory=list)
+    read_side: list = None           # per beam: (out_v, out_h, out_valid, out_blank) by rel cycle
 
 
 class EpochModel:
@@ -634,7 +635,9 @@ class EpochModel:
             det_comb=[t for t in range(length) if self.det_comb_arr[t]],
             det_out=[[t for t in range(length) if self.det_out_arr[b][t]] for b in range(BEAMS)],
             queue_peak=self.queue_peak, merges=self.merges, configs=list(self.schedule),
-            notes=list(self.issues))
+            notes=list(self.issues),
+            read_side=[(self.out_v[b], self.out_h[b], self.out_valid[b], self.out_blank[b])
+                       for b in range(BEAMS)])
 
 
 # ----------------------------------------------------------------------------

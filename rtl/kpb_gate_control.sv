@@ -15,6 +15,7 @@ module kpb_gate_control (
 
   logic [3:0] det_history;
   logic       det_recent;
+  logic [3:0] valid_last;
   logic [3:0] enable;
 
   // Keeps the gates open until a short det_comb has raised busy
@@ -26,11 +27,21 @@ module kpb_gate_control (
     end
   end
 
+  // Keeps a gate open for the edge after a lone valid sample, which writes
+  // it into the delay line before the partition's busy has risen
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_last <= 4'd0;
+    end else begin
+      valid_last <= in_valid;
+    end
+  end
+
   assign det_recent = det_comb || (det_history != 4'd0);
 
   // The gates stay open through reset, so that every partition register
   // sees clock edges while the synchronized reset is asserted.
-  assign enable     = busy | in_valid | {4{det_recent}} | {4{!rst_n}};
+  assign enable     = busy | in_valid | valid_last | {4{det_recent}} | {4{!rst_n}};
 
   // Marks the cycles that follow an edge at the partition, so that a record
   // word held by a stopped partition is taken once.

@@ -34,3 +34,34 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # The top's banks, which the bench simulates around the partition
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Derived in the specification: each boundary path is split at the pin, the
+# reset giving the partition the larger share.
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name   = ["smp_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10.0

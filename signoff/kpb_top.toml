@@ -41,6 +41,17 @@ gds  = "build/kpb_beam/results/ihp-sg13g2/kpb_beam/base/6_final.gds"
 lib  = { slow = "build/kpb_beam/views/kpb_beam_slow.lib", typical = "build/kpb_beam/views/kpb_beam_typ.lib", fast = "build/kpb_beam/views/kpb_beam_fast.lib" }
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+# The specification budgets the scan ports in mode shift only. In mode func
+# they carry no data and get a quarter of the sample period.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]

@@ -19,7 +19,8 @@ from kpb_case import (OP_STORM, BURST_INCR, BURST_INCR4, BURST_WRAP4,  # noqa: E
                       SHADOW, STATUS_APPLY, STATUS_READOUT, STATUS_SMP_RESET,
                       STATUS_SNAPSHOT, TRANS_NONSEQ, TRANS_SEQ, Transfer,
                       bank_addr, counter_addr)
-from kpb_model import WINDOW, Config, EpochModel, ModelError, win_start  # noqa: E402
+from kpb_model import (ASLEEP_IDLE_SPAN, WINDOW, Config, EpochModel,  # noqa: E402
+                       ModelError, win_start)
 from kpb_stim import (H_MAX, H_MIN, MODE_GAPS, MODE_IDLE, MODE_SPARSE,  # noqa: E402
                       MODE_VALID, clip, noise, xorshift32)
 
@@ -688,6 +689,45 @@ def single_cycle_comb(run, start):
     return runs[0][0]
 
 
+def isolated_samples(run, beam, cycles, dc_v, dc_h):
+    """Valid samples in the given west cycles of one sleeping beam, probed at the east port."""
+    stim = run.stim
+    mask = 1 << beam
+    stim.set_noise(cycles[0], mask, 40, dc_v, dc_h)
+    stim.set_noise(cycles[-1] + 1, mask, 0)
+    for n in cycles:
+        stim.set_valid(n, mask, MODE_VALID)
+        stim.set_valid(n + 1, mask, MODE_IDLE)
+    latency = run.epoch.applied.delay + 4
+    for n in range(cycles[0] - 1, cycles[-1] + 2):
+        run.probe_east(beam, n + latency)
+    return (beam, cycles)
+
+
+def require_isolated(run, beam, cycles):
+    """Samples that reach a closed root gate and leave the beam idle for two windows."""
+    epoch = run.epochs[0]
+    valid = run.west[beam][2]
+    latency = epoch.applied.delay + 4
+    idle_before = range(cycles[0] - ASLEEP_IDLE_SPAN - WINDOW, cycles[0])
+    idle_after = range(cycles[-1] + 1, cycles[-1] + latency + 2 * WINDOW)
+    require(not any(valid[n] for n in idle_before), "beam %d asleep before its isolated samples" % beam)
+    require(not any(valid[n] for n in idle_after), "beam %d idle after its isolated samples" % beam)
+    require([n for n in range(cycles[0], cycles[-1] + 1) if valid[n]] == cycles,
+            "isolated samples of beam %d" % beam)
+
+    # no det_comb may open the gate or blank the samples
+    first = idle_before[0] - epoch.e0 - ASLEEP_IDLE_SPAN
+    last = idle_after[-1] - epoch.e0
+    require(not any(first <= t <= last for t in epoch.result.det_comb),
+            "no det_comb around the isolated samples of beam %d" % beam)
+    out_v, out_h, out_valid, out_blank = epoch.result.read_side[beam]
+    for n in cycles:
+        t = n + latency - epoch.e0 - 1
+        require(out_valid[t] and not out_blank[t] and (out_v[t] or out_h[t]),
+                "isolated sample of beam %d at the east port unblanked" % beam)
+
+
 def standby():
     run = Run("standby", [0x6A09E667, 0xBB67AE85, 0x3C6EF372, 0xA54FF53A], NUM_LAGS)
     stim = run.stim
@@ -717,6 +757,12 @@ def standby():
     quiet = drive_range(run, 24)[0] + 50
     stim.set_valid(quiet, ALL, MODE_IDLE)
     stim.set_noise(quiet, ALL, 0)
+
+    # A lone valid sample on beam 1, and two with one invalid cycle between
+    # them on beam 2, reach root gates that have long been closed. Each must
+    # leave the east port after the steady-state latency.
+    isolated = [isolated_samples(run, 1, [w(36) + 100], 90, -60),
+                isolated_samples(run, 2, [w(44) + 180, w(44) + 182], -75, 110)]
     swap1 = run.swap_cycle(0)
     run.wait_strobe(swap1, swap1 - run.rel(0) + 1000)
     run.poll(REG["INT_STATUS"], INT_SWAP, INT_SWAP, timeout=80)
@@ -777,6 +823,8 @@ def standby():
     require(result.det_comb.count(single - run.epochs[0].e0) == 1, "single-cycle det_comb")
     require(any(result.banks.get((b, 2)) for b in range(4)), "records in integration 2")
     require(any(result.banks.get((b, 0), {}).get(1) for b in range(4)), "records in integration 0")
+    for beam, cycles in isolated:
+        require_isolated(run, beam, cycles)
     return run
 
 
