@@ -203,7 +203,7 @@ D = 255 it is 247, so the 240 samples of the requirement hold for D ≥ 248.
 4 Partition units
 =================
 
-4.0 Partition ports
+4.1 Partition ports
 -------------------
 
 The ports of ``kpb_beam`` are listed below. Every input drives only registers
@@ -303,7 +303,7 @@ applied configuration, which changes only in the cycle of ``win_start``.
      - ``busy``
      - out
      - 1
-     - Partition holds work (section 4.13)
+     - Partition holds work (section 4.14)
    * - East
      - ``sts_pauses``, ``sts_blanked``, ``sts_released``, ``sts_dropped``
      - out
@@ -320,7 +320,7 @@ applied configuration, which changes only in the cycle of ``win_start``.
      - 2 each
      - Scan chains
 
-4.1 Sample numbering
+4.2 Sample numbering
 --------------------
 
 Each partition counts the cycles at its input stage with a 16-bit sample
@@ -328,7 +328,7 @@ index. An invalid sample (``in_valid`` low) is written into the delay line as
 zero with its valid bit clear, is output as zero with ``out_valid`` low, and
 is left out of every count. Guards count samples as cycles, valid or not.
 
-4.2 Pulse detector
+4.3 Pulse detector
 ------------------
 
 The power p = V² + H² (19 bits) is summed over the last 16 cycles (23 bits).
@@ -342,14 +342,14 @@ part of the background tracker, taken one cycle late so that the product is
 registered. Detection runs from the first cycle after reset. It is not
 inhibited after a configuration change or a wake-up.
 
-4.3 Combiner
+4.4 Combiner
 ------------
 
 The top counts the beams that are enabled in ``COMBINE.BEAMS`` and have
 ``det_out`` set, and sets ``det_comb`` to all four partitions at the next edge
 when the count is at least max(``COMBINE.MIN``, 1).
 
-4.4 Guard logic
+4.5 Guard logic
 ---------------
 
 A run of cycles with ``det_comb`` set, for samples s1 to s2, gives the blank
@@ -361,7 +361,7 @@ one extends that interval. When the queue is full, the new interval is merged
 into the last one, which then ends at the new end, so that blanking is only
 ever extended, never lost. The queue is cleared by reset and by a change of D.
 
-4.5 Delay line
+4.6 Delay line
 --------------
 
 The delay line is an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind a wrapper,
@@ -374,7 +374,7 @@ After reset, and after a change of D, the read side treats every word as
 invalid until D cycles have passed, the guard queue is cleared, and every
 window that holds one of these cycles fails.
 
-4.6 Read side and blank limit
+4.7 Read side and blank limit
 -----------------------------
 
 The read side drives ``out_v``, ``out_h``, ``out_valid`` and ``out_blank``.
@@ -388,7 +388,7 @@ BLANK_MAX (a value of 0 disables the limit), the next PAUSE samples are passed
 unblanked, ``out_blank`` low, so that the tracker can follow a changed
 background. The pause is counted in ``PAUSES`` and the count restarts after it.
 
-4.7 Background tracker
+4.8 Background tracker
 ----------------------
 
 The tracker keeps an exponential average of p over the valid, unblanked
@@ -402,7 +402,7 @@ the cycle after it leaves the read side, together with that sample's own
 reset ACC is loaded with SEED << ALPHA. A change of ALPHA reloads ACC with
 BG << ALPHA. The tracker keeps its value across a clock-gated standby.
 
-4.8 Windows
+4.9 Windows
 -----------
 
 The top's ``win_start`` is high for one cycle every 256 cycles, with the
@@ -410,7 +410,7 @@ window's 2-bit tag ``win_tag``. If ``win_start`` is high at the partition port
 in cycle c, the window holds the read-side samples output in cycles c + 2 to
 c + 257. All beams therefore share one time base.
 
-4.9 Moments and cross-correlations
+4.10 Moments and cross-correlations
 ----------------------------------
 
 For each window and polarization the partition sums x, x², x³ and x⁴ over the
@@ -446,7 +446,7 @@ read-side H output k cycles before (or −k after) V[n], taken from the
 neighbouring window where n − k lies outside the window. A blanked or invalid
 sample is 0, so a product counts only when both samples are unblanked.
 
-4.10 Window record
+4.11 Window record
 ------------------
 
 At the end of each window the sums are copied into holding registers, so that
@@ -474,7 +474,7 @@ A bank slot holds at most 65,535 windows, so the header fields cannot carry
 into each other (65,535 · 256 < 2^24), and no sum overflows 64 bits
 (2^44 · 2^16 = 2^60).
 
-4.11 Kurtosis test
+4.12 Kurtosis test
 ------------------
 
 For each polarization, with S1 to S4 its sums,
@@ -484,7 +484,7 @@ For each polarization, with S1 to S4 its sums,
 
 The polarization passes when A ≥ max(A_MIN, 1) and
 K_LO · A² ≤ 2^12 · B ≤ K_HI · A². The window passes when both polarizations
-pass, N ≥ N_MIN, and the window is complete (section 4.12). B / A² is the
+pass, N ≥ N_MIN, and the window is complete (section 4.13). B / A² is the
 sample kurtosis, so K_LO and K_HI are kurtosis bounds in units of 2^−12
 (3.0 is 12288). The comparison is exact and needs no division.
 
@@ -492,13 +492,13 @@ The operands need these widths: A < 2^35, A² < 2^70, |B| < 2^74, and the
 products K · A² and 2^12 · B fit 87 bits. The test is sequential and finishes
 both polarizations within 160 cycles of the window's end.
 
-4.12 Record store and release
+4.13 Record store and release
 -----------------------------
 
 The record store is an ``RM_IHPSG13_1P_64x64_c2_bm_bist`` behind a wrapper,
 with four slots of 16 words, slot = window tag. A window is complete unless it
 began before the partition's last resynchronization (reset, change of D,
-wake-up) or holds a cycle of the delay line's refill (section 4.5).
+wake-up) or holds a cycle of the delay line's refill (section 4.6).
 
 The record of window w is released when windows w − 1, w and w + 1 all passed,
 and dropped otherwise. The decision is taken when the test of w + 1 ends, and
@@ -506,7 +506,7 @@ the release ends within cycle 200 of window w + 2. The released record is sent
 on the record bus as 16 words, one every two cycles at most, each with the
 window's tag and its index. ``RELEASED`` and ``DROPPED`` count the decisions.
 
-4.13 Busy and resynchronization
+4.14 Busy and resynchronization
 -------------------------------
 
 ``busy`` is high while the partition holds work: a valid sample written in
@@ -537,15 +537,15 @@ At the window start two windows after the last window of an integration ends
 (the start of window w + 3, where w is the last window), the bank of that
 integration becomes the readout bank of every beam, the other bank becomes
 active and its written bits are cleared, and ``int_strobe`` is high for that
-one cycle. Every release of window w has landed by then (section 4.12).
+one cycle. Every release of window w has landed by then (section 4.13).
 
 5.3 Read-modify-write engine
 ----------------------------
 
 Each beam's engine adds each record word into its bank: it reads the word at
-an even cycle of its own sequence, registers the read data, adds, and writes
-three cycles after the read, so that reads and writes alternate and one word
-every two cycles is sustained. A slot whose written bit is clear is written
+an even cycle of its own sequence, registers the read data, adds the low and
+then the high 32 bits in two cycles, and writes five cycles after the read, so
+that reads and writes alternate and one word every two cycles is sustained. A slot whose written bit is clear is written
 with the record word instead of the sum, and its written bit is set with the
 record's last word. A read from the host of a slot whose written bit is clear
 returns 0. No clearing pass is needed.
@@ -625,6 +625,66 @@ bus. East of it, each beam's two banks face each other across a channel at the
 height of that beam's row, with the engine in the channel. The AHB-Lite block
 sits at the north-east corner.
 
+6.3 Partition port budgets
+--------------------------
+
+The partition is timed alone, with one set of port delays that holds at all
+four positions. Every input drives only registers and every output is driven
+by a register, so each path across the boundary runs from a register at one
+level to a register at the other and is split at the pin. Both delays count
+from the mean clock arrival at the partition's registers, to which the top
+balances its own tree.
+
+A boundary path has the period less the setup uncertainty,
+7.352 − 0.2 = 7.152 ns. The shares in mode ``func`` are given in the table
+below.
+
+.. list-table:: Port budgets in mode func
+   :header-rows: 1
+
+   * - Ports
+     - Max delay
+     - Min delay
+     - Top share
+     - Partition share
+   * - ``rst_n``
+     - 2.5 ns
+     - 0.0 ns
+     - 2.5 ns
+     - 4.652 ns
+   * - Other inputs
+     - 4.0 ns
+     - 0.0 ns
+     - 4.0 ns
+     - 3.152 ns
+   * - Outputs
+     - 4.0 ns
+     - 0.0 ns
+     - 4.0 ns
+     - 3.152 ns
+
+The top's 4.0 ns covers the clock-to-output of its register (about 0.5 ns at
+the slow corner), up to 1.5 mm of buffered wire along a spine or through a
+row channel (about 1.3 ns), the combiner and gate logic on ``det_out`` and
+``busy`` (about 0.6 ns) and 0.3 ns of residual skew. The root clock gate
+samples ``busy`` on the ungated clock, ahead of the partition's tree, and the
+remaining 1.3 ns absorb that. The partition's 3.152 ns covers a buffered run
+from the pin to a register placed near it (up to about 1.1 mm, half the
+partition's width, about 1.0 ns) and the setup time or the clock-to-output of
+its register.
+
+The reset leaves one synchronizer flop beside the column and passes no logic
+at the top, so its top share is 2.5 ns. Inside the partition it reaches about
+3,000 registers through a tree of fanout 8, so the partition takes the larger
+share.
+
+The minimum delays are 0.0 ns on both sides. The partition holds every input
+path against a change at the mean clock arrival plus the hold uncertainty of
+0.05 ns. The top launches no earlier than that, because the clock-to-output
+of its registers at the fast corner exceeds the residual skew. In mode
+``shift`` the period is 40 ns and every port has a maximum delay of 10 ns and
+a minimum of 0.0 ns, as at the top.
+
 7 Power and test
 ================
 
@@ -644,4 +704,66 @@ tied inactive, and A_DLY and B_DLY are tied to 1.
 8 Sizes from synthesis
 ======================
 
-This section is filled from the first synthesis run.
+The first synthesis with the flow's settings (flat, the area mapping script,
+buffers from mapping left out of the count) gave the counts below. Each pair
+of lags costs about 1,800 cells in a partition, so ``NUM_LAGS`` is set to 3,
+the count that brings the total nearest the 82,000 cells of the estimate.
+The figures are from runs ``beam-place-a``, ``beam-place-b`` and
+``top-place-b`` (see runs/).
+
+.. list-table:: Synthesized cells
+   :header-rows: 1
+
+   * - Level
+     - ``NUM_LAGS``
+     - Cells without buffers
+     - Cell area (µm²)
+   * - ``kpb_beam``
+     - 5
+     - 25,352
+     - 351,244
+   * - ``kpb_beam``
+     - 3
+     - 23,522
+     - 326,510
+   * - ``kpb_top``, own cells
+     - 3
+     - 13,735
+     - 258,322
+   * - Total, four partitions and the top
+     - 3
+     - 107,823
+     -
+
+The total is 31% above the estimate, because the exact moment and kurtosis
+datapaths need more small cells than planned. The cell area of a partition
+is 5% below the planned 342,000 µm².
+
+The partition's core area follows from section 6.1 as
+(326,510 · 1.35 + 146,756) / 0.53 = 1,108,575 µm². Its shape is chosen so
+that the die comes out at 1.6:1: the die's width is the partition's width
+plus 1,234.8 µm (west spine 60, east spine 100, bank 784.48, east region 250
+and two margins of 20.16), and its height four partition heights plus
+157.8 µm (three channels of 40 and two margins of 18.9). The resulting
+outlines are given below. They are estimates until a routed run measures the
+final utilization.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Outline
+     - Width (µm)
+     - Height (µm)
+     - Area (mm²)
+   * - Partition core
+     - 2,256.00
+     - 491.40
+     - 1.109
+   * - Partition die
+     - 2,276.16
+     - 514.08
+     - 1.170
+   * - Top die
+     - 3,544.32
+     - 2,215.08
+     - 7.851

@@ -1,5 +1,8 @@
-// kpb_booth_enc: radix-4 Booth recoding of a WB-bit value (signed when SB):
-// B = sum_k d_k*4^k, d_k = (neg ? -1 : 1) * (one ? 1 : two ? 2 : 0).
+// ----------------------------------------------------------------------------
+// kpb_booth_enc.sv
+// Radix-4 Booth recoder
+// ----------------------------------------------------------------------------
+
 module kpb_booth_enc #(
   parameter int WB = 10,
   parameter bit SB = 1'b1,
@@ -11,7 +14,7 @@ module kpb_booth_enc #(
   output logic [ND-1:0] neg
 );
   localparam int WBE = 2 * ND;
-  logic [WBE:0] bx;                   // {B extended, 0}: bx[i+1] = B bit i
+  logic [WBE:0] bx;                   // B extended, one zero below bit 0
   assign bx = {{(WBE - WB){SB ? b[WB-1] : 1'b0}}, b, 1'b0};
   for (genvar k = 0; k < ND; k++) begin : g_dig
     logic b0, b1, b2;

@@ -1,7 +1,8 @@
-// kpb_csa_tree: Wallace tree of 3:2 compressors reducing NR rows of W bits
-// to two (s + c == sum of rows, mod 2^W). Rows that are partly constant or
-// zero simplify in synthesis. Depth: 1 level for 3 rows, 2 for 4, 3 for
-// 5..6, 4 for 7..9, 5 for 10..13, 6 for 14..19.
+// ----------------------------------------------------------------------------
+// kpb_csa_tree.sv
+// Wallace tree of 3:2 compressors
+// ----------------------------------------------------------------------------
+
 module kpb_csa_tree #(
   parameter int W  = 16,
   parameter int NR = 3
@@ -40,6 +41,7 @@ module kpb_csa_tree #(
     end else begin : g_red
       localparam int NP = rows_at(l - 1);
       localparam int NG = NP / 3;
+      // 3:2 compressors
       for (genvar g = 0; g < NG; g++) begin : g_csa
         logic [W-1:0] x, y, z;
         assign x = g_lv[l-1].rw[3*g];
@@ -48,6 +50,7 @@ module kpb_csa_tree #(
         assign rw[2*g]   = x ^ y ^ z;
         assign rw[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
       end
+      // Leftover rows
       for (genvar r = 0; r < NP % 3; r++) begin : g_pass
         assign rw[2*NG+r] = g_lv[l-1].rw[3*NG+r];
       end

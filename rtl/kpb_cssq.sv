@@ -1,8 +1,8 @@
-// kpb_cssq: exact squarer of an unsigned WI-bit value with carry-save output
-// and optional addend rows:  s + c == U*U + sum(add)  (mod 2^W)
-// U*U = sum_i u_i*2^(2i) + sum_{i<j} u_i*u_j*2^(i+j+1): row i spans columns
-// 2i .. i+WI, so rows i and i+H (H = ceil((WI+1)/2)) never overlap and are
-// packed into one: H rows enter the tree instead of WI.
+// ----------------------------------------------------------------------------
+// kpb_cssq.sv
+// Unsigned squarer with carry-save output
+// ----------------------------------------------------------------------------
+
 module kpb_cssq #(
   parameter int WI = 9,
   parameter int W  = 18,
@@ -20,6 +20,7 @@ module kpb_cssq #(
   logic [W-1:0] rows [NR];
   logic [W-1:0] tri_row [WI];
 
+  // Row i holds u_i at column 2i and u_i*u_j (j > i) at column i+j+1.
   for (genvar i = 0; i < WI; i++) begin : g_row
     logic [W-1:0] r;
     always_comb begin
@@ -29,6 +30,9 @@ module kpb_cssq #(
     end
     assign tri_row[i] = r;
   end
+
+  // Row i spans columns 2i to i+WI, so rows i and i+H never overlap and are
+  // packed into one tree input.
   for (genvar i = 0; i < H; i++) begin : g_pack
     if (i + H < WI) begin : g_two
       assign rows[i] = tri_row[i] | tri_row[i+H];

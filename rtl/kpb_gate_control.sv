@@ -5,6 +5,7 @@
 module kpb_gate_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       sync_n,
   input  logic       test_mode,
   input  logic [3:0] busy,
   input  logic [3:0] in_valid,
@@ -40,8 +41,11 @@ module kpb_gate_control (
   assign det_recent = det_comb || (det_history != 4'd0);
 
   // The gates stay open through reset, so that every partition register
-  // sees clock edges while the synchronized reset is asserted.
-  assign enable     = busy | in_valid | valid_last | {4{det_recent}} | {4{!rst_n}};
+  // sees clock edges while the synchronized reset is asserted. The term
+  // takes the synchronizer flop ahead of its test bypass, because in
+  // test_mode the gates are open anyway and the raw port must not reach the
+  // gate enables.
+  assign enable     = busy | in_valid | valid_last | {4{det_recent}} | {4{!sync_n}};
 
   // Marks the cycles that follow an edge at the partition, so that a record
   // word held by a stopped partition is taken once.

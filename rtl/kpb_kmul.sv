@@ -1,17 +1,8 @@
-// kpb_kmul: combinational 18x18 limb multiplier for the kurtosis engine.
-//
-// Computes  t = (-1)^sub * A * B * 2^SH   (mod 2^W)
-// and returns it in carry-save form (s + c == t mod 2^W), so that no long
-// carry chain sits in the multiplier stage.
-//
-//   A = sa ? signed(a) : unsigned(a)     (bit 17 has weight -2^17 when signed)
-//   B = sb ? signed(b) : unsigned(b)
-//   SH = {0, 1, 2, 12}[sh]
-//
-// A and B are extended to 19-bit signed values and multiplied by a radix-4
-// Booth array (kpb_booth_enc, kpb_csbooth: 10 partial-product rows and a
-// constant row). With sub every Booth digit is negated (A*(-B) = -A*B). The
-// result is then shifted by SH.
+// ----------------------------------------------------------------------------
+// kpb_kmul.sv
+// 18x18 limb multiplier with carry-save output
+// ----------------------------------------------------------------------------
+
 module kpb_kmul #(
   parameter int W = 54
 ) (
@@ -24,6 +15,7 @@ module kpb_kmul #(
   output logic [W-1:0] s,
   output logic [W-1:0] c
 );
+  // 19-bit signed operands
   logic [18:0] ax, bx;
   assign ax = {sa & a[17], a};
   assign bx = {sb & b[17], b};
@@ -34,10 +26,13 @@ module kpb_kmul #(
   logic [W-1:0] none [1];
   assign none[0] = '0;
 
+  // Inverting the sign of every Booth digit negates the product, which
+  // gives the subtract at no cost.
   logic [W-1:0] s0, c0;
   kpb_csbooth #(.WA(19), .WB(19), .SA(1'b1), .SB(1'b1), .W(W), .NX(0)) u_mul (
     .a(ax), .one(one), .two(two), .neg(neg ^ {10{sub}}), .add(none), .s(s0), .c(c0));
 
+  // sh = 3 shifts by 12 for the factor 4096 of the kurtosis bounds.
   always_comb begin
     unique case (sh)
       2'd0:    begin s = s0;       c = c0;       end

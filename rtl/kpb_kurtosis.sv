@@ -1,43 +1,13 @@
-// kpb_kurtosis: exact sequential kurtosis test of one window (plan 4.11).
-//
-// pass = (N >= n_min) && pol_pass(V) && pol_pass(H), with per polarization
-//   A = N*S2 - S1^2
-//   B = N^3*S4 - 4*N^2*S1*S3 + 6*N*S1^2*S2 - 3*S1^4
-//   pol_pass = A >= max(a_min,1) && k_lo*A^2 <= 4096*B <= k_hi*A^2
-// exact for every input value.
-//
-// Method. With C = N*S4 - 4*S1*S3 + 3*S2^2 one has the identity
-//   B = N^2*C - 3*A^2
-// so, with K' = k + 12288 (= k + 3*4096),
-//   4096*B - k_lo*A^2 = 4096*N^2*C - K'_lo*A^2 = D_lo
-//   k_hi*A^2 - 4096*B = K'_hi*A^2 - 4096*N^2*C = D_hi
-// and pol_pass = (A >= max(a_min,1)) && D_lo >= 0 && D_hi >= 0.
-// When A >= 1 and C <= 0, D_lo <= -K'_lo*A^2 < 0, so the polarization fails;
-// the engine therefore checks C > 0 and evaluates D_lo and D_hi with A and C
-// as unsigned limbs (exact whenever A >= 1 and C > 0; otherwise the result
-// is already decided).
-//
-// Datapath. One 18x18 limb multiplier (kpb_kmul, carry-save output, signed or
-// unsigned operands, optional negate, shift by 0/1/2/12) feeds a 54-bit
-// column accumulator in product-scanning order: the accumulator holds the
-// current column; at a column change ("shf") its low 18 bits are emitted as a
-// result limb and it shifts right by 18. The accumulator is split into six
-// 9-bit segments whose carries are saved for the next cycle, so no carry
-// chain is longer than 9 bits. A resolver stage adds the pending segment
-// carry and the carry of the previous limb to each emitted limb (18-bit
-// increment). Limbs of A, C, Q = A^2 and N^2 go to a small register file and
-// feed later products; the signs of D_lo and D_hi are bit 89 of the result,
-// the top bit of emitted limb 4 (|D| < 2^89 whenever it matters).
-//
-// Pipeline: issue (microcode, operand select) -> M (multiplier tree) ->
-// X (accumulate) -> R (resolve limb, register file) -> F (flags).
-// 88 issue cycles for both polarizations; done is high 93 cycles after the
-// start pulse (limit 150).
+// ----------------------------------------------------------------------------
+// kpb_kurtosis.sv
+// Exact sequential kurtosis test of one window
+// ----------------------------------------------------------------------------
+
 module kpb_kurtosis (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               start,     // one-cycle pulse; operands are stable from start until done
-  input  logic [8:0]         n,         // unblanked valid samples N, 0..256
+  input  logic               start,     // one-cycle pulse, operands held until done
+  input  logic [8:0]         n,         // unblanked valid samples
   input  logic signed [17:0] v_s1,
   input  logic        [26:0] v_s2,
   input  logic signed [35:0] v_s3,
@@ -50,16 +20,16 @@ module kpb_kurtosis (
   input  logic        [15:0] k_hi,
   input  logic        [15:0] a_min,     // 0 counts as 1
   input  logic        [8:0]  n_min,
-  output logic               done,      // one-cycle pulse at most 150 cycles after start
+  output logic               done,      // one-cycle pulse 93 cycles after start, limit 150
   output logic               pass       // valid with done, held until the next start
 );
-  localparam int W = 54;            // accumulator / term width
-  localparam int LAST_PC = 44;      // last op of the per-polarization program
-  localparam int POL_PC = 2;        // first op of the per-polarization program
+  localparam int W = 54;            // accumulator width
+  localparam int LAST_PC = 44;      // last op per polarization
+  localparam int POL_PC = 2;        // first op per polarization
 
-  // ---------------------------------------------------------------------
+  // ==========================================================================
   // Microcode
-  // ---------------------------------------------------------------------
+  // ==========================================================================
   typedef enum logic [3:0] {
     AS_ZERO, AS_N, AS_S1, AS_S20, AS_S21, AS_A0, AS_A1, AS_NN, AS_KLO, AS_KHI
   } asel_e;
@@ -69,7 +39,6 @@ module kpb_kurtosis (
     BS_A0, BS_A1, BS_C0, BS_C1, BS_C2, BS_C3, BS_Q0, BS_Q1, BS_Q2, BS_Q3
   } bsel_e;
 
-  // Destination of an emitted limb.
   typedef enum logic [3:0] {
     D_NONE, D_A0, D_A1, D_A2, D_C0, D_C1, D_C2, D_C3,
     D_Q0, D_Q1, D_Q2, D_Q3, D_NN, D_DS
@@ -79,11 +48,11 @@ module kpb_kurtosis (
     asel_e       asel;
     bsel_e       bsel;
     logic        sub;     // subtract the product
-    logic [1:0]  sh;      // product shift: 0, 1, 2, 12
-    logic        clr;     // first op of a phase: accumulator starts from 0
+    logic [1:0]  sh;      // product shift 0, 1, 2 or 12
+    logic        clr;     // accumulator starts from 0
     logic        shf;     // emit the low limb and shift before adding
-    logic        efirst;  // emitted limb is limb 0 of its phase
-    dest_e       dest;    // where the emitted limb goes
+    logic        efirst;  // limb 0 of its phase
+    dest_e       dest;    // emitted limb destination
   } uop_t;
 
   function automatic uop_t mk(asel_e a, bsel_e b, logic sub, logic [1:0] sh,
@@ -96,20 +65,26 @@ module kpb_kurtosis (
 
   localparam logic [1:0] SH0 = 2'd0, SH1 = 2'd1, SH2 = 2'd2, SH12 = 2'd3;
 
-  // Columns are listed low to high; "shf" on the first op of a column emits
-  // the previous column.
+  // The bounds k_lo*A^2 <= 4096*B <= k_hi*A^2 are tested through
+  // C = N*S4 - 4*S1*S3 + 3*S2^2 and the identity B = N^2*C - 3*A^2, as
+  // D_lo = 4096*N^2*C - K'_lo*A^2 >= 0 and D_hi = K'_hi*A^2 - 4096*N^2*C >= 0
+  // with K' = k + 12288. A and C are taken as unsigned limbs because C <= 0
+  // already fails the test for any A >= 1.
+  //
+  // Columns are listed low to high. The first op of each column sets shf,
+  // which emits the previous column.
   function automatic uop_t rom(input logic [5:0] pc);
     unique case (pc)
-      // prologue: NN = N*N (1 limb, N <= 511)
+      // NN = N*N, one limb
       6'd0:  rom = mk(AS_N,    BS_N,    0, SH0,  1, 0, 0, D_NONE);
       6'd1:  rom = mk(AS_ZERO, BS_ZERO, 0, SH0,  0, 1, 1, D_NN);
-      // A = N*S2 - S1^2 (limbs A0, A1; A2 only checked)
+      // A = N*S2 - S1^2
       6'd2:  rom = mk(AS_N,    BS_S20,  0, SH0,  1, 0, 0, D_NONE);
       6'd3:  rom = mk(AS_S1,   BS_S1,   1, SH0,  0, 0, 0, D_NONE);
       6'd4:  rom = mk(AS_N,    BS_S21,  0, SH0,  0, 1, 1, D_A0);
       6'd5:  rom = mk(AS_ZERO, BS_ZERO, 0, SH0,  0, 1, 0, D_A1);
       6'd6:  rom = mk(AS_ZERO, BS_ZERO, 0, SH0,  0, 1, 0, D_A2);
-      // C = N*S4 - 4*S1*S3 + 3*S2^2 (limbs C0..C3)
+      // C = N*S4 - 4*S1*S3 + 3*S2^2, factors 3 and 6 as two shifted products
       6'd7:  rom = mk(AS_N,    BS_S40,  0, SH0,  1, 0, 0, D_NONE);
       6'd8:  rom = mk(AS_S20,  BS_S20,  0, SH1,  0, 0, 0, D_NONE);
       6'd9:  rom = mk(AS_S20,  BS_S20,  0, SH0,  0, 0, 0, D_NONE);
@@ -123,13 +98,13 @@ module kpb_kurtosis (
       6'd17: rom = mk(AS_S21,  BS_S21,  0, SH0,  0, 0, 0, D_NONE);
       6'd18: rom = mk(AS_ZERO, BS_ZERO, 0, SH0,  0, 1, 0, D_C2);
       6'd19: rom = mk(AS_ZERO, BS_ZERO, 0, SH0,  0, 1, 0, D_C3);
-      // Q = A^2 (limbs Q0..Q3)
+      // Q = A^2
       6'd20: rom = mk(AS_A0,   BS_A0,   0, SH0,  1, 0, 0, D_NONE);
       6'd21: rom = mk(AS_A0,   BS_A1,   0, SH1,  0, 1, 1, D_Q0);
       6'd22: rom = mk(AS_A1,   BS_A1,   0, SH0,  0, 1, 0, D_Q1);
       6'd23: rom = mk(AS_ZERO, BS_ZERO, 0, SH0,  0, 1, 0, D_Q2);
       6'd24: rom = mk(AS_ZERO, BS_ZERO, 0, SH0,  0, 1, 0, D_Q3);
-      // D_lo = 4096*NN*C - K'_lo*Q, sign = bit 17 of limb 4
+      // D_lo = 4096*NN*C - K'_lo*Q
       6'd25: rom = mk(AS_NN,   BS_C0,   0, SH12, 1, 0, 0, D_NONE);
       6'd26: rom = mk(AS_KLO,  BS_Q0,   1, SH0,  0, 0, 0, D_NONE);
       6'd27: rom = mk(AS_NN,   BS_C1,   0, SH12, 0, 1, 1, D_NONE);
@@ -155,9 +130,9 @@ module kpb_kurtosis (
     endcase
   endfunction
 
-  // ---------------------------------------------------------------------
+  // ==========================================================================
   // Sequencer
-  // ---------------------------------------------------------------------
+  // ==========================================================================
   logic       run;
   logic [5:0] pc;
   logic       pol;      // 0: V, 1: H
@@ -185,16 +160,16 @@ module kpb_kurtosis (
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Register file of result limbs
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Result limb register file
+  // ==========================================================================
   logic [17:0] rf_a0, rf_a1, rf_nn;
   logic [17:0] rf_c [4];
   logic [17:0] rf_q [4];
 
-  // ---------------------------------------------------------------------
-  // Issue: operand selection
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Operand selection
+  // ==========================================================================
   uop_t u;
   assign u = rom(pc);
 
@@ -207,7 +182,7 @@ module kpb_kurtosis (
   assign p_s3 = pol ? h_s3 : v_s3;
   assign p_s4 = pol ? h_s4 : v_s4;
 
-  // K' = k + 12288: only bits 16..12 change.
+  // K' = k + 3*4096 needs only a 5-bit add on bits 15 to 12.
   logic [16:0] kp_lo, kp_hi;
   assign kp_lo = {5'({1'b0, k_lo[15:12]} + 5'd3), k_lo[11:0]};
   assign kp_hi = {5'({1'b0, k_hi[15:12]} + 5'd3), k_hi[11:0]};
@@ -250,7 +225,7 @@ module kpb_kurtosis (
     endcase
   end
 
-  // Issue -> M registers
+  // Issue registers
   logic [17:0] o_a, o_b;
   logic        o_sa, o_sb, o_sub;
   logic [1:0]  o_sh;
@@ -276,9 +251,9 @@ module kpb_kurtosis (
     else        o_vld <= run && !start;
   end
 
-  // ---------------------------------------------------------------------
-  // M: multiplier tree
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Multiplier
+  // ==========================================================================
   logic [W-1:0] t_s, t_c;
   kpb_kmul #(.W(W)) u_mul (
     .a(o_a), .b(o_b), .sa(o_sa), .sb(o_sb), .sub(o_sub), .sh(o_sh),
@@ -304,11 +279,12 @@ module kpb_kurtosis (
     else        m_vld <= o_vld && !start;
   end
 
-  // ---------------------------------------------------------------------
-  // X: column accumulator, six 9-bit segments with saved carries.
-  // Value of the current column frame:
-  //   sum_i seg_i*2^(9i) (seg 5 signed) + sum_i pcar[i]*2^(9i)
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Column accumulator
+  // ==========================================================================
+  // The column is kept as six 9-bit segments, the top one signed, with a
+  // saved carry into each segment to keep every carry chain within 9 bits.
+  // On shf the low 18 bits leave as a limb and the rest shifts right by 18.
   logic [W-1:0] ca;
   logic [5:1]   pcar;
 
@@ -316,7 +292,7 @@ module kpb_kurtosis (
   logic [5:0]   x_cin;
   logic [W-1:0] x_new;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0]   x_cout;       // x_cout[5] (top segment) is dropped: mod 2^W
+  logic [5:0]   x_cout;       // top carry dropped, modulo 2^W
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
@@ -362,9 +338,11 @@ module kpb_kurtosis (
     else        e_vld <= m_vld && m_shf && !start;
   end
 
-  // ---------------------------------------------------------------------
-  // R: resolve the emitted limb, write the register file
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Limb resolve and register file
+  // ==========================================================================
+  // The emitted limb still lacks the saved carry into bit 9 and the carry
+  // out of the previous limb of its phase, and both are added here.
   logic [18:0] r_sum;
   logic        ecar;
   assign r_sum = {1'b0, e_lo} + {9'd0, e_c, 9'd0} + 19'(e_first ? 1'b0 : ecar);
@@ -401,9 +379,11 @@ module kpb_kurtosis (
     else        r_vld <= e_vld && !start;
   end
 
-  // ---------------------------------------------------------------------
-  // F: checks on the limbs
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Limb checks
+  // ==========================================================================
+  // The sign of D is bit 89 of the result, the top bit of limb 4. This is
+  // exact because |D| stays below 2^89 whenever the result is used.
   logic f_a, f_c, ok;
   logic ok_nxt, f_a_nxt, f_c_nxt;
   logic limb_nz;

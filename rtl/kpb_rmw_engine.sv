@@ -43,6 +43,16 @@ module kpb_rmw_engine (
   logic [7:0]  read_addr;
   logic [63:0] read_data;
 
+  // Add stages, low half then high half
+  logic        high_valid;
+  logic        sum_valid;
+  logic        high_bank;
+  logic [7:0]  high_addr;
+  logic        low_carry;
+  logic [31:0] low_sum;
+  logic [31:0] high_addend;
+  logic [31:0] high_data;
+
   // Write stage
   logic        write_valid;
   logic        write_bank;
@@ -64,7 +74,6 @@ module kpb_rmw_engine (
   logic [1:0][7:0]  bank_addr;
   logic [1:0][63:0] bank_rdata;
   logic [63:0]      addend;
-  logic [63:0]      sum;
 
   assign take  = rec_valid && rec_edge;
   assign issue = rec_q_valid && !phase;
@@ -73,7 +82,8 @@ module kpb_rmw_engine (
   // Clock gate
   // ==========================================================================
 
-  assign enable = take || rec_q_valid || read_valid || add_valid || write_valid ||
+  assign enable = take || rec_q_valid || read_valid || add_valid || high_valid ||
+                  sum_valid || write_valid ||
                   host_valid || host_valid_1 || host_valid_2 || clear;
 
   kpb_clock_gate u_gate_engine (
@@ -87,7 +97,7 @@ module kpb_rmw_engine (
   // Bank port selection
   // ==========================================================================
 
-  // Engine reads fall in even cycles and writes three cycles later in odd
+  // Engine reads fall in even cycles and writes five cycles later in odd
   // ones, so they never meet. A host read waits for a cycle in which the
   // engine leaves its bank alone.
   assign bank_read  = {issue && rec_q_bank, issue && !rec_q_bank};
@@ -137,6 +147,8 @@ module kpb_rmw_engine (
       rec_q_valid  <= 1'b0;
       read_valid   <= 1'b0;
       add_valid    <= 1'b0;
+      high_valid   <= 1'b0;
+      sum_valid    <= 1'b0;
       write_valid  <= 1'b0;
       host_valid_1 <= 1'b0;
       host_valid_2 <= 1'b0;
@@ -145,7 +157,9 @@ module kpb_rmw_engine (
       rec_q_valid  <= take || (rec_q_valid && !issue);
       read_valid   <= issue;
       add_valid    <= read_valid;
-      write_valid  <= add_valid;
+      high_valid   <= add_valid;
+      sum_valid    <= high_valid;
+      write_valid  <= sum_valid;
       host_valid_1 <= host_ready;
       host_valid_2 <= host_valid_1;
     end
@@ -175,7 +189,7 @@ module kpb_rmw_engine (
   // ==========================================================================
 
   // Records are released at least one window apart, so a word address never
-  // repeats within the four cycles from read to write.
+  // repeats within the six cycles from read to write.
   always_ff @(posedge eclk) begin
     if (take) begin
       rec_q_bank <= tag_bank[rec_tag];
@@ -191,16 +205,25 @@ module kpb_rmw_engine (
     end
 
     if (add_valid) begin
-      write_bank <= read_bank;
-      write_addr <= read_addr;
-      write_sum  <= sum;
+      high_bank              <= read_bank;
+      high_addr              <= read_addr;
+      {low_carry, low_sum}   <= {1'b0, addend[31:0]} + {1'b0, read_data[31:0]};
+      high_addend            <= addend[63:32];
+      high_data              <= read_data[63:32];
+    end
+
+    // The sum is held for the cycle after the next, when the write falls
+    // in an odd cycle; a new word arrives two cycles later at the earliest.
+    if (high_valid) begin
+      write_bank <= high_bank;
+      write_addr <= high_addr;
+      write_sum  <= {high_addend + high_data + {31'd0, low_carry}, low_sum};
     end
   end
 
   // The written bit gates the read word ahead of the adder, so that no
   // select follows the carry chain.
   assign addend = read_written ? bank_rdata[read_bank] : 64'd0;
-  assign sum    = addend + read_data;
 
   // ==========================================================================
   // Host read

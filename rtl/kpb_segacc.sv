@@ -1,19 +1,8 @@
-// kpb_segacc: running sum (mod 2^W) with short carry chains.
-//
-// The sum is kept as SEG-bit segments plus one saved carry into each
-// segment. Each cycle every segment adds its two input vectors and its saved
-// carry (a SEG-bit carry chain) and saves its carry-out for the next
-// segment. `res` is the sum resolved (carries propagated across segments) as
-// it stands before this cycle's update; the cross-segment carries use
-// lookahead over the segments and the segment results are selected from
-// precomputed increments, so `res` is a short path too.
-//
-// clr_pre: registered here (a local copy, to keep the fanout of the window
-//   start small); in the following cycle the sum restarts from that cycle's
-//   rows.
-// FOLDED = 0: `rows` are NR addends; they are compressed with the sum.
-// FOLDED = 1: the caller has already compressed its addends together with
-//   `fb` (the sum, or 0 in a restart cycle) into rows[0] + rows[1].
+// ----------------------------------------------------------------------------
+// kpb_segacc.sv
+// Running sum in segments with saved carries
+// ----------------------------------------------------------------------------
+
 module kpb_segacc #(
   parameter int W      = 45,
   parameter int SEG    = 8,
@@ -36,13 +25,17 @@ module kpb_segacc #(
     return ((i + 1) * SEG > W) ? W - i * SEG : SEG;
   endfunction
 
+  // clr_pre is registered here to keep the fanout of the window start
+  // small. The sum restarts from the rows of the cycle after clr_pre.
   logic          clr;
   logic [W-1:0]  acc;
-  logic [NS-1:0] cs;        // cs[i]: saved carry into segment i (cs[0] is 0)
+  logic [NS-1:0] cs;        // saved carry into each segment, cs[0] is 0
 
   assign fb = clr ? '0 : acc;
 
-  // ---- update
+  // Segment update
+  // With FOLDED the caller has already compressed its addends and fb into
+  // rows[0] and rows[1].
   logic [W-1:0] ts, tc;
   if (FOLDED) begin : g_folded
     assign ts = rows[0];
@@ -63,7 +56,7 @@ module kpb_segacc #(
     localparam int LO = seg_lo(i);
     localparam int SW = seg_w(i);
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [SW:0] t;             // t[SW] of the top segment is dropped (mod 2^W)
+    logic [SW:0] t;             // top segment carry dropped, modulo 2^W
     /* verilator lint_on UNUSEDSIGNAL */
     assign t = {1'b0, ts[LO +: SW]} + {1'b0, tc[LO +: SW]} + (SW + 1)'(cs[i] & !clr);
     assign acc_n[LO +: SW] = t[SW-1:0];
@@ -84,10 +77,10 @@ module kpb_segacc #(
     end
   end
 
-  // ---- resolve: res = sum_i (acc_seg_i + cs_i) * 2^LO_i  (mod 2^W)
-  // segment i with its saved carry: x_i = seg_i + cs_i in [0, 2^SW]
-  //   gen_i: x_i >= 2^SW        prp_i: x_i == 2^SW - 1
-  // carry into segment i: cp_i = OR_{j<i} gen_j & AND_{j<l<i} prp_l
+  // Resolve
+  // res is the sum before this cycle's update. A segment plus its saved
+  // carry generates a carry at 2^SW and propagates one at 2^SW - 1, and the
+  // carry into each segment is looked ahead over all lower segments.
   logic [NS-1:0] gen, prp;
   for (genvar i = 0; i < NS; i++) begin : g_gp
     localparam int LO = seg_lo(i);
@@ -113,6 +106,7 @@ module kpb_segacc #(
         cp = cp | term;
       end
     end
+    // Both increments are precomputed to keep res a short path.
     logic [SW-1:0] r0, r1;
     assign r0 = acc[LO +: SW] + SW'(cs[i]);
     assign r1 = acc[LO +: SW] + SW'(cs[i]) + SW'(1);

@@ -250,6 +250,7 @@ module kpb_top (
   kpb_gate_control u_gate_control (
     .clk       (smp_clk),
     .rst_n     (smp_rst_sync_n),
+    .sync_n    (smp_far_copy_n),
     .test_mode (test_mode),
     .busy      (busy),
     .in_valid  (in_valid),

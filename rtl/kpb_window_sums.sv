@@ -1,45 +1,19 @@
-// kpb_window_sums: per-window moments and cross-correlations (plan 4.9, 4.10).
-//
-// A window starts at each cycle with `first` high and runs until the next
-// `first`. Over its cycles the module sums, for x = v and x = h, x, x^2, x^3
-// and x^4, counts the cycles with `unblanked` (n) and with `valid` (n_valid),
-// and forms corr[i] = sum over the window of v[t] * h[t-k], k = i - L2,
-// L2 = (NUM_LAGS-1)/2, where h[t-k] is the h input k cycles before v[t]
-// (for k < 0, -k cycles after), whatever window that cycle belongs to; h
-// before reset counts as 0. All products are exact. A sum that exceeds its
-// width (only if a window is longer than 256 cycles) wraps.
-//
-// Latency: `load` is high LOAD_LAT = L2 + 4 cycles after the cycle in which
-// the closing `first` is high (5, 6, 7 cycles for NUM_LAGS 3, 5, 7). In that
-// cycle all holding registers hold the closed window's sums for the first
-// time, and they keep them until the next `load` (they all change together,
-// at the edge that raises `load`). Reset counts as a window start: the first
-// `first` after reset closes the cycles since reset (an empty window, all
-// zero, if it comes in the first cycle). The holding registers reset to 0.
-//
-// Pipeline (all sums are taken from one aligned sample m, delayed by L2 cycles
-// so that h up to L2 cycles after v[m] is available):
-//   delay line : v, h, valid, unblanked, first shift registers (reset to 0)
-//   stage 1    : x^2 = y^2 + s*(2y+1), y = x ^ {s}, s = sign (9-bit squarer,
-//                carry-save)
-//   stage 2    : x^2 resolved (19-bit add)
-//   stage 3    : partial products of x^3 = x^2*x, x^4 = (x^2)^2 and of v*h
-//                for every lag (radix-4 Booth for x^3 and v*h, a folded
-//                squarer for x^4), compressed with the running sums; the sums
-//                are kept as 8- or 9-bit segments with saved carries
-//                (kpb_segacc) so that no carry chain exceeds 9 bits, and are
-//                resolved into the holding registers at the closing `first`.
+// ----------------------------------------------------------------------------
+// kpb_window_sums.sv
+// Window moments and cross-correlations
+// ----------------------------------------------------------------------------
+
 module kpb_window_sums #(
   parameter int NUM_LAGS = 5              // 3, 5 or 7
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic signed [9:0]         v,          // read-side output value this cycle (0 when blanked or invalid)
+  input  logic signed [9:0]         v,          // read-side output, 0 when blanked or invalid
   input  logic signed [9:0]         h,
-  input  logic                      valid,      // out_valid this cycle
-  input  logic                      unblanked,  // out_valid && !out_blank this cycle
-  input  logic                      first,      // this cycle's sample is the first of a window
-  output logic [8:0]                n,          // holding registers of the last completed window
+  input  logic                      valid,      // out_valid
+  input  logic                      unblanked,  // out_valid && !out_blank
+  input  logic                      first,      // first sample of a window
+  output logic [8:0]                n,          // holding registers of the last closed window
   output logic [8:0]                n_valid,
   output logic signed [17:0]        v_s1,
   output logic        [26:0]        v_s2,
@@ -49,8 +23,8 @@ module kpb_window_sums #(
   output logic        [26:0]        h_s2,
   output logic signed [35:0]        h_s3,
   output logic        [44:0]        h_s4,
-  output logic signed [27:0]        corr [NUM_LAGS],   // corr[i] is lag k = i - (NUM_LAGS-1)/2
-  output logic                      load        // one-cycle pulse: holding registers were just loaded
+  output logic signed [27:0]        corr [NUM_LAGS],   // lag k = i - (NUM_LAGS-1)/2, h k cycles before v
+  output logic                      load        // holding registers just loaded
 );
   localparam int L2 = (NUM_LAGS - 1) / 2;
   /* verilator lint_off UNUSEDPARAM */
@@ -67,11 +41,13 @@ module kpb_window_sums #(
   end
   // synthesis translate_on
 
-  // ---------------------------------------------------------------------
-  // Delay line. After the edge that ends cycle t: vd[i] = v(t-i),
-  // hd[i] = h(t-i). The sample processed in stage s (s = 1..3) is at tap
-  // L2 + s - 1 of vd/fd and of hd; its h neighbour at lag k is hd[L2+s-1+k].
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Delay line
+  // ==========================================================================
+  // Every sum is taken from one sample delayed by L2 cycles, so that h up to
+  // L2 cycles after it is available. The sample in stage s (1 to 3) is at
+  // tap L2 + s - 1, and its h neighbour at lag k is hd[L2 + s - 1 + k]. The
+  // taps reset to 0, which makes h from before reset count as 0.
   logic signed [9:0] vd [VD];
   logic signed [9:0] hd [HD];
   logic [FD-1:0]     fd_first, fd_valid, fd_unbl;
@@ -94,10 +70,11 @@ module kpb_window_sums #(
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Stage 1: x^2 in carry-save form
-  //   x^2 = y^2 + s*(2y+1), s = sign of x, y = x ^ {s} (9 bits)
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Stage 1, x^2 in carry-save form
+  // ==========================================================================
+  // x^2 = y^2 + s*(2y + 1) with s the sign of x and y = x ^ {s}, which
+  // needs only a 9-bit squarer.
   logic signed [9:0] x1 [2];
   assign x1[0] = vd[L2];
   assign x1[1] = hd[L2];
@@ -128,9 +105,9 @@ module kpb_window_sums #(
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Stage 2: x^2 resolved
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Stage 2, x^2 resolved
+  // ==========================================================================
   logic [18:0] r2_x2 [2];
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,8 +119,8 @@ module kpb_window_sums #(
     end
   end
 
-  // Booth digits of the stage-3 samples, recoded in stage 2 (x^3 = x^2*x per
-  // polarization, and v*h for every lag with v recoded)
+  // The stage-3 samples are Booth-recoded one stage early to keep the
+  // recoder off the product path. The v digits serve every lag of v*h.
   logic signed [9:0] x2s [2];
   assign x2s[0] = vd[L2+1];
   assign x2s[1] = hd[L2+1];
@@ -165,11 +142,10 @@ module kpb_window_sums #(
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Stage 3: partial products of x^3 = x^2*x, x^4 = (x^2)^2 and v*h for
-  // every lag, compressed together with the running sums (kpb_segacc); the
-  // closing `first` copies the resolved sums into the holding registers.
-  // ---------------------------------------------------------------------
+  // ==========================================================================
+  // Stage 3, products and running sums
+  // ==========================================================================
+  // Sums wrap when a window runs longer than 256 cycles.
   logic f3_first, f3_valid, f3_unbl;
   assign f3_first = fd_first[L2+2];
   assign f3_valid = fd_valid[L2+2];
@@ -185,12 +161,13 @@ module kpb_window_sums #(
   logic [44:0] r_s4 [2];
   logic [27:0] r_c [NUM_LAGS];
 
-  // window start, one cycle ahead: each accumulator registers its own copy
+  // Window start one cycle early, because each accumulator registers its
+  // own copy.
   logic f2_first;
   assign f2_first = fd_first[L2+1];
 
   for (genvar p = 0; p < 2; p++) begin : g_acc
-    // S1: sum of x
+    // Sum of x
     logic [17:0] a1 [1];
     /* verilator lint_off UNUSEDSIGNAL */
     logic [17:0] fb1;
@@ -199,12 +176,12 @@ module kpb_window_sums #(
     assign a1[0] = 18'(x3s[p]);
     kpb_segacc #(.W(18), .SEG(9), .NR(1)) u_s1 (
       .clk(clk), .rst_n(rst_n), .clr_pre(f2_first), .rows(a1), .fb(fb1), .res(r_s1[p]));
-    // S2: sum of x^2
+    // Sum of x^2
     logic [26:0] a2 [1];
     assign a2[0] = 27'(r2_x2[p]);
     kpb_segacc #(.W(27), .SEG(9), .NR(1)) u_s2 (
       .clk(clk), .rst_n(rst_n), .clr_pre(f2_first), .rows(a2), .fb(fb2), .res(r_s2[p]));
-    // S3: sum of x^2 * x (x signed), the sum compressed in the product tree
+    // Sum of x^2 * x, folded into the product tree
     logic [35:0] fb3;
     logic [35:0] z3 [1];
     logic [35:0] a3 [2];
@@ -214,7 +191,7 @@ module kpb_window_sums #(
       .add(z3), .s(a3[0]), .c(a3[1]));
     kpb_segacc #(.W(36), .SEG(9), .NR(2), .FOLDED(1'b1)) u_s3 (
       .clk(clk), .rst_n(rst_n), .clr_pre(f2_first), .rows(a3), .fb(fb3), .res(r_s3[p]));
-    // S4: sum of (x^2)^2
+    // Sum of (x^2)^2, folded into the squarer
     logic [44:0] fb4;
     logic [44:0] z4 [1];
     logic [44:0] a4 [2];
@@ -225,8 +202,7 @@ module kpb_window_sums #(
   end
 
   for (genvar i = 0; i < NUM_LAGS; i++) begin : g_corr
-    // lag k = i - L2: h[m-k] * v[m] (v Booth-recoded), h[m-k] at tap
-    // L2 + 2 + k = i + 2
+    // Lag k = i - L2 takes h from tap i + 2, across window boundaries.
     logic [27:0] fbc;
     logic [27:0] z [1];
     logic [27:0] ac [2];
@@ -238,6 +214,7 @@ module kpb_window_sums #(
       .clk(clk), .rst_n(rst_n), .clr_pre(f2_first), .rows(ac), .fb(fbc), .res(r_c[i]));
   end
 
+  // Sample counts
   logic [8:0] a_n, a_nv;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,15 +226,16 @@ module kpb_window_sums #(
     end
   end
 
-  // copies of the window start for the holding-register enables
-  // (0: counters and v, 1: h, 2: corr)
+  // Holding-register enables, one copy each for counts and v, h, corr
   logic [2:0] hold_en;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) hold_en <= '0;
     else        hold_en <= {3{f2_first}};
   end
 
-  // holding registers
+  // Holding registers
+  // Reset acts as a window start. The first `first` after reset closes the
+  // cycles since reset, or an empty window in the first cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       n       <= '0;
