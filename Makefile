@@ -1,0 +1,283 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Physical flow of the beam partition and the top
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+NUM_CORES ?= 8
+OPENROAD  ?= openroad
+
+export FLOW_HOME PDK_ROOT
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TMPDIR       := /tmp
+
+BUILD  := $(CURDIR)/build
+STAMPS := $(BUILD)/flow/stamps
+
+rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# ============================================================================
+# Beam partition
+# ============================================================================
+BEAM_CONFIG  := flow/kpb_beam/config.mk
+BEAM_SDC     := flow/kpb_beam/kpb_beam.sdc
+BEAM_WORK    := $(BUILD)/kpb_beam
+BEAM_RESULTS := $(BEAM_WORK)/results/ihp-sg13g2/kpb_beam/base
+BEAM_REPORTS := $(BEAM_WORK)/reports/ihp-sg13g2/kpb_beam/base
+BEAM_LOGS    := $(BEAM_WORK)/logs/ihp-sg13g2/kpb_beam/base
+BEAM_VIEWS   := $(BEAM_WORK)/views
+BEAM_FINAL   := $(BEAM_WORK)/views/final
+
+# BEAM_RTL replaces the file list of the design description, for a
+# stand-in of the partition.
+ifeq ($(origin BEAM_RTL),undefined)
+  BEAM_RTL := $(call rtl_of,designs/kpb_beam.json)
+endif
+
+ORFS_BEAM = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(BEAM_CONFIG) WORK_HOME=$(BEAM_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) KPB_BEAM_RTL="$(abspath $(BEAM_RTL))"
+
+# ============================================================================
+# Top
+# ============================================================================
+TOP_CONFIG  := flow/kpb_top/config.mk
+TOP_SDC     := flow/kpb_top/kpb_top.sdc
+TOP_WORK    := $(BUILD)/kpb_top
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/kpb_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/kpb_top/base
+
+ifeq ($(origin TOP_RTL),undefined)
+  TOP_RTL := $(call rtl_of,design.json)
+endif
+
+ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) KPB_TOP_RTL="$(abspath $(TOP_RTL))" KPB_BEAM_VIEWS=$(BEAM_VIEWS) \
+  KPB_BEAM_LEF=$(BEAM_RESULTS)/kpb_beam.lef
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a stage runs again on new content, never on a new file date.
+define stamp
+	@mkdir -p $(@D)
+	@test -n "$(strip $(1))" || { echo "$(@F): no inputs"; exit 1; }
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/beam-synth.sum: FORCE
+	$(call stamp,$(BEAM_RTL) $(BEAM_CONFIG) $(BEAM_SDC) flow/common/cell_count.tcl)
+
+$(STAMPS)/beam-floorplan.sum: $(STAMPS)/beam-synth.sum FORCE
+	$(call stamp,$< flow/kpb_beam/floorplan.tcl flow/kpb_beam/pins.tcl flow/kpb_beam/macros.tcl \
+	  flow/kpb_beam/pdn.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
+	  flow/common/tapcell.tcl flow/common/scan_replace.tcl)
+
+$(STAMPS)/beam-gplace.sum: $(STAMPS)/beam-floorplan.sum FORCE
+	$(call stamp,$< flow/common/scan_stitch.tcl flow/common/supplies.tcl)
+
+$(STAMPS)/beam-place.sum: $(STAMPS)/beam-gplace.sum FORCE
+	$(call stamp,$< flow/common/repair.tcl)
+
+$(STAMPS)/beam-abstract.sum: $(STAMPS)/beam-place.sum FORCE
+	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl)
+
+$(STAMPS)/beam-cts.sum: $(STAMPS)/beam-place.sum FORCE
+	$(call stamp,$< flow/kpb_beam/route.mk flow/common/cts.tcl)
+
+$(STAMPS)/beam-route.sum: $(STAMPS)/beam-cts.sum FORCE
+	$(call stamp,$<)
+
+$(STAMPS)/beam-final.sum: $(STAMPS)/beam-route.sum FORCE
+	$(call stamp,$<)
+
+$(STAMPS)/beam-abstract-final.sum: $(STAMPS)/beam-final.sum FORCE
+	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl)
+
+$(STAMPS)/top-synth.sum: $(STAMPS)/beam-abstract.sum FORCE
+	$(call stamp,$< $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) flow/common/cell_count.tcl)
+
+$(STAMPS)/top-floorplan.sum: $(STAMPS)/top-synth.sum FORCE
+	$(call stamp,$< flow/kpb_top/floorplan.tcl flow/kpb_top/pins.tcl flow/kpb_top/macros.tcl \
+	  flow/kpb_top/pdn.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
+	  flow/common/tapcell.tcl flow/common/scan_replace.tcl)
+
+$(STAMPS)/top-place.sum: $(STAMPS)/top-floorplan.sum FORCE
+	$(call stamp,$< flow/common/scan_stitch.tcl flow/common/supplies.tcl flow/common/repair.tcl)
+
+# ============================================================================
+# Beam stages
+# ============================================================================
+.PHONY: beam-synth beam-floorplan beam-place beam-abstract
+.PHONY: beam-cts beam-grt beam-route beam-final beam-abstract-final
+beam-synth:          $(BEAM_RESULTS)/1_synth.odb
+beam-floorplan:      $(BEAM_RESULTS)/2_floorplan.odb
+beam-place:          $(BEAM_RESULTS)/3_place.odb
+beam-abstract:       $(BEAM_VIEWS)/kpb_beam_slow.lib
+beam-cts:            $(BEAM_RESULTS)/4_cts.odb
+beam-grt:            $(BEAM_RESULTS)/5_1_grt.odb
+beam-route:          $(BEAM_RESULTS)/5_route.odb
+beam-final:          $(BEAM_RESULTS)/6_final.gds $(BEAM_FINAL)/kpb_beam_slow.lib
+beam-abstract-final: $(BEAM_FINAL)/kpb_beam_slow.lib
+
+$(BEAM_RESULTS)/1_synth.odb: $(STAMPS)/beam-synth.sum
+	$(ORFS_BEAM) clean_synth
+	$(ORFS_BEAM) synth
+
+$(BEAM_RESULTS)/2_floorplan.odb: $(BEAM_RESULTS)/1_synth.odb $(STAMPS)/beam-floorplan.sum
+	$(ORFS_BEAM) do-floorplan
+
+$(BEAM_RESULTS)/3_3_place_gp.odb: $(BEAM_RESULTS)/2_floorplan.odb $(STAMPS)/beam-gplace.sum
+	$(ORFS_BEAM) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(BEAM_RESULTS)/3_place.odb: $(BEAM_RESULTS)/3_3_place_gp.odb $(STAMPS)/beam-place.sum
+	$(ORFS_BEAM) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_BEAM) elapsed | tee $(BEAM_REPORTS)/elapsed.txt
+
+# Views come from the placed database, one corner per session.
+$(BEAM_VIEWS)/kpb_beam_slow.lib: $(BEAM_RESULTS)/3_place.odb $(STAMPS)/beam-abstract.sum
+	@mkdir -p $(BEAM_VIEWS)
+	for corner in fast typ slow; do \
+	  env KPB_ODB=$(BEAM_RESULTS)/3_place.odb KPB_SDC_FILE=$(CURDIR)/$(BEAM_SDC) \
+	    KPB_CORNER=$$corner KPB_VIEW_LIB=$(BEAM_VIEWS)/kpb_beam_$$corner.lib \
+	    $$( [ $$corner = slow ] && echo KPB_VIEW_LEF=$(BEAM_RESULTS)/kpb_beam.lef ) \
+	    DESIGN_NAME=kpb_beam \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/abstract.tcl \
+	    > $(BEAM_LOGS)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(BEAM_LOGS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# Global routing is a target of its own, so that its overflow and
+# congestion can be judged before the detailed router is started.
+$(BEAM_RESULTS)/4_cts.odb: $(BEAM_RESULTS)/3_place.odb $(STAMPS)/beam-cts.sum
+	$(ORFS_BEAM) do-cts
+
+$(BEAM_RESULTS)/5_1_grt.odb: $(BEAM_RESULTS)/4_cts.odb $(STAMPS)/beam-route.sum
+	$(ORFS_BEAM) do-5_1_grt
+
+$(BEAM_RESULTS)/5_route.odb: $(BEAM_RESULTS)/5_1_grt.odb
+	$(ORFS_BEAM) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BEAM_RESULTS)/6_final.odb: $(BEAM_RESULTS)/5_route.odb $(STAMPS)/beam-final.sum
+	$(ORFS_BEAM) do-finish
+
+$(BEAM_RESULTS)/6_final.gds: $(BEAM_RESULTS)/6_final.odb
+	$(ORFS_BEAM) do-gds
+	$(ORFS_BEAM) elapsed | tee $(BEAM_REPORTS)/elapsed.txt
+
+# Routed views are read with the extracted parasitics and a propagated
+# clock, one corner per session.
+$(BEAM_FINAL)/kpb_beam_slow.lib: $(BEAM_RESULTS)/6_final.odb $(STAMPS)/beam-abstract-final.sum
+	@mkdir -p $(BEAM_FINAL)
+	for corner in fast typ slow; do \
+	  env KPB_ODB=$(BEAM_RESULTS)/6_final.odb KPB_SDC_FILE=$(CURDIR)/$(BEAM_SDC) \
+	    KPB_SPEF=$(BEAM_RESULTS)/6_final.spef KPB_PROPAGATED=1 \
+	    KPB_CORNER=$$corner KPB_VIEW_LIB=$(BEAM_FINAL)/kpb_beam_$$corner.lib \
+	    $$( [ $$corner = slow ] && echo KPB_VIEW_LEF=$(BEAM_FINAL)/kpb_beam.lef ) \
+	    DESIGN_NAME=kpb_beam \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/abstract.tcl \
+	    > $(BEAM_LOGS)/abstract_final_$$corner.log 2>&1 \
+	    || { tail -20 $(BEAM_LOGS)/abstract_final_$$corner.log; exit 1; }; \
+	done
+
+# ============================================================================
+# Top stages
+# ============================================================================
+.PHONY: top-synth top-floorplan top-place
+top-synth:     $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place:     $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/1_synth.odb: $(BEAM_VIEWS)/kpb_beam_slow.lib $(STAMPS)/top-synth.sum
+	$(ORFS_TOP) clean_synth
+	$(ORFS_TOP) synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-floorplan.sum
+	$(ORFS_TOP) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-place.sum
+	$(ORFS_TOP) do-place
+	$(ORFS_TOP) elapsed | tee $(TOP_REPORTS)/elapsed.txt
+
+# ============================================================================
+# Checks
+# ============================================================================
+# ci-flow takes the partition through global placement and fails on an
+# unconstrained endpoint, an SDC object that matches nothing, an illegal
+# macro or an unconnected supply, in every mode.
+.PHONY: ci-flow check-floorplan check-floorplan-selftest ci
+ci-flow: $(BEAM_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(BEAM_REPORTS)
+	for mode in flow func shift; do \
+	  log=$(BEAM_LOGS)/check_flow_$$mode.log; \
+	  env KPB_ODB=$< KPB_SDC_FILE=$(CURDIR)/$(BEAM_SDC) KPB_REPORTS=$(BEAM_REPORTS) \
+	    $$( [ $$mode = flow ] || echo SIGNOFF_MODE=$$mode ) \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/check_flow.tcl > $$log 2>&1 \
+	    || { grep -E "FAIL|Error|ERROR" $$log; echo "ci-flow: mode $$mode failed"; exit 1; }; \
+	  if grep -E "STA-[0-9]+\].*(not found|no valid objects)" $$log; then \
+	    echo "ci-flow: constraints of mode $$mode match nothing"; exit 1; \
+	  fi; \
+	  grep "FLOW CHECK PASS" $$log | sed "s/^/$$mode: /"; \
+	done
+	@if grep -hE "STA-[0-9]+\].*(not found|no valid objects)" $(BEAM_LOGS)/1_synth.log $(BEAM_LOGS)/2_1_floorplan.log; then \
+	  echo "ci-flow: the flow's SDC matches nothing"; exit 1; fi
+	@if grep -hE "\[ERROR|Placement violations [1-9]" $(BEAM_LOGS)/[23]_*.log; then \
+	  echo "ci-flow: the flow logs report errors"; exit 1; fi
+	@echo "ci-flow: PASS"
+
+check-floorplan: $(BEAM_RESULTS)/3_place.odb
+	KPB_ODB=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# The check must fail when told that busy belongs on the west edge.
+check-floorplan-selftest: $(BEAM_RESULTS)/3_place.odb
+	@if CHECK_FLOORPLAN_SIDES="busy=west" KPB_ODB=$< $(OPENROAD) -exit -no_init \
+	    scripts/check_floorplan.tcl > $(BEAM_LOGS)/check_floorplan_selftest.log 2>&1; then \
+	  echo "check-floorplan-selftest: the check passed a wrong pin edge"; exit 1; fi
+	@grep -q "pin busy is on the east edge, not west" $(BEAM_LOGS)/check_floorplan_selftest.log \
+	  || { echo "check-floorplan-selftest: the check failed for another reason"; \
+	       cat $(BEAM_LOGS)/check_floorplan_selftest.log; exit 1; }
+	@echo "check-floorplan-selftest: PASS (the wrong edge was caught)"
+
+# ============================================================================
+# Verification
+# ============================================================================
+# Each sign-off run gets a folder of its own, since a run empties its folder.
+SIGNOFF_CORES ?= 6
+SIGNOFF_OUT   := $(BUILD)/signoff
+
+.PHONY: bench mutants xcheck unit-tests early ci
+bench:
+	signoff run signoff/kpb_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/kpb_top.bench
+	signoff run signoff/kpb_beam.toml --only lock,design,bench --out $(SIGNOFF_OUT)/kpb_beam.bench
+
+mutants:
+	signoff run signoff/kpb_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kpb_top.mutants
+
+# The four-state check must also fail once on a design left out of reset.
+xcheck:
+	bash tests/xcheck/run.sh
+	bash tests/xcheck/run.sh --expect-fail +no_reset
+
+unit-tests:
+	bash tests/unit/run.sh
+
+early: $(BEAM_RESULTS)/3_place.odb $(TOP_RESULTS)/1_synth.odb
+	signoff run signoff/kpb_beam.toml --early $(BEAM_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/kpb_beam.early
+	signoff run signoff/kpb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/kpb_top.early
+
+ci: bench mutants xcheck unit-tests ci-flow check-floorplan check-floorplan-selftest early
