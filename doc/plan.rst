@@ -709,7 +709,7 @@ buffers from mapping left out of the count) gave the counts below. Each pair
 of lags costs about 1,800 cells in a partition, so ``NUM_LAGS`` is set to 3,
 the count that brings the total nearest the 82,000 cells of the estimate.
 The figures are from runs ``beam-place-a``, ``beam-place-b`` and
-``top-place-b`` (see runs/).
+``top-place-c`` (see runs/).
 
 .. list-table:: Synthesized cells
    :header-rows: 1
@@ -728,14 +728,14 @@ The figures are from runs ``beam-place-a``, ``beam-place-b`` and
      - 326,510
    * - ``kpb_top``, own cells
      - 3
-     - 13,735
-     - 258,322
+     - 14,183
+     - 281,662
    * - Total, four partitions and the top
      - 3
-     - 107,823
+     - 108,271
      -
 
-The total is 31% above the estimate, because the exact moment and kurtosis
+The total is 32% above the estimate, because the exact moment and kurtosis
 datapaths need more small cells than planned. The cell area of a partition
 is 5% below the planned 342,000 µm².
 

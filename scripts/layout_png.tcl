@@ -7,7 +7,7 @@
 read_db $::env(KPB_ODB)
 
 set drawing {
-  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -18,6 +18,7 @@ set drawing {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/Fill cell" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution [expr {$height / 900.0}] $::env(KPB_PNG)
+  set pixels [expr {[info exists ::env(KPB_PIXELS)] ? $::env(KPB_PIXELS) : 900}]
+  save_image -resolution [expr {$width / double($pixels)}] $::env(KPB_PNG)
 }
 gui::show $drawing false

@@ -1,0 +1,77 @@
+===========
+KPB runs
+===========
+
+1 Run table
+===========
+
+Each row is one run of the flow that decided something. Setup figures are at
+the slow corner (1.08 V, 125 C) with 5% OCV and the setup uncertainty, from
+the flow's own report of the stage reached. Hold at placement is with ideal
+clocks and is repaired after the clock tree. Utilization is standard cells
+and macros over the core, without fill.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``beam-place-a``
+     - ``kpb_beam``, 5 lags
+     - detailed placement
+     - −0.044
+     - −0.088
+     - −0.609 ns
+     - not run
+     - not run
+     - core 1527 × 767 µm, 48.6%
+   * - ``top-place-a``
+     - ``kpb_top``
+     - detailed placement
+     - −0.313
+     - −1.922
+     - −0.507 ns
+     - not run
+     - not run
+     - die 5310 × 3319 µm
+   * - ``beam-place-b``
+     - ``kpb_beam``, 3 lags
+     - detailed placement
+     - −0.02
+     - −0.02
+     - 84 endpoints
+     - not run
+     - not run
+     - core 2256 × 491 µm, 48.9%
+   * - ``top-place-b``
+     - ``kpb_top``
+     - detailed placement
+     - −1.20
+     - −17.37
+     - not read
+     - not run
+     - not run
+     - die 3544 × 2215 µm
+   * - ``top-place-c``
+     - ``kpb_top``
+     - detailed placement
+     - −0.17
+     - −0.22
+     - 511 endpoints
+     - not run
+     - not run
+     - die 3544 × 2215 µm
+
+2 Records
+=========
+
+* ``first_synthesis.rst``: cell counts and the lag count.
+* ``outline.rst``: the partition's shape taken from the die's aspect.
+* ``top_placement.rst``: the two top-level timing limits and their fixes.
