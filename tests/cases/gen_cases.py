@@ -66,12 +66,9 @@ def h_fourth_moment(words, first, last, amp, dc_h):
 
 
 def full_segment_window(run, beam, m, amp, tail=8):
-    """Noise of window m on one beam whose H fourth-moment sum has bits 17 to 9 set.
-
-    The last samples of the window are zero, so that the segmented sum holds
-    no saved carry when the window closes and its second segment is all
-    ones. The noise level amp is restored after the window.
-    """
+    """Noise of window m on one beam whose H fourth-moment sum has bits 17 to 9 set."""
+    # The window ends in zeros to leave no saved carry in the segmented sum
+    # at the close, with its second segment all ones.
     first, last = drive_range(run, m)
     words = noise_words(run.stim.seeds[beam], last)
     for level in range(amp, amp // 2, -1):
@@ -171,7 +168,7 @@ def workload():
 def guards():
     run = Run("guards", [0x9E3779B9, 0x7F4A7C15, 0x85EBCA6B, 0xC2B2AE35], NUM_LAGS)
     # Pauses let the tracker learn a pulse, so the cycle at which detection
-    # stops moves with the tracker-to-compare lag. Only the specified lag
+    # stops moves with the tracker-to-compare lag. Only the lag of the design
     # (BG of the cycle before S16) is accepted in this run.
     run.bg_lags = (2,)
     stim = run.stim
@@ -196,15 +193,15 @@ def guards():
     stim.add_pulse(w(11) + 100, 40, ALL, 400)
     stim.add_pulse(w(12) + 60, 10, 0x8, 450)
 
-    # queue overflow: eight separate runs inside one read delay
+    # queue overflow with eight separate runs inside one read delay
     run.configure(delay=255, pre=0, post=8)
     run.apply(w(14) + 145)
     for k in range(8):
         stim.add_pulse(w(17) + 20 + 30 * k, 2, ALL, 450)
     run.snapshot(w(17) + 180)
 
-    # PRE raised between two runs: the second interval starts before the
-    # first one and the queued interval grows at both ends
+    # PRE raised between two runs, so that the second interval starts before
+    # the first one and the queued interval grows at both ends
     run.configure(pre=10, post=100)
     run.apply(w(19) + 40)
     stim.add_pulse(w(20) + 150, 4, ALL, 450)
@@ -287,7 +284,7 @@ def kurtosis():
         for k in range(5):
             stim.add_pulse(first + 25 + 47 * k, 1, 0x8, 110)
 
-    # saturation on beam 1: raise the noise in steps the tracker can follow
+    # saturation on beam 1, noise raised in steps the tracker can follow
     amp = 40
     step_at = drive_range(run, 3)[0]
     while amp < 1000:
@@ -448,9 +445,9 @@ def resets():
     run.read(unwritten, 0)
     run.read(REG["STATUS"], 0, STATUS_SMP_RESET)
 
-    # sample reset at its shortest through each phase of an apply, a
-    # snapshot and a bank read; the applied configuration returns to reset
-    # values and the shadows stay
+    # Sample reset at its shortest through each phase of an apply, a snapshot
+    # and a bank read. The applied configuration returns to reset values and
+    # the shadows stay.
     for k in range(6):
         at = run.soon(40 + 2 * k)
         run.wait_smp(at)
@@ -485,8 +482,8 @@ def resets():
     read_defaults(run)
     run.snapshot(run.soon(180))
 
-    # hresetn cuts an apply of a new configuration: the sample domain keeps
-    # the old one or takes the whole new one
+    # hresetn cuts an apply of a new configuration. The sample domain must
+    # keep the old one or take the whole new one.
     run.configure(delay=200, pre=100, post=30, thresh=48, blank_max=250, pause=10)
     change = run.torn_apply(run.soon(40), delay_ps=41000)
     for k in range(3):
@@ -497,7 +494,7 @@ def resets():
 
 
 # ----------------------------------------------------------------------------
-# AHB-Lite slave: registers, responses, bursts, waits, interrupts
+# AHB-Lite registers, responses, bursts, waits and interrupts
 # ----------------------------------------------------------------------------
 UNMAPPED = (0x0018, 0x001C, 0x0058, 0x00FC, 0x0140, 0x01FC, 0x0200, 0x1000, 0x1FFC, 0x4000, 0xFFFC)
 READ_ONLY = (REG["ID"], REG["STATUS"], 0x0100, 0x0114, 0x0128, 0x013C, 0x2000, 0x2804, 0x3FFC)
@@ -582,7 +579,7 @@ def ahb():
             run.write_reg(name, getattr(defaults, SHADOW[name][0]))
     run.shadow = defaults.copy(delay=100)
 
-    # bursts: INCR4 and WRAP4 reads, INCR with BUSY beats, an ERROR beat
+    # INCR4 and WRAP4 reads, INCR with BUSY beats, an ERROR beat
     run.seq([rd(0x0020, 100, burst=BURST_INCR4), rd(0x0024, 64, burst=BURST_INCR4, trans=TRANS_SEQ),
              rd(0x0028, 128, burst=BURST_INCR4, trans=TRANS_SEQ), rd(0x002C, 64, burst=BURST_INCR4, trans=TRANS_SEQ)])
     run.seq([rd(0x0028, 128, burst=BURST_WRAP4), rd(0x002C, 64, burst=BURST_WRAP4, trans=TRANS_SEQ),
@@ -600,7 +597,7 @@ def ahb():
              Transfer(KIND_IDLE, 0x0014), wr(REG["PAUSE"], 33), rd(REG["PAUSE"], 33),
              wr(REG["PAUSE"], 64), rd(REG["PAUSE"], 64), Transfer(KIND_IDLE, 0x0020, gap=2)])
 
-    # interrupt status: set, enable, clear, no clear on zero
+    # interrupt set, enable and clear, no clear on zero
     run.write(REG["INT_ENABLE"], INT_APPLIED)
     run.apply(w(8) + 30)
     expect_int(run, INT_APPLIED)
@@ -621,8 +618,8 @@ def ahb():
     run.op(OP_STORM, 48, payload=[(REG["INT_STATUS"] << 32) | INT_APPLIED, 1])
     expect_int(run, 0)
 
-    # apply while an apply is in flight, and shadow writes in each cycle
-    # of the handshake: the copy must hold the old value
+    # Apply while an apply is in flight, and shadow writes in each cycle of
+    # the handshake. The copy must hold the old value.
     run.wait_smp(w(11) + 20)
     run.seq([wr(REG["APPLY"], 1), wr(REG["APPLY"], 1)])
     run.poll(REG["STATUS"], STATUS_APPLY, 0, deadline=w(12) - 12)
@@ -642,8 +639,9 @@ def ahb():
     run.read(REG["STATUS"], 0, 0xF)
 
     # Before the first swap bank 0 is both the readout and the active bank.
-    # Slots whose windows are all decided no longer change, so they are read
-    # here: waits inside pipelined pairs, high half first, another beam between.
+    # Slots whose windows are all decided no longer change and are read here,
+    # with waits inside pipelined pairs, the high half first and another beam
+    # between.
     bw = run.bank_word
     run.seq([rd(bank_addr(3, 40, 0), bw(3, 0, 40, 0)), rd(bank_addr(3, 40, 1), bw(3, 0, 40, 1)),
              rd(bank_addr(2, 40, 1), bw(2, 0, 40, 1)), rd(bank_addr(2, 41, 0), bw(2, 0, 41, 0), size=0),
@@ -788,7 +786,7 @@ def standby():
     for beam in range(4):
         run.bank_dump(beam, 1, first=32 * beam, count=32)
 
-    # back from standby: first samples take the steady-state path
+    # back from standby, first samples on the steady-state path
     back = run.soon(77)
     stim.set_noise(back, ALL, 40)
     stim.set_valid(back, ALL, MODE_VALID)
@@ -800,7 +798,8 @@ def standby():
     quiet = drive_range(run, last + 1)[0] + 40
     stim.set_valid(quiet, ALL, MODE_IDLE)
     stim.set_noise(quiet, ALL, 0)
-    # hresetn while the swap event crosses: the event is lost, the banks swap
+    # hresetn while the swap event crosses. The event is lost and the banks
+    # still swap.
     swap3 = run.swap_cycle(2)
     run.wait_strobe(swap3, swap3 - int(run.clock) + 1000)
     run.h_reset(4, delay_ps=2000)
@@ -882,7 +881,7 @@ def delay():
 
 
 # ----------------------------------------------------------------------------
-# test_mode: gates open, reset synchronizers bypassed
+# test_mode with gates open and reset synchronizers bypassed
 # ----------------------------------------------------------------------------
 def testmode():
     run = Run("testmode", [0x1F83D9AB, 0x5BE0CD19, 0x428A2F98, 0x71374491], NUM_LAGS)

@@ -1,24 +1,11 @@
 #!/usr/bin/env python3
-"""Vectors for the kpb_kurtosis unit test (tests/unit/kurtosis_tb.sv).
+# ----------------------------------------------------------------------------
+# gen_kurtosis.py
+# Vector generator for the kpb_kurtosis unit test
+# ----------------------------------------------------------------------------
 
-Writes tests/cases/kurtosis_vectors.txt: a header line, then one vector per
-line, hexadecimal fields (signed fields in two's complement of their width):
+"""Vectors for the kpb_kurtosis unit test."""
 
-  n v_s1 v_s2 v_s3 v_s4 h_s1 h_s2 h_s3 h_s4 k_lo k_hi a_min n_min pass
-
-pass is the exact integer formula of doc/plan.rst 4.11:
-  A = N*S2 - S1^2
-  B = N^3*S4 - 4*N^2*S1*S3 + 6*N*S1^2*S2 - 3*S1^4
-  pol = A >= max(a_min,1) and k_lo*A^2 <= 4096*B <= k_hi*A^2
-  pass = N >= n_min and pol(V) and pol(H)
-
-Classes: (a) random consistent windows (256 samples in [-512, 511], blanked
-or invalid samples as 0 and left out of N), with several distributions;
-(b) constant, saturated, two-level, Gaussian-like and pulsed-sine windows, with
-k_lo/k_hi at, and one either side of, the window's own 4096*B/A^2 so that the
-equality edges are hit; (c) random raw operands over the full port widths
-(inconsistent inputs, N up to 511).
-"""
 import argparse
 import math
 import os
@@ -55,7 +42,7 @@ def clip(x):
 
 
 def kurt4096(n, sums):
-    """floor and ceil of 4096*B/A^2, or None when A <= 0."""
+    """Floor and ceiling of 4096*B/A^2, or None when A <= 0."""
     a, b = pol_ab(n, *sums)
     if a <= 0:
         return None
@@ -70,7 +57,7 @@ def k16(x):
 
 
 def gen_samples(rng, kind, mask):
-    """256 samples of one polarization; mask[i] False -> sample is 0."""
+    """256 samples of one polarization, zero where mask is False."""
     xs = []
     if kind == "uniform":
         xs = [rng.randint(-512, 511) for _ in range(256)]
@@ -149,7 +136,7 @@ def choose_bounds(rng, n, vs, hs):
     cands = [k for k in (kv, kh) if k is not None]
     mode = rng.random()
     if len(cands) == 2 and mode < 0.5:
-        # both polarizations inside unless the edge offset pushes one out
+        # Both polarizations inside unless the offset pushes one out
         k_lo = k16(min(cands[0][0], cands[1][0]) + rng.choice([-1, 0, 0, 1, -rng.randint(0, 3000)]))
         k_hi = k16(max(cands[0][1], cands[1][1]) + rng.choice([-1, 0, 0, 1, rng.randint(0, 3000)]))
     elif cands and mode < 0.7:
@@ -194,7 +181,7 @@ def vec_window(rng):
 
 
 def vec_equal(rng):
-    """Balanced +-a on m of N samples: 4096*B/A^2 = 4096*N/m, often an integer."""
+    """Balanced +-a on m of N samples, where 4096*B/A^2 = 4096*N/m."""
     n = rng.randint(1, 256)
     def one():
         m = rng.choice([x for x in range(2, n + 1, 2)] or [0])
@@ -279,8 +266,7 @@ def passing_window(rng):
 
 
 def bad_c_sums(rng, n, k_lo, k_hi):
-    """Inconsistent sums with A >= 1 but C = N*S4 - 4*S1*S3 + 3*S2^2 <= 0, so
-    that B = N^2*C - 3*A^2 < 0 and the polarization fails. None if not found."""
+    """Inconsistent sums with A >= 1 and C <= 0, or None if none is found."""
     for _ in range(50):
         s2 = rng.getrandbits(rng.randint(1, 27))
         lim = math.isqrt(max(0, n * s2 - 1))
@@ -374,7 +360,7 @@ def main():
         check_ranges(v)
         vecs.append(v)
     npass = sum(golden(v) for v in vecs)
-    # edge coverage: 4096*B == k*A^2 exactly, and k one off it, with A >= 1
+    # Bounds on or one off 4096*B/A^2
     eq = near = 0
     for v in vecs:
         for p in ("v", "h"):

@@ -1,8 +1,8 @@
-// Unit test of kpb_kurtosis against tests/cases/kurtosis_vectors.txt
-// (written by tests/unit/gen_kurtosis.py with the exact integer formula).
-// Checks pass, one done pulse per start, done within 150 cycles, and that
-// pass holds its value until the next start. Random idle gaps between tests,
-// and an occasional start that restarts a test in progress.
+// ----------------------------------------------------------------------------
+// kurtosis_tb.sv
+// Unit testbench for kpb_kurtosis
+// ----------------------------------------------------------------------------
+
 `timescale 1ns / 1ps
 module kurtosis_tb;
   logic               clk = 1'b0;
@@ -46,7 +46,7 @@ module kurtosis_tb;
     int lat;
     int ndone;
     logic got;
-    // occasionally start a dummy test with other operands and restart it
+    // Occasional restart with other operands
     if ($urandom_range(0, 49) == 0) begin
       n = ~n;
       @(negedge clk) start = 1'b1;
@@ -81,7 +81,7 @@ module kurtosis_tb;
       $display("FAIL vec %0d: pass %b expected %b (%s)", idx, got, exp, line);
       nfail++;
     end
-    // pass held, no second done until the next start
+    // pass held, no second done
     repeat ($urandom_range(1, 8)) begin
       @(negedge clk);
       if (done || pass !== got) begin

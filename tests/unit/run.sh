@@ -1,10 +1,8 @@
 #!/bin/bash
-# Unit tests of the partition datapath (kpb_kurtosis, kpb_window_sums) with
-# Verilator. Builds in build/dp/, exits non-zero on any mismatch.
-#   tests/unit/run.sh            all tests
-#   tests/unit/run.sh kurtosis   only kpb_kurtosis
-#   tests/unit/run.sh window     only kpb_window_sums
-#   tests/unit/run.sh icarus     short four-state runs of both (Icarus)
+# ----------------------------------------------------------------------------
+# run.sh
+# Datapath unit tests with Verilator and Icarus
+# ----------------------------------------------------------------------------
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 B=build/dp
@@ -34,6 +32,7 @@ run_sim() {  # log cmd...
   fi
 }
 
+# kpb_kurtosis
 if [ "$what" = all ] || [ "$what" = kurtosis ]; then
   python3 tests/unit/gen_kurtosis.py --seed 1 --count 8000
   verilator $VFLAGS --top-module kurtosis_tb -Mdir $B/kurt -o kurt_tb \
@@ -43,6 +42,7 @@ if [ "$what" = all ] || [ "$what" = kurtosis ]; then
   count $B/kurt.log kurtosis
 fi
 
+# kpb_window_sums
 if [ "$what" = all ] || [ "$what" = window ]; then
   WS="rtl/kpb_window_sums.sv rtl/kpb_csbooth.sv rtl/kpb_booth_enc.sv rtl/kpb_cssq.sv rtl/kpb_csa_tree.sv rtl/kpb_segacc.sv"
   for L in 3 5 7; do
@@ -55,8 +55,9 @@ if [ "$what" = all ] || [ "$what" = window ]; then
   done
 fi
 
+# Short four-state runs on Icarus
 if [ "$what" = all ] || [ "$what" = icarus ]; then
-  # four-state: X on any checked output counts as a mismatch
+  # An X on any checked output counts as a mismatch.
   [ -f tests/cases/kurtosis_vectors.txt ] || python3 tests/unit/gen_kurtosis.py --seed 1 --count 8000
   mkdir -p $B/iv
   head -400 tests/cases/kurtosis_vectors.txt > $B/iv/kurtosis_vectors.txt

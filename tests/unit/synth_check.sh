@@ -1,8 +1,8 @@
 #!/bin/bash
-# Synthesis and timing check of the datapath modules (kpb_kurtosis,
-# kpb_window_sums). ABC mapping: plain (no buffering), area (the project's
-# flow setting, ORFS abc_area.script), speed (ORFS-like speed script).
-# Reports and netlists in build/dp/synth/.
+# ----------------------------------------------------------------------------
+# synth_check.sh
+# Synthesis and timing check of the datapath
+# ----------------------------------------------------------------------------
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 OUT=build/dp/synth
@@ -24,6 +24,8 @@ run() {  # top "srcs" mode [params] [tag suffix]
 }
 KURT="rtl/kpb_kurtosis.sv rtl/kpb_kmul.sv rtl/kpb_csbooth.sv rtl/kpb_booth_enc.sv rtl/kpb_csa_tree.sv"
 WS="rtl/kpb_window_sums.sv rtl/kpb_csbooth.sv rtl/kpb_booth_enc.sv rtl/kpb_cssq.sv rtl/kpb_csa_tree.sv rtl/kpb_segacc.sv"
+# ABC mapping: plain without buffering, area with the flow's own
+# abc_area.script, speed with an ORFS-like speed script
 for mode in plain area speed; do
   run kpb_kurtosis "$KURT" $mode
   run kpb_window_sums "$WS" $mode "-G NUM_LAGS=5" _L5

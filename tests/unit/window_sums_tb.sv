@@ -1,10 +1,8 @@
-// Unit test of kpb_window_sums against a behavioral golden model in this
-// bench: random v/h streams with random valid/unblanked (and blanked samples
-// as 0, plus a phase with nonzero values on blanked cycles, which the module
-// must sum as given), periodic first every 256 cycles with resynchronizations
-// (early, late, back-to-back firsts), a reset in mid-run. Every load is
-// checked: its cycle (LOAD_LAT after the closing first), all sums, and that
-// the holding registers stay unchanged between loads.
+// ----------------------------------------------------------------------------
+// window_sums_tb.sv
+// Unit testbench for kpb_window_sums
+// ----------------------------------------------------------------------------
+
 `timescale 1ns / 1ps
 module window_sums_tb #(
   parameter int NUM_LAGS = 5,
@@ -30,17 +28,17 @@ module window_sums_tb #(
 
   always #3.676 clk = ~clk;
 
-  // recorded stream, indexed by cycle (inputs of cycle c are taken at the
-  // edge that ends cycle c)
+  // Recorded stream, indexed by cycle. The inputs of cycle c are taken at
+  // the edge that ends cycle c.
   int   rv [CYCLES], rh [CYCLES];
   bit   rval [CYCLES], runb [CYCLES];
   int   epoch;        // first cycle after the last reset release
 
-  // pending windows (closed, load not yet seen): start, end, load cycle
+  // Closed windows awaiting load
   int   pend_ws [$], pend_we [$], pend_due [$];
   int   ws;
 
-  // outputs captured at the last load, for the hold check
+  // Outputs at the last load
   logic [511:0] held;
   logic         have_held;
   int   nload, nfail, nshort, nlong, nchk, nreset;
@@ -95,7 +93,7 @@ module window_sums_tb #(
     nchk++;
   endtask
 
-  // stimulus state
+  // Stimulus state
   int  phase;       // cycles until the next periodic first
   int  blank_run, inval_run;
   bit  dirty;       // nonzero values on blanked cycles in this phase
@@ -130,7 +128,7 @@ module window_sums_tb #(
     dirty = 1'b0;
     for (int c = 0; c < CYCLES; c++) begin
       @(negedge clk);
-      // ---- reset in mid-run: rst_n low for 4..10 cycles
+      // Reset in mid-run, 4 to 10 cycles
       if (c == rst_at) begin
         int len;
         len = int'($urandom_range(4, 10));
@@ -152,7 +150,7 @@ module window_sums_tb #(
       end
       if (c == 0 || c == rst_at) rst_n = 1'b1;
       if (c == rst_at) rst_at = c + CYCLES / 6 + int'($urandom_range(0, 1000));
-      // ---- outputs of this cycle
+      // Output checks
       if (load === 1'b1) begin
         if (pend_ws.size() == 0) begin
           $display("FAIL unexpected load at cycle %0d", c);
@@ -178,7 +176,7 @@ module window_sums_tb #(
         void'(pend_we.pop_front());
         void'(pend_due.pop_front());
       end
-      // ---- inputs of this cycle
+      // Inputs
       if (c % 5000 == 0) dirty = ($urandom_range(0, 3) == 0);
       if (inval_run > 0) inval_run--;
       else if ($urandom_range(0, 99) == 0) inval_run = int'($urandom_range(1, 40));
@@ -194,7 +192,7 @@ module window_sums_tb #(
         v = '0;
         h = '0;
       end
-      // first: every 256 cycles, with resynchronizations
+      // first every 256 cycles, with resynchronizations
       if (phase == 0) begin
         first = 1'b1;
         case ($urandom_range(0, 39))
@@ -213,7 +211,7 @@ module window_sums_tb #(
       rval[c] = valid;
       runb[c] = unblanked;
       if (first) begin
-        // may be empty (back-to-back firsts, first right after reset)
+        // Window may be empty
         pend_ws.push_back(ws);
         pend_we.push_back(c - 1);
         pend_due.push_back(c + LOAD_LAT);
