@@ -75,3 +75,28 @@ argument was checked with a formal tool.
        accumulator and emits no result, and the first instruction of every
        test clears the accumulator again. Tests start at least 256 cycles
        apart, and the pipeline is flushed while the gate is open in reset.
+
+3 Faults found
+==============
+
+The testbench and its directed checks found the faults below in the RTL.
+Each was fixed at its cause, and the check that found it stays in its run.
+
+.. list-table:: Faults found by the testbench
+   :header-rows: 1
+
+   * - Fault
+     - Found by
+     - Fix
+   * - The window count N included invalid samples, so windows with gaps
+       in their valid samples failed the kurtosis test
+     - ``test=workload``, ``guards``, ``kurtosis``, ``standby`` (bank
+       headers and release counts)
+     - The window sums count a sample as unblanked only when it is also
+       valid
+   * - A lone valid sample reaching a beam in standby stayed in the input
+       stage, because the root gate closed before the partition's ``busy``
+       rose
+     - ``test=standby``, directed probes of the east outputs
+     - The root gate also opens in the cycle after the west input register
+       held a valid sample
