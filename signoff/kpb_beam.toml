@@ -65,3 +65,17 @@ driver = "sg13g2_buf_8"
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10.0
+
+# ============================================================================
+# Test logic
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no clock gate or test logic of its own; the port keeps one pin list for both levels' test controls"
