@@ -240,7 +240,34 @@ def guards():
     run.wait_resets()
     run.read(REG["DELAY"], 60)
     run.snapshot(run.abs_win_start(17) + 180)
-    run.simulate(run.abs_win_start(19))
+
+    # Single-cycle runs load the queue without a following extend, four in
+    # a row so that every slot takes one.
+    w = run.abs_win_start
+    run.configure(delay=250, pre=0, combine=0x2F)
+    run.apply(w(19) + 40)
+    singles = [single_cycle_comb(run, w(m) + 20, run.epoch) for m in (21, 23, 25, 27)]
+
+    # A single-cycle run after POST drops by one less than its distance to
+    # the last run ends exactly one sample past the queued end. Two trials
+    # give that end both parities.
+    for m, post in ((30, 100), (33, 101)):
+        run.configure(post=post)
+        run.apply(w(m - 2) + 40)
+        run.stim.add_pulse(w(m) - 60, 10, 0x3, 400)
+        single = single_cycle_comb(run, w(m) + 20, run.epoch)
+        previous = comb_runs(run, w(m) - 80, w(m) + 10, run.epoch)
+        require(len(previous) == 1, "one detection run ahead of window %d" % m)
+        gap = single - (previous[0][0] + previous[0][1] - 1)
+        run.configure(post=post - (gap - 1))
+        run.apply(w(m - 1) + 40)
+        singles.append(single)
+    run.simulate(w(36))
+
+    later = run.epoch.result
+    require(all(later.det_comb.count(c - run.epoch.e0) == 1 for c in singles), "single-cycle runs")
+    pushed = [t + run.epoch.e0 for t in later.det_comb if w(21) <= t + run.epoch.e0 < w(28)]
+    require(pushed == singles[:4], "four single-cycle runs with no other run between them")
 
     result = run.epochs[0].result
     require(all(len(result.merges[b]) >= 4 for b in range(4)), "full-queue merges")
@@ -354,15 +381,58 @@ def kurtosis():
     stim.set_noise(drive_range(run, 68)[0], ALL, 256)
     stim.set_noise(drive_range(run, 72)[0], ALL, 40)
     full_segment = full_segment_window(run, 3, 69, 256)
+
+    # rare gaps on beam 2 through slot 7, released with N_valid below 256
+    first, _ = drive_range(run, 56)
+    _, last = drive_range(run, 62)
+    stim.set_valid(first, 0x4, MODE_GAPS)
+    stim.set_valid(last + 1, 0x4, MODE_VALID)
     run.wait_smp(w(73) + 210)
     for beam in range(4):
         run.bank_dump(beam, 0, first=8 * 16, count=16)
-    run.simulate(w(80))
+    run.bank_dump(2, 0, first=7 * 16, count=16)
+
+    # Small-signal windows put A between 2^14 and 2^19 over the four beams,
+    # with A_MIN swept across the two lowest. No beam is combined, because
+    # the tracker's BG falls to a few units and detection would be decided
+    # by the BG lag.
+    spoil(run, 88)
+    run.configure(n_min=0, k_lo=0, k_hi=32768, a_min=0, combine=0x10)
+    run.apply(w(88) + 145)
+    for m in (95, 101, 107):
+        spoil(run, m)
+    for m in (88, 95, 101, 107):
+        first = drive_range(run, m + 1)[0]
+        for beam, amp in enumerate((1, 2, 3, 4)):
+            stim.set_noise(first, 1 << beam, amp)
+    for m, a_min in ((95, 16384), (101, 65535), (107, 24000)):
+        run.snapshot(w(m - 1) + 180)
+        run.configure(a_min=a_min)
+        run.apply(w(m) + 145)
+
+    # Samples of +16 and -16 in turn, without noise, give windows with
+    # kurtosis 1.0 whose C is 2^34, so only its middle limbs are set.
+    first = drive_range(run, 113)[0]
+    stim.set_noise(first, ALL, 0)
+    stim.add_pulse(first, 4 * 256, ALL, 16)
+    stim.set_noise(first + 4 * 256, ALL, 40)
+    run.snapshot(w(113) + 180)
+    run.snapshot(w(119) + 180)
+
+    run.simulate(w(121))
 
     result = run.epochs[0].result
     require(all(result.windows[b][m].released for b in range(4) for m in range(64, 72)),
             "full-scale windows released into slot 8")
     require(result.windows[3][69].words[8] == full_segment, "tuned window unblanked")
+    gapped = [result.windows[2][m] for m in range(57, 62)]
+    require(sum(1 for x in gapped if x.released and x.n_valid < 256) >= 3,
+            "gapped windows released with N_valid below 256")
+    small = [result.windows[b][m] for b in range(4) for m in range(90, 112)]
+    require(any(x.passed for x in small) and any(not x.passed for x in small),
+            "small-signal windows both pass and fail")
+    require(all(result.windows[b][m].released for b in range(4) for m in range(115, 117)),
+            "windows of alternating samples released")
     return run
 
 
@@ -656,10 +726,10 @@ def ahb():
 # ----------------------------------------------------------------------------
 # Standby, wake-up, swaps without traffic
 # ----------------------------------------------------------------------------
-def comb_runs(run, first, last):
-    """det_comb runs of epoch 0 between absolute cycles first and last."""
+def comb_runs(run, first, last, epoch=None):
+    """det_comb runs of one epoch between absolute cycles first and last."""
     west = run.stim.render(last + 8)
-    epoch = run.epochs[0]
+    epoch = epoch or run.epochs[0]
     model = EpochModel(west, epoch.e0, last, epoch.changes, run.num_lags, bg_lags=run.bg_lags)
     result = model.run()
     runs = []
@@ -676,12 +746,12 @@ def comb_runs(run, first, last):
     return runs
 
 
-def single_cycle_comb(run, start):
+def single_cycle_comb(run, start, epoch=None):
     """Two strong pulses whose det_out overlap for one cycle (COMBINE.MIN = 2)."""
     length = 10
     run.stim.add_pulse(start, length, 0x1, 400)
     run.stim.add_pulse(start + length + 14, 10, 0x2, 400)
-    runs = comb_runs(run, start - 20, start + 400)
+    runs = comb_runs(run, start - 20, start + 400, epoch)
     if runs != [[runs[0][0], 1]] if runs else True:
         raise ModelError("single-cycle det_comb not formed: %s" % runs)
     return runs[0][0]
