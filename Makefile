@@ -95,10 +95,10 @@ $(STAMPS)/beam-abstract.sum: $(STAMPS)/beam-place.sum FORCE
 	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl)
 
 $(STAMPS)/beam-cts.sum: $(STAMPS)/beam-place.sum FORCE
-	$(call stamp,$< flow/kpb_beam/route.mk flow/common/cts.tcl)
+	$(call stamp,$< flow/kpb_beam/route.mk flow/common/cts.tcl flow/common/corner_rc.tcl)
 
 $(STAMPS)/beam-route.sum: $(STAMPS)/beam-cts.sum FORCE
-	$(call stamp,$<)
+	$(call stamp,$< flow/common/grt.tcl flow/common/port_diodes.tcl)
 
 $(STAMPS)/beam-final.sum: $(STAMPS)/beam-route.sum FORCE
 	$(call stamp,$<)
@@ -252,6 +252,29 @@ check-floorplan-selftest: $(BEAM_RESULTS)/3_place.odb
 	  || { echo "check-floorplan-selftest: the check failed for another reason"; \
 	       cat $(BEAM_LOGS)/check_floorplan_selftest.log; exit 1; }
 	@echo "check-floorplan-selftest: PASS (the wrong edge was caught)"
+
+# Every chain of the placed netlists is flushed in mode shift. The top is
+# simulated with the partition netlist in all four places.
+SCAN_BEAM_ODB ?= $(BEAM_RESULTS)/3_place.odb
+SCAN_TOP_ODB  ?= $(TOP_RESULTS)/3_place.odb
+
+.PHONY: scan-shift scan-shift-selftest
+scan-shift: $(SCAN_BEAM_ODB) $(SCAN_TOP_ODB)
+	scripts/scan_shift.sh kpb_beam $(SCAN_BEAM_ODB)
+	scripts/scan_shift.sh kpb_top $(SCAN_TOP_ODB) $(SCAN_BEAM_ODB)
+
+# The check must fail on a chain that skips a flop and on one stuck at 1.
+scan-shift-selftest: $(SCAN_BEAM_ODB)
+	@mkdir -p $(BUILD)/scan
+	@for fault in skip stuck; do \
+	  log=$(BUILD)/scan/selftest_$$fault.log; \
+	  if SCAN_SHIFT_FAULT=$$fault scripts/scan_shift.sh kpb_beam $(SCAN_BEAM_ODB) > $$log 2>&1; then \
+	    echo "scan-shift-selftest: the check passed a $$fault fault"; exit 1; fi; \
+	  expected=$$( [ $$fault = skip ] && echo "wrong length" || echo "broken" ); \
+	  grep -q "^SCAN SHIFT FAIL" $$log && grep "FAIL, $$expected" $$log \
+	    || { echo "scan-shift-selftest: the $$fault run failed for another reason"; cat $$log; exit 1; }; \
+	done
+	@echo "scan-shift-selftest: PASS (both faults were caught)"
 
 # ============================================================================
 # Verification

@@ -69,9 +69,47 @@ and macros over the core, without fill.
      - not run
      - die 3544 × 2215 µm
 
+   * - ``beam-route-1``
+     - ``kpb_beam``
+     - GDS, sign-off timing
+     - −0.205
+     - not read
+     - −0.195 ns slow, −0.086 ns fast
+     - 0
+     - 0
+     - 52.1%
+   * - ``beam-route-2`` to ``-4``
+     - ``kpb_beam``
+     - GDS, sign-off timing
+     - −0.188, −0.126, −0.099
+     - not read
+     - met
+     - 0
+     - 0
+     - 52.1%
+   * - ``beam-route-final``
+     - ``kpb_beam``
+     - GDS, whole sign-off run
+     - +0.340
+     - 0
+     - +0.249 ns slow, +0.057 ns fast
+     - 0
+     - 0
+     - 52.3%
+
+Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
+parasitics, at the slow corner. Overflow is that of global routing and DRC
+counts the kit's deck (main and extra rules).
+
 2 Records
 =========
 
 * ``first_synthesis.rst``: cell counts and the lag count.
 * ``outline.rst``: the partition's shape taken from the die's aspect.
 * ``top_placement.rst``: the two top-level timing limits and their fixes.
+* ``kpb_beam_density.rst``: placement density judged at global routing.
+* ``kpb_beam_first_route.rst``: what sign-off found on the first route, and
+  the repair margins that followed.
+* ``kpb_beam_corner_rc.rst``: the flow's corners brought to sign-off's
+  extraction.
+* ``kpb_beam_final_route.rst``: the routed partition and its sign-off run.

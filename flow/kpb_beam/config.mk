@@ -95,6 +95,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_RESIZE_TCL        = $(KPB_FLOW)/common/repair.tcl
 
+# Sign-off's slow corner read up to 1.41 times the estimated load on long
+# nets (extraction against the estimate, then its 12% more capacitance),
+# and the worst slew 7% over the limit. Repair here and at global routing
+# keeps 40% of the capacitance limit and 20% of the slew limit in hand.
+export CAP_MARGIN             = 40
+export SLEW_MARGIN            = 20
+
 # ============================================================================
 # Clock tree, routing and finishing
 # ============================================================================
