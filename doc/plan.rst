@@ -411,12 +411,12 @@ in cycle c, the window holds the read-side samples output in cycles c + 2 to
 c + 257. All beams therefore share one time base.
 
 4.10 Moments and cross-correlations
-----------------------------------
+-----------------------------------
 
 For each window and polarization the partition sums x, x², x³ and x⁴ over the
 read-side outputs (blanked samples are 0). N is the number of valid, unblanked
 samples; N_valid counts the valid ones. The multipliers are exact. The table
-below gives the widths, from |x| ≤ 512 and 256 samples.
+below gives the widths, from a magnitude of x of at most 512 and 256 samples.
 
 .. list-table:: Sum widths
    :header-rows: 1
@@ -488,7 +488,7 @@ pass, N ≥ N_MIN, and the window is complete (section 4.13). B / A² is the
 sample kurtosis, so K_LO and K_HI are kurtosis bounds in units of 2^−12
 (3.0 is 12288). The comparison is exact and needs no division.
 
-The operands need these widths: A < 2^35, A² < 2^70, |B| < 2^74, and the
+The operands need these widths: A < 2^35, A² < 2^70, −2^74 < B < 2^74, and the
 products K · A² and 2^12 · B fit 87 bits. The test is sequential and finishes
 both polarizations within 160 cycles of the window's end.
 
@@ -767,3 +767,4 @@ final utilization.
      - 3,544.32
      - 2,215.08
      - 7.851
+

@@ -68,7 +68,6 @@ and macros over the core, without fill.
      - not run
      - not run
      - die 3544 × 2215 µm
-
    * - ``beam-route-1``
      - ``kpb_beam``
      - GDS, sign-off timing
