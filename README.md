@@ -16,26 +16,30 @@ testbench in `doc/verification.rst`. Run records are in `runs/`.
 
 ## Targets and results
 
-Figures come from the commit that adds this table (see `git log -1 README.md`)
-and from the runs named. Nothing is signed off: the design has been placed at
-both levels but not yet routed, and the sign-off command has run only its
-function, constraint and lock checks.
+The partition `kpb_beam` is signed off: its whole sign-off run gives SIGNOFF
+PASS (run `beam-route-final`, flow and RTL of commit ea72c8d, figures in
+`runs/signoff.csv`). The top `kpb_top` is placed but not routed, so the block
+as a whole is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% | 100% | testbench `test=workload`, RTL |
 | Decision latency | at most 10 cycles | 8 cycles | testbench `test=workload`, RTL |
 | West-to-east latency at D = 255 | at most 260 cycles | 259 cycles | testbench `test=workload`, RTL |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
-| Setup at 136 MHz, slow corner, partition | WNS ≥ 0 | −0.02 ns placed, not routed | `beam-place-b` |
-| Setup, slow corner, top | WNS ≥ 0 | −0.17 ns placed, not routed | `top-place-c` |
-| Hold, fast corner | WNS ≥ 0 | not measured (no clock tree) | |
-| Partition utilization | 53% | 48.9% placed (final database not built) | `beam-place-b` |
+| Partition setup, 136 MHz, slow corner | slack ≥ 0 | +0.340 ns | `beam-route-final`, sign-off |
+| Partition hold, fast corner | slack ≥ 0 | +0.057 ns | `beam-route-final`, sign-off |
+| Partition utilization | 53% | 52.3% | `beam-route-final`, sign-off |
+| Partition static IR drop | 1.5% | 0.11% | `beam-route-final`, sign-off |
+| Partition DRC, LVS | clean | clean | `beam-route-final`, sign-off |
+| Partition coverage | 90% lines and branches | 99.9%, 99.7% | `beam-route-final`, sign-off |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `beam-route-final`, sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` in CI |
+| Top setup, slow corner | slack ≥ 0 | −0.17 ns placed, not routed | `top-place-c` |
+| Top hold, IR drop, DRC, LVS | | not measured (not routed) | |
+| Flat timing across both levels | slack ≥ 0 | not run | |
+| Standby power | at most 15% of full load | not measured | |
 | Die outline | 1.6:1 | 3544 × 2215 µm, 1.600 | `top-place-c` |
 | Channels between partitions | at most 40 µm | 40 µm | `top-place-c` |
-| Static IR drop | 1.5% + 1.5% | not measured | |
-| Standby power | at most 15% of full load | not measured | |
-| DRC, LVS | clean | not run | |
 | Cells (estimate 82,000) | | 108,271 synthesized | `beam-place-b`, `top-place-c` |
 
 ## Closed and open
@@ -44,13 +48,15 @@ Closed: the specification with its cycle timing and sizes, the interface,
 the review table, the RTL of both levels, the reference model and the
 self-checking testbench (eight runs, all passing), mutation testing, the
 Icarus four-state reset check, the constraints of both levels in modes
-`func` and `shift` (the sign-off tool's early checks pass), and the flow of
-both levels through detailed placement with scan flops and clock gates.
+`func` and `shift`, the flow of both levels through detailed placement with
+scan flops and clock gates, the scan shift simulation of the placed netlists
+(all 11 chains), and the partition from placement to GDS with its routed
+views, signed off.
 
-Open: clock trees, routing, GDS and the partition's routed views; the whole
-sign-off run at both levels; flat timing across the levels; standby power,
-IR drop and latency on the final netlists; the scan shift simulation; coverage
-(from RTL freeze); the TopMetal2 spacing check. The RTL is not frozen.
+Open, as listed in `signoff/pending`: the top's clock tree, routing and GDS
+and its whole sign-off run; flat timing across the levels; standby power,
+the TopMetal2 spacing check and the latencies on the final netlists; the
+scan shift simulation on the final netlists. The RTL is not frozen.
 
 ## Tools
 
@@ -62,6 +68,8 @@ SG13G2 kit with its SRAM macros. Layout pictures need `xvfb-run`.
 ## Build and test
 
     make ci            # the test command: bench, mutants, checks, flow to placement
+    make beam-final    # partition to GDS
+    make scan-shift    # scan shift simulation of the placed netlists
     make beam-place    # partition through detailed placement
     make top-place     # top through detailed placement
     bash tb/run.sh     # testbench runs alone
