@@ -57,10 +57,29 @@ ifeq ($(origin TOP_RTL),undefined)
   TOP_RTL := $(call rtl_of,design.json)
 endif
 
+# The top reads the routed partition views once they exist, and the placed
+# ones otherwise, as in a clean checkout. TOP_BEAM_VIEWS=placed or final
+# forces the choice.
+ifeq ($(origin TOP_BEAM_VIEWS),undefined)
+  TOP_BEAM_VIEWS := $(if $(and $(wildcard $(BEAM_FINAL)/kpb_beam_slow.lib),$(wildcard $(BEAM_FINAL)/kpb_beam.lef)),final,placed)
+endif
+
+ifeq ($(TOP_BEAM_VIEWS),final)
+  TOP_BEAM_LIBS  := $(BEAM_FINAL)
+  TOP_BEAM_LEF   := $(BEAM_FINAL)/kpb_beam.lef
+  TOP_BEAM_GDS   := $(BEAM_RESULTS)/6_final.gds
+  TOP_BEAM_STAMP := $(STAMPS)/beam-abstract-final.sum
+else
+  TOP_BEAM_LIBS  := $(BEAM_VIEWS)
+  TOP_BEAM_LEF   := $(BEAM_RESULTS)/kpb_beam.lef
+  TOP_BEAM_GDS   :=
+  TOP_BEAM_STAMP := $(STAMPS)/beam-abstract.sum
+endif
+
 ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
-  NUM_CORES=$(NUM_CORES) KPB_TOP_RTL="$(abspath $(TOP_RTL))" KPB_BEAM_VIEWS=$(BEAM_VIEWS) \
-  KPB_BEAM_LEF=$(BEAM_RESULTS)/kpb_beam.lef
+  NUM_CORES=$(NUM_CORES) KPB_TOP_RTL="$(abspath $(TOP_RTL))" KPB_BEAM_VIEWS=$(TOP_BEAM_LIBS) \
+  KPB_BEAM_LEF=$(TOP_BEAM_LEF) KPB_BEAM_GDS=$(TOP_BEAM_GDS)
 
 # ============================================================================
 # Content stamps
@@ -106,7 +125,7 @@ $(STAMPS)/beam-final.sum: $(STAMPS)/beam-route.sum FORCE
 $(STAMPS)/beam-abstract-final.sum: $(STAMPS)/beam-final.sum FORCE
 	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl)
 
-$(STAMPS)/top-synth.sum: $(STAMPS)/beam-abstract.sum FORCE
+$(STAMPS)/top-synth.sum: $(TOP_BEAM_STAMP) FORCE
 	$(call stamp,$< $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) flow/common/cell_count.tcl)
 
 $(STAMPS)/top-floorplan.sum: $(STAMPS)/top-synth.sum FORCE
@@ -116,6 +135,17 @@ $(STAMPS)/top-floorplan.sum: $(STAMPS)/top-synth.sum FORCE
 
 $(STAMPS)/top-place.sum: $(STAMPS)/top-floorplan.sum FORCE
 	$(call stamp,$< flow/common/scan_stitch.tcl flow/common/supplies.tcl flow/common/repair.tcl)
+
+$(STAMPS)/top-cts.sum: $(STAMPS)/top-place.sum FORCE
+	$(call stamp,$< flow/kpb_top/route.mk flow/common/cts.tcl flow/common/corner_rc.tcl \
+	  flow/common/clock_boundary.tcl)
+
+$(STAMPS)/top-route.sum: $(STAMPS)/top-cts.sum FORCE
+	$(call stamp,$< flow/kpb_top/grt.tcl flow/common/grt.tcl flow/common/port_diodes.tcl \
+	  flow/common/block_diodes.tcl)
+
+$(STAMPS)/top-final.sum: $(STAMPS)/top-route.sum FORCE
+	$(call stamp,$<)
 
 # ============================================================================
 # Beam stages
@@ -198,12 +228,16 @@ $(BEAM_FINAL)/kpb_beam_slow.lib: $(BEAM_RESULTS)/6_final.odb $(STAMPS)/beam-abst
 # ============================================================================
 # Top stages
 # ============================================================================
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth:     $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_RESULTS)/3_place.odb
+top-cts:       $(TOP_RESULTS)/4_cts.odb
+top-grt:       $(TOP_RESULTS)/5_1_grt.odb
+top-route:     $(TOP_RESULTS)/5_route.odb
+top-final:     $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/1_synth.odb: $(BEAM_VIEWS)/kpb_beam_slow.lib $(STAMPS)/top-synth.sum
+$(TOP_RESULTS)/1_synth.odb: $(TOP_BEAM_LIBS)/kpb_beam_slow.lib $(STAMPS)/top-synth.sum
 	$(ORFS_TOP) clean_synth
 	$(ORFS_TOP) synth
 
@@ -212,6 +246,37 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-floorpl
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-place.sum
 	$(ORFS_TOP) do-place
+	$(ORFS_TOP) elapsed | tee $(TOP_REPORTS)/elapsed.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# The tree is built on the partition's insertion delay from its views, and
+# the clock at the partition boundary is reported after it.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-cts.sum
+	$(ORFS_TOP) do-cts
+	for corner in slow fast; do \
+	  env KPB_ODB=$@ KPB_SDC_FILE=$(CURDIR)/$(TOP_SDC) KPB_BLOCK_VIEWS=$(TOP_BEAM_LIBS) \
+	    KPB_CORNER=$$corner KPB_REPORT=$(TOP_REPORTS)/4_clock_boundary_$$corner.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/clock_boundary.tcl \
+	    > $(TOP_WORK)/logs/ihp-sg13g2/kpb_top/base/4_clock_boundary_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_WORK)/logs/ihp-sg13g2/kpb_top/base/4_clock_boundary_$$corner.log; exit 1; }; \
+	done
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-route.sum
+	$(ORFS_TOP) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-final.sum
+	$(ORFS_TOP) do-finish
+
+# The GDS merges the partition's own, which only a routed partition has.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	@test "$(TOP_BEAM_VIEWS)" = final \
+	  || { echo "top-final: the partition has no routed views and no GDS"; exit 1; }
+	$(ORFS_TOP) do-gds
 	$(ORFS_TOP) elapsed | tee $(TOP_REPORTS)/elapsed.txt
 
 # ============================================================================

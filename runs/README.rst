@@ -95,6 +95,24 @@ and macros over the core, without fill.
      - 0
      - 0
      - 52.3%
+   * - ``top-route-1``
+     - ``kpb_top``
+     - global routing, stopped
+     - not read
+     - not read
+     - not read
+     - 10,493 tracks in 5363 cells
+     - not reached
+     - die 3544 × 2215 µm
+   * - ``top-route-3``
+     - ``kpb_top``, TopMetal1 opened (diagnosis only)
+     - global routing
+     - −1.33
+     - −325.44
+     - +0.102 ns slow, −0.092 ns fast
+     - 0
+     - not reached
+     - 78% with partitions
 
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
@@ -112,3 +130,5 @@ counts the kit's deck (main and extra rules).
 * ``kpb_beam_corner_rc.rst``: the flow's corners brought to sign-off's
   extraction.
 * ``kpb_beam_final_route.rst``: the routed partition and its sign-off run.
+* ``kpb_top_first_route.rst``: the top's clock tree and global routing,
+  congestion over the banks, and the boundary clock skew.

@@ -34,6 +34,7 @@ export POST_SYNTH_TCL     = $(KPB_FLOW)/common/cell_count.tcl
 # The partition enters as a hard macro, by its abstract and its timing views.
 KPB_BEAM_VIEWS ?= $(KPB_ROOT)/build/kpb_beam/views
 KPB_BEAM_LEF   ?= $(KPB_ROOT)/build/kpb_beam/results/ihp-sg13g2/kpb_beam/base/kpb_beam.lef
+KPB_BEAM_GDS   ?=
 export KPB_BLOCK_VIEWS = $(KPB_BEAM_VIEWS)
 
 # The partition's own SRAMs only need Liberty here, because the RTL
@@ -42,7 +43,7 @@ KPB_SRAMS      = RM_IHPSG13_1P_256x64_c2_bm_bist
 KPB_BEAM_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 export ADDITIONAL_LEFS      = $(foreach m,$(KPB_SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(KPB_BEAM_LEF)
-export ADDITIONAL_GDS       = $(foreach m,$(KPB_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_GDS       = $(foreach m,$(KPB_SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(KPB_BEAM_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(KPB_SRAMS) $(KPB_BEAM_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(KPB_BEAM_VIEWS)/kpb_beam_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(KPB_SRAMS) $(KPB_BEAM_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(KPB_BEAM_VIEWS)/kpb_beam_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(KPB_SRAMS) $(KPB_BEAM_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(KPB_BEAM_VIEWS)/kpb_beam_typ.lib
@@ -100,12 +101,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_RESIZE_TCL        = $(KPB_FLOW)/common/repair.tcl
 
+# Sign-off reads more load on long nets than the estimates, as in the
+# partition, so repair keeps 40% of the capacitance limit in hand. The slew
+# margin is wider than the partition's 20% because the antenna diodes added
+# before global routing load the top's long nets after repair.
+export CAP_MARGIN             = 40
+export SLEW_MARGIN            = 50
+
 # ============================================================================
-# Clock tree and repair
+# Clock tree, routing and finishing
 # ============================================================================
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(KPB_FLOW)/common/cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+include $(KPB_FLOW)/kpb_top/route.mk
