@@ -18,8 +18,8 @@ testbench in `doc/verification.rst`. Run records are in `runs/`.
 
 The partition `kpb_beam` is signed off: its whole sign-off run gives SIGNOFF
 PASS (run `beam-route-final`, flow and RTL of commit ea72c8d, figures in
-`runs/signoff.csv`). The top `kpb_top` is placed but not routed, so the block
-as a whole is not signed off.
+`runs/signoff.csv`). The top `kpb_top` is placed and has a clock tree, but its routing does not
+converge yet, so the block as a whole is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ as a whole is not signed off.
 | Partition coverage | 90% lines and branches | 99.9%, 99.7% | `beam-route-final`, sign-off |
 | Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `beam-route-final`, sign-off |
 | Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` in CI |
-| Top setup, slow corner | slack ≥ 0 | −0.17 ns placed, not routed | `top-place-c` |
+| Top setup, slow corner | slack ≥ 0 | −0.17 ns placed; global route on Metal1 to Metal5 did not converge | `top-place-c`, `top-route-1` |
 | Top hold, IR drop, DRC, LVS | | not measured (not routed) | |
 | Flat timing across both levels | slack ≥ 0 | not run | |
 | Standby power | at most 15% of full load | not measured | |
@@ -53,8 +53,11 @@ scan flops and clock gates, the scan shift simulation of the placed netlists
 (all 11 chains), and the partition from placement to GDS with its routed
 views, signed off.
 
-Open, as listed in `signoff/pending`: the top's clock tree, routing and GDS
-and its whole sign-off run; flat timing across the levels; standby power,
+Open, as listed in `signoff/pending`: the top's routing, which does not
+converge on Metal1 to Metal5 because the banks block both upright layers
+below TopMetal1 (a floorplan change is needed), the top's clock skew at the
+partition boundary (up to 3 ns after the first clock tree), its GDS and its
+whole sign-off run; flat timing across the levels; standby power,
 the TopMetal2 spacing check and the latencies on the final netlists; the
 scan shift simulation on the final netlists. The RTL is not frozen.
 
