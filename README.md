@@ -18,7 +18,9 @@ testbench in `doc/verification.rst`. Run records are in `runs/`.
 
 The partition `kpb_beam` is signed off: its whole sign-off run gives SIGNOFF
 PASS (run `beam-route-final`, flow and RTL of commit ea72c8d, figures in
-`runs/signoff.csv`). The top `kpb_top` is placed and has a clock tree, but its routing does not
+`runs/signoff.csv`). Top figures come from the RTL of commit 88bf183 and
+the flow of commit 958a9fc, testbench figures from the RTL of
+that commit too. The top `kpb_top` is placed and has a clock tree, but its routing does not
 converge yet, so the block as a whole is not signed off.
 
 | Target | Limit | Measured | Run |
