@@ -63,6 +63,20 @@ whole sign-off run; flat timing across the levels; standby power,
 the TopMetal2 spacing check and the latencies on the final netlists; the
 scan shift simulation on the final netlists. The RTL is not frozen.
 
+## Known weaknesses
+
+- The flow's own IR report gives 1.59% on VDD of the partition at a
+  vectorless 135 mW, against sign-off's 0.11% at the workload's 48 mW. The
+  two were not reconciled.
+- The partition's routed timing views use nominal extraction at every
+  corner, so the slow view is optimistic for the top.
+- The scan shift check measures each chain's length, so a chain of the right
+  length in the wrong order would pass, and it runs on placed netlists only.
+- Five partition mutants and two top mutants survive; the reasons given in
+  `doc/verification.rst` were not checked with a formal tool.
+- The testbench checks the return of a beam to standby only through its
+  outputs, and checks the drop count of sleeping beams as a range.
+
 ## Tools
 
 The project needs the machine's installed tools: the sign-off command
