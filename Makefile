@@ -144,11 +144,11 @@ $(STAMPS)/top-place.sum: $(STAMPS)/top-floorplan.sum FORCE
 $(STAMPS)/top-cts.sum: $(STAMPS)/top-place.sum FORCE
 	$(call stamp,$< flow/kpb_top/route.mk flow/common/cts.tcl flow/common/corner_rc.tcl \
 	  flow/common/clock_boundary.tcl flow/kpb_top/cts.tcl flow/kpb_top/clock_balance.tcl \
-	  flow/kpb_top/rebuffer_chains.tcl)
+	  flow/kpb_top/rebuffer_chains.tcl flow/kpb_top/grt_repair.tcl flow/kpb_top/grt_layers.tcl)
 
 $(STAMPS)/top-route.sum: $(STAMPS)/top-cts.sum FORCE
 	$(call stamp,$< flow/kpb_top/grt.tcl flow/common/grt.tcl flow/common/port_diodes.tcl \
-	  flow/common/block_diodes.tcl)
+	  flow/common/block_diodes.tcl flow/kpb_top/grt_layers.tcl)
 
 $(STAMPS)/top-final.sum: $(STAMPS)/top-route.sum FORCE
 	$(call stamp,$<)

@@ -192,7 +192,8 @@ The tree is built in three parts from the clock port on the west edge.
   buffer for every 8 registers. Each root gate drives its partition's pin
   through a buffer of its own, because ``sg13g2_slgcp_1`` alone gave about
   1 ns of slew there.
-* Every branch is then padded from the root down with buffers until its
+* Every branch is then padded from the root down with small buffers
+  (``sg13g2_buf_4``, about 0.13 ns each at the slow corner) until its
   sinks arrive within 0.1 ns of a common target. The target is the later
   of the partitions' register insertion and the 97th percentile of the top
   sinks, which is where the deepest branches of the H-tree end. SRAM clocks
@@ -200,6 +201,12 @@ The tree is built in three parts from the clock port on the west edge.
   data, the longest of the design, and eases the 0.94 ns of hold that its
   data inputs need at the slow corner, at the cost of setup on its address
   and data inputs, which sign-off times.
+
+The fabric clock keeps the stock builder's tree with its delay chains. The
+long-wire buffers that the sample clock's rework adds reach some of its
+branches only, so its early branches are padded in the same way, to the
+97th percentile of its registers less 0.1 ns. Its port registers must lie
+within 0.6 ns of their mean (3% of its period).
 
 The skew budget is as follows.
 

@@ -16,6 +16,10 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set ::pad_cell  sg13g2_buf_16
+# Padding drives only the next pad or one clock cell's input, so it uses a
+# small buffer: in run top-route-10, 571 pads of the trunk buffer's size
+# took most of the 27.9 mW that the clock tree drew in standby.
+set ::delay_cell sg13g2_buf_4
 set tolerance    [expr {[info exists ::env(KPB_CLOCK_TOLERANCE)] ? $::env(KPB_CLOCK_TOLERANCE) : 0.10}]
 set ::west_limit [expr {round(200 * $dbu)}]
 set ::balance_count 0
@@ -115,7 +119,7 @@ proc pad_input {inst} {
   set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
   lassign [inst_center $inst] x y
   incr ::balance_count
-  insert_buffer -buffer_cell $::pad_cell -net [get_nets [$net getName]] -load_pins $pin \
+  insert_buffer -buffer_cell $::delay_cell -net [get_nets [$net getName]] -load_pins $pin \
     -location [list $x $y] -buffer_name clock_pad_$::balance_count -net_name clock_pad_net_$::balance_count
 }
 
@@ -228,9 +232,29 @@ report_sinks "Clock tree as built"
 # every 300 um, so that the padding below starts from the earliest tree
 # and wire delay, which scales less than cell delay between corners, is
 # a small share of every branch.
+# Only the sample clock's chains are taken out: the fabric clock's tree is
+# not reworked, and without its chains its port registers spread over
+# 2.08 ns in run top-route-10, against 0.33 ns in top-route-9.
+proc clock_root {inst} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set iterm [clock_input $inst]
+    if {$iterm eq "NULL"} { return "" }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "" || ![is_clock_cell $driver]} { return "" }
+    set inst $driver
+  }
+  return ""
+}
+
 set bypassed 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
+  if {[clock_root $inst] ne "smp_clk"} continue
   set input_net [[clock_input $inst] getNet]
   foreach iterm [[output_net $inst] getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -462,8 +486,43 @@ foreach iterm [[[$block findBTerm smp_clk] getNet] getITerms] {
   set load [$iterm getInst]
   if {[is_clock_cell $load]} { balance $load $target $tolerance }
 }
+
+# ============================================================================
+# Fabric clock
+# ============================================================================
+# The fabric clock keeps the builder's tree, but the long-wire buffers above
+# land on some of its branches only: on placement estimates its registers
+# spread from 2.20 to 3.82 ns, against the 0.6 ns around their mean that
+# the port registers may differ. Its early branches are padded the same way
+# to the 97th percentile of its registers, less the tolerance.
+proc hclk_sinks {title} {
+  set arrivals {}
+  foreach pin [all_registers -clock hclk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[is_clock_cell $inst]} continue
+    set arrival [sink_arrival [$inst findITerm [get_property $pin lib_pin_name]]]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  puts [format "%-28s hclk %4d sinks %.3f to %.3f (5%% %.3f, 95%% %.3f)" $title $count \
+    [lindex $arrivals 0] [lindex $arrivals end] \
+    [lindex $arrivals [expr {int($count * 0.05)}]] [lindex $arrivals [expr {int($count * 0.95)}]]]
+  return $arrivals
+}
 update_timing
+set hclk_arrivals [hclk_sinks "Fabric clock before padding"]
+set hclk_target [expr {[lindex $hclk_arrivals [expr {int([llength $hclk_arrivals] * 0.97)}]] - $tolerance}]
+puts [format "Fabric clock target %.3f ns" $hclk_target]
+set hclk_first $::balance_count
+foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+  set load [$iterm getInst]
+  if {[is_clock_cell $load]} { balance $load $hclk_target $tolerance }
+}
+update_timing
+hclk_sinks "Fabric clock padded ([expr {$::balance_count - $hclk_first}])"
 report_sinks "Padded ($::balance_count buffers)"
 detailed_placement
 update_timing
 report_sinks "Padded and legalized"
+hclk_sinks "Fabric clock legalized"

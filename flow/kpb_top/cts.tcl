@@ -13,6 +13,8 @@ source $::env(KPB_FLOW_DIR)/common/cts.tcl
 set ::rebuffer_setup_margin $::env(SETUP_SLACK_MARGIN)
 set ::rebuffer_hold_margin  $::env(HOLD_SLACK_MARGIN)
 set ::rebuffer_estimate     1
+set ::rebuffer_slew_margin  $::env(SLEW_MARGIN)
+set ::rebuffer_cap_margin   $::env(CAP_MARGIN)
 source [file dirname [info script]]/rebuffer_chains.tcl
 if {[llength $chained]} {
   detailed_placement
@@ -20,3 +22,8 @@ if {[llength $chained]} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+source [file dirname [info script]]/grt_repair.tcl

@@ -80,9 +80,14 @@ foreach driver [get_cells -quiet clkbuf_0_u_engine*.eclk_regs] {
 # ============================================================================
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+# Hold is repaired with 0.10 ns of margin: the ECO's own route moves the
+# wires it touches, and in run top-route-10 an output port repaired to
+# +0.05 ns here read -0.073 ns in sign-off's extraction afterwards.
+repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
 set ::rebuffer_setup_margin 0.05
-set ::rebuffer_hold_margin  0.05
+set ::rebuffer_hold_margin  0.10
+set ::rebuffer_slew_margin  10
+set ::rebuffer_cap_margin   10
 source $::env(KPB_FLOW_DIR)/kpb_top/rebuffer_chains.tcl
 
 puts "After repair"

@@ -104,10 +104,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$smp_outside -max 10.0 [get_ports smp_rst_n]
   set_input_delay {*}$smp_outside -min 0.0  [get_ports smp_rst_n]
 } else {
-  set_input_delay {*}$smp_outside -max 0.0 [get_ports smp_rst_n]
-  set_input_delay {*}$smp_outside -min 0.0 [get_ports smp_rst_n]
   # Asynchronous reset, released through its synchronizer: bounded without
-  # clock latency, no hold check
+  # clock latency, no hold check. The bound counts from the port itself, so
+  # the delay is given against the ideal clock edge and not against the
+  # mean register arrival, whose reference pin would add the tree's
+  # insertion (about 5 ns at the slow corner) to the start of the bound.
+  set_input_delay -clock smp_clk -max 0.0 [get_ports smp_rst_n]
+  set_input_delay -clock smp_clk -min 0.0 [get_ports smp_rst_n]
   set_max_delay 7.352 -ignore_clock_latency -from [get_ports smp_rst_n]
   set_false_path -hold -from [get_ports smp_rst_n]
 }
@@ -149,10 +152,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$hclk_outside -max 10.0 [get_ports hresetn]
   set_input_delay {*}$hclk_outside -min 0.0  [get_ports hresetn]
 } else {
-  set_input_delay {*}$hclk_outside -max 0.0 [get_ports hresetn]
-  set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
-  # Asynchronous reset, released through its synchronizer: bounded without
-  # clock latency, no hold check
+  # Asynchronous reset, released through its synchronizer: bounded from
+  # the port without clock latency, as the sample reset above, no hold check
+  set_input_delay -clock hclk -max 0.0 [get_ports hresetn]
+  set_input_delay -clock hclk -min 0.0 [get_ports hresetn]
   set_max_delay 7.352 -ignore_clock_latency -from [get_ports hresetn]
   set_false_path -hold -from [get_ports hresetn]
 }

@@ -5,8 +5,8 @@
 
 # Setup repair can string dozens of single-load rebuffer cells along a side
 # path and then stop on it, and it builds them again when it runs once more.
-# Chains of four or more are removed and repair runs again without
-# buffering.
+# Chains of four or more are removed, design rules are repaired again, and
+# timing repair runs again without buffering.
 set block [ord::get_db_block]
 set next [dict create]
 set has_previous [dict create]
@@ -41,6 +41,9 @@ if {[llength $chained]} {
   if {[info exists ::rebuffer_estimate] && $::rebuffer_estimate} {
     estimate_parasitics -placement
   }
+  # A removed chain was also the repeater chain of its long net, so design
+  # rules are repaired again before timing repair without buffering.
+  repair_design -slew_margin $::rebuffer_slew_margin -cap_margin $::rebuffer_cap_margin
   repair_timing -setup -setup_margin $::rebuffer_setup_margin -repair_tns 100 \
     -skip_buffering -match_cell_footprint
   repair_timing -hold -hold_margin $::rebuffer_hold_margin

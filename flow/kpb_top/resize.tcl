@@ -5,6 +5,13 @@
 
 source [file dirname [info script]]/../common/repair.tcl
 
+# A chain of rebuffer cells that the common repair removes was also the
+# repeater chain of its long net, and the repair after it adds no buffer,
+# so design rules are repaired once more here. Run top-route-10 reached
+# global routing with 253 slew and 149 capacitance misses without this.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -match_cell_footprint -verbose
+
 # Repair buffers long nets along a straight line, so repeaters of a net
 # that runs round a partition can land inside it, too far from a free row
 # for the legalizer. Each such cell is moved to the nearest row outside the

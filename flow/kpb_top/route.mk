@@ -42,11 +42,18 @@ export MAX_ROUTING_LAYER            = Metal5
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 60 \
   -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL         = $(KPB_FLOW)/kpb_top/grt.tcl
-# Repair after global routing is left to the ECO stage on sign-off's
-# extraction. With the reworked clock tree, the incremental route after the
-# design-rule repair ran 40 minutes in maze routing without an end, where it
-# had taken 19 seconds before.
+# Repair on global-route parasitics ends the clock tree stage (cts.tcl,
+# grt_repair.tcl), and the routing stage routes the repaired design from the
+# start. The flow's own repair after global routing is skipped: with the
+# reworked tree, its incremental route after the design-rule repair ran 40
+# minutes without an end in run top-route-10's flow, and over 5 minutes
+# when a later attempt was stopped, where a test of the same steps took
+# 94 s.
 export SKIP_INCREMENTAL_REPAIR      = 1
+# The flow clears its routing-layer variables in the clock tree stage, where
+# grt_repair.tcl routes, so they are passed there under names of their own.
+export KPB_MIN_ROUTING_LAYER        = $(MIN_ROUTING_LAYER)
+export KPB_MAX_ROUTING_LAYER        = $(MAX_ROUTING_LAYER)
 export KPB_FLOW_DIR                 = $(KPB_FLOW)
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
