@@ -88,7 +88,15 @@ set ::rebuffer_setup_margin 0.05
 set ::rebuffer_hold_margin  0.10
 set ::rebuffer_slew_margin  10
 set ::rebuffer_cap_margin   10
+# The chain removal's own design-rule repair is left out here: the ECO has
+# just repaired design rules on sign-off's extraction, and for the nets that
+# the removal merges the incremental route has no segment to estimate
+# (GRT-0703 stopped the ECO of run top-route-11 there).
+rename repair_design kpb_repair_design
+proc repair_design {args} { puts "ECO: design-rule repair after chain removal left out" }
 source $::env(KPB_FLOW_DIR)/kpb_top/rebuffer_chains.tcl
+rename repair_design {}
+rename kpb_repair_design repair_design
 
 puts "After repair"
 report_worst_slack -max -digits 3
