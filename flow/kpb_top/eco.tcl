@@ -84,19 +84,10 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # wires it touches, and in run top-route-10 an output port repaired to
 # +0.05 ns here read -0.073 ns in sign-off's extraction afterwards.
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
-set ::rebuffer_setup_margin 0.05
-set ::rebuffer_hold_margin  0.10
-set ::rebuffer_slew_margin  10
-set ::rebuffer_cap_margin   10
-# The chain removal's own design-rule repair is left out here: the ECO has
-# just repaired design rules on sign-off's extraction, and for the nets that
-# the removal merges the incremental route has no segment to estimate
-# (GRT-0703 stopped the ECO of run top-route-11 there).
-rename repair_design kpb_repair_design
-proc repair_design {args} { puts "ECO: design-rule repair after chain removal left out" }
-source $::env(KPB_FLOW_DIR)/kpb_top/rebuffer_chains.tcl
-rename repair_design {}
-rename kpb_repair_design repair_design
+# Rebuffer chains are not removed in the ECO: in run top-route-11 the
+# removal of 13 chain cells after this repair stopped the ECO twice with
+# GRT-0703 (no routed segment at a pin of a merged net), once with and once
+# without a design-rule repair after it.
 
 puts "After repair"
 report_worst_slack -max -digits 3
