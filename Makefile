@@ -458,6 +458,13 @@ BUDGET_SELFTEST := $(BUDGET_REPORTS)/selftest
 budgets:
 	scripts/budget_report.sh $(BUDGET_TOP_OUT) $(BUDGET_BEAM_OUT) $(BUDGET_REPORTS)
 
+# doc/budgets.rst, the integration notes' budget tables, from the last
+# budgets report; BUDGET_RUN names the run that made it.
+.PHONY: budgets-doc
+budgets-doc:
+	@test -n "$(BUDGET_RUN)" || { echo "budgets-doc: set BUDGET_RUN to the run's name"; exit 1; }
+	$(PYTHON_EXE) scripts/budget_rst.py $(BUDGET_REPORTS)/budgets.rpt $(BUDGET_RUN) doc/budgets.rst
+
 # The report must fail on listings that have lost a budget group: the paths
 # into u_beam2's det_comb, and the sample ports in sign-off's listing. It
 # reuses the path listings of the last budgets run.

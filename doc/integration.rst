@@ -17,14 +17,10 @@ column at the west of the die, and the eight moment banks with their
 engines lie east of it. The function is specified in *KPB kurtosis and
 pulse-blanking detector* and the ports and registers in *KPB interface*.
 
-The figures in this document were taken at commit 9e65ae9 from run
-``top-route-9`` with its ECO (the top) and run ``beam-route-final`` (the
-partition), both listed in *KPB runs*, section 1. That top run predates the
-bank read register and the release stage of the sample reset (*KPB kurtosis
-and pulse-blanking detector*, sections 2.3 and 5.3), which the text
-describes. It stays the reference for the figures until a top run signs
-off, because run ``top-route-10`` after those changes fails more sign-off
-items (*kpb_top closure after the first full pass*, section 4).
+The figures in this document are those of release 1.0, commit 802fbd0,
+from run ``top-route-11`` of both levels (*KPB runs*, section 1), unless a
+figure names another run. The partition is signed off; the top is not.
+The top's open items are in section 10.
 
 2 Clocks and resets
 ===================
@@ -36,7 +32,7 @@ The block has the two clocks below. They are asynchronous to each other,
 and every path between them passes a synchronizer or a four-phase
 handshake, so no phase relation is needed. The insertion delay is the mean
 clock arrival at the registers of the top level, from sign-off of run
-``top-route-9``. Every port budget of section 5 counts from this mean
+``top-route-11``. Every port budget of section 5 counts from this mean
 arrival, so a neighbour that abuts the block must balance its own clock
 tree to it.
 
@@ -54,13 +50,13 @@ tree to it.
      - 7.352 ns (136 MHz)
      - 40 ns
      - 0.2 / 0.05 ns
-     - 3.741 / 1.722 ns
+     - 4.782 / 2.006 ns
    * - ``hclk``
      - north
      - 20 ns (50 MHz)
      - 40 ns
      - 0.5 / 0.05 ns
-     - 2.056 / 0.961 ns
+     - 3.870 / 1.599 ns
 
 2.2 Resets
 ----------
@@ -200,301 +196,58 @@ drops measured by sign-off are given below.
      - 1.5%
      - 0.108% (1.30 mV)
      - 0.105% (1.26 mV)
-     - ``beam-route-final``
+     - ``top-route-11`` (as ``beam-route-final``)
    * - ``kpb_top``, at its TopMetal2 pins
      - 1.5%
-     - 0.148% (1.77 mV)
-     - 0.174% (2.09 mV)
-     - ``top-route-9``
+     - 0.177% (2.12 mV)
+     - 0.310% (3.71 mV)
+     - ``top-route-11``
    * - Both levels
      - 3%
-     - 0.256%
-     - 0.279%
+     - 0.285%
+     - 0.415%
      -
 
 The drop of the integrator's grid up to the TopMetal2 pins is not in these
-figures. Sign-off gives 219.4 mW for the testbench's workload at the
-typical corner (about 183 mA), with each partition counted at the
-48.23 mW of its own run and without glitch power.
+figures. Sign-off gives 224.4 mW for the testbench's workload at the
+typical corner (about 187 mA) in run ``top-route-11``, with each partition
+counted at the 48.23 mW of its own run and without glitch power.
 
 5 Timing budgets
 ================
 
-5.1 Top ports
--------------
+5.1 Top ports and partition boundary
+------------------------------------
 
 A port budget is the delay outside the block, counted from the mean clock
-arrival of section 2.1. The minimum delay of every port is 0.0 ns. The
-budgets and the worst slack of each port group in run ``top-route-9`` are
-given below, from the sign-off timing of that run as ``make budgets``
-reads it. For an input group the slack is that of the endpoints whose
-worst path starts at one of the group's ports.
-
-.. list-table:: Top port budgets and slack (ns)
-   :header-rows: 1
-
-   * - Ports
-     - Mode
-     - Budget
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - ``adc<b>_*``, in
-     - ``func``
-     - 2.6
-     - +0.367
-     - +1.130
-     - +2.891
-     - +0.240
-   * - ``out<b>_*``, out
-     - ``func``
-     - 3.3
-     - +1.790
-     - +0.258
-     - +3.090
-     - +0.039
-   * - ``int_strobe``, out
-     - ``func``
-     - 3.7
-     - +2.417
-     - +0.807
-     - +3.117
-     - +0.227
-   * - AHB-Lite inputs
-     - ``func``
-     - 10.0
-     - +0.275
-     - +0.443
-     - +5.761
-     - +0.194
-   * - AHB-Lite outputs, ``irq``
-     - ``func``
-     - 10.0
-     - +7.860
-     - +0.859
-     - +8.935
-     - +0.214
-   * - ``scan_in``, in
-     - ``shift``
-     - 10.0
-     - +26.620
-     - +0.790
-     - +28.226
-     - +0.273
-   * - ``scan_out``, out
-     - ``shift``
-     - 10.0
-     - +26.316
-     - +0.976
-     - +28.118
-     - +0.321
-
-In mode ``func`` the test ports get a quarter of their clock's period, and
-the resets are asynchronous inputs bounded by 7.352 ns without clock
-latency, with no hold check. Every port has a budget of 10 ns in mode
-``shift``.
-
-5.2 Partition boundary
-----------------------
+arrival of section 2.1. The minimum delay of every port is 0.0 ns. In mode
+``func`` the test ports get a quarter of their clock's period, and the
+resets are asynchronous inputs bounded by 7.352 ns from the port without
+clock latency (their input delay counts from the ideal clock edge, not
+from the mean arrival), with no hold check. Every port has a budget of
+10 ns in mode ``shift``. For an input group the slack is that of the
+endpoints whose worst path starts at one of the group's ports, from the
+top's sign-off timing.
 
 Each partition copy is hardened against one set of port budgets, which
 split the 7.152 ns of a boundary path between the top and the partition
-(*KPB kurtosis and pulse-blanking detector*, section 6.3). The table below
-gives the worst slack of the boundary paths of each copy in mode ``func``,
-from flat timing of the sign-off netlists and parasitics of both levels
-(``make budgets``, runs ``top-route-9`` and ``beam-route-final``). The
-budget column gives the top's and the partition's share. The ``det_out``
-and ``det_comb`` rows form the detect loop and are left out of the other
-output and input rows. Setup of ``rst_n`` is its recovery check and hold
-its removal check. The scan rows are paths between the south ports and
-the partition, which have a quarter of the period at the port and no
-partition share.
+(*KPB kurtosis and pulse-blanking detector*, section 6.3). Its slack comes
+from flat timing of the sign-off netlists and parasitics of both levels in
+mode ``func``. The budget column gives the top's and the partition's share.
+The ``det_out`` and ``det_comb`` rows form the detect loop and are left out
+of the other output and input rows. Setup of ``rst_n`` is its recovery
+check and hold its removal check. The scan rows are paths between the south
+ports and the partition, which have a quarter of the period at the port and
+no partition share.
 
-.. list-table:: Partition boundary slack (ns)
-   :header-rows: 1
+Both tables below are written by ``make budgets`` and ``make budgets-doc``
+from run ``top-route-11`` (the release build of release 1.0), and every
+budget is met there.
 
-   * - Copy
-     - Group
-     - Budget
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - ``u_beam0``
-     - ``rst_n``
-     - 2.5 / 4.652
-     - +0.466
-     - +2.994
-     - +4.269
-     - +1.317
-   * - ``u_beam0``
-     - Other inputs
-     - 4.0 / 3.152
-     - +1.906
-     - +0.785
-     - +4.753
-     - +0.340
-   * - ``u_beam0``
-     - Outputs
-     - 4.0 / 3.152
-     - +0.131
-     - +0.560
-     - +4.489
-     - −0.006
-   * - ``u_beam0``
-     - ``det_out`` to combiner
-     - 4.0 / 3.152
-     - +2.356
-     - +2.425
-     - +5.399
-     - +0.713
-   * - ``u_beam0``
-     - Combiner to ``det_comb``
-     - 4.0 / 3.152
-     - +3.830
-     - +2.013
-     - +5.528
-     - +0.996
-   * - ``u_beam0``
-     - ``scan_in``, ``scan_out``
-     - 1.838 at the port
-     - +1.739
-     - +1.290
-     - +3.808
-     - +0.504
-   * - ``u_beam1``
-     - ``rst_n``
-     - 2.5 / 4.652
-     - +0.598
-     - +2.861
-     - +4.309
-     - +1.280
-   * - ``u_beam1``
-     - Other inputs
-     - 4.0 / 3.152
-     - +1.987
-     - +0.931
-     - +4.633
-     - +0.438
-   * - ``u_beam1``
-     - Outputs
-     - 4.0 / 3.152
-     - +0.812
-     - +0.641
-     - +4.875
-     - +0.046
-   * - ``u_beam1``
-     - ``det_out`` to combiner
-     - 4.0 / 3.152
-     - +2.135
-     - +2.576
-     - +5.356
-     - +0.735
-   * - ``u_beam1``
-     - Combiner to ``det_comb``
-     - 4.0 / 3.152
-     - +3.925
-     - +1.910
-     - +5.559
-     - +0.968
-   * - ``u_beam1``
-     - ``scan_in``, ``scan_out``
-     - 1.838 at the port
-     - +1.802
-     - +0.779
-     - +3.965
-     - +0.281
-   * - ``u_beam2``
-     - ``rst_n``
-     - 2.5 / 4.652
-     - +0.585
-     - +2.902
-     - +4.316
-     - +1.286
-   * - ``u_beam2``
-     - Other inputs
-     - 4.0 / 3.152
-     - +1.837
-     - +0.744
-     - +4.405
-     - +0.375
-   * - ``u_beam2``
-     - Outputs
-     - 4.0 / 3.152
-     - +0.722
-     - +0.631
-     - +4.665
-     - +0.079
-   * - ``u_beam2``
-     - ``det_out`` to combiner
-     - 4.0 / 3.152
-     - +2.812
-     - +2.373
-     - +5.612
-     - +0.676
-   * - ``u_beam2``
-     - Combiner to ``det_comb``
-     - 4.0 / 3.152
-     - +3.791
-     - +2.059
-     - +5.503
-     - +1.029
-   * - ``u_beam2``
-     - ``scan_in``, ``scan_out``
-     - 1.838 at the port
-     - +2.744
-     - +0.606
-     - +4.389
-     - +0.187
-   * - ``u_beam3``
-     - ``rst_n``
-     - 2.5 / 4.652
-     - +0.545
-     - +2.934
-     - +4.290
-     - +1.306
-   * - ``u_beam3``
-     - Other inputs
-     - 4.0 / 3.152
-     - +1.794
-     - +0.590
-     - +4.385
-     - +0.280
-   * - ``u_beam3``
-     - Outputs
-     - 4.0 / 3.152
-     - +0.760
-     - +0.531
-     - +4.779
-     - −0.029
-   * - ``u_beam3``
-     - ``det_out`` to combiner
-     - 4.0 / 3.152
-     - +1.890
-     - +3.057
-     - +5.130
-     - +1.038
-   * - ``u_beam3``
-     - Combiner to ``det_comb``
-     - 4.0 / 3.152
-     - +3.778
-     - +2.070
-     - +5.492
-     - +1.035
-   * - ``u_beam3``
-     - ``scan_in``, ``scan_out``
-     - 1.838 at the port
-     - +3.295
-     - +0.366
-     - +4.489
-     - +0.087
+.. include:: budgets.rst
 
-The two misses are hold paths at the fast corner from ``rec_data`` into the
-engine's record register (``u_engine<b>.rec_q_data``), one endpoint of
-``u_beam0`` and ten of ``u_beam3``. They are the hold misses of flat timing
-in section 10. The setup slack of +0.131 ns on the outputs of ``u_beam0``
-is the path from ``busy`` to its root clock gate.
+5.2 Detect loop
+---------------
 
 The decision latency of 8 cycles holds only if the detect loop closes in one
 cycle at each step. ``det_out`` leaves the register
@@ -502,9 +255,9 @@ cycle at each step. ``det_out`` leaves the register
 combiner's register ``u_combiner.det_comb`` takes it at edge k + 5, and the
 guard's input register ``u_beam<b>/u_guard.det_q`` takes ``det_comb`` at
 edge k + 6. ``make budgets`` fails if a loop path starts or ends at any
-other register. Both steps are single-cycle paths with at least +1.890 ns
-of setup slack at the slow corner and +0.676 ns of hold slack at the fast
-corner.
+other register. Both steps are single-cycle paths with at least +3.588 ns
+of setup slack at the slow corner and +0.273 ns of hold slack at the fast
+corner in run ``top-route-11``.
 
 6 Standby power and latency
 ===========================
@@ -517,9 +270,10 @@ sustained workload, with all four beams valid in every cycle, noise, and a
 pulse every 2048 cycles on one beam or on all. Standby has every
 ``adc<b>_valid`` low and the bus idle, and its window opens once every
 partition clock has been stopped for 256 cycles. Each window is 4096
-cycles. The standard-cell power of run ``top-route-9`` is given below. The
-SRAM macros are not counted (33.508 mW at full load, 0.007 mW in standby),
-and 1.28% of the drivers have no or partial parasitics.
+cycles. The standard-cell power of run ``top-route-11`` is given below.
+The SRAM macros are not counted (33.508 mW at full load, 0.007 mW in
+standby), and every driven net has the parasitics of its level, both
+halves of each boundary net joined.
 
 .. list-table:: Standby power, standard cells, typical corner
    :header-rows: 1
@@ -528,30 +282,30 @@ and 1.28% of the drivers have no or partial parasitics.
      - Full load
      - Standby
    * - Internal
-     - 138.207 mW
-     - 14.608 mW
+     - 141.865 mW
+     - 18.057 mW
    * - Switching
-     - 47.943 mW
-     - 5.701 mW
+     - 49.734 mW
+     - 6.729 mW
    * - Leakage
      - 0.031 mW
      - 0.031 mW
    * - Total
-     - 186.180 mW
-     - 20.341 mW
+     - 191.631 mW
+     - 24.817 mW
    * - Clock tree share
-     - 44.4%
-     - 68.7%
+     - 45.6%
+     - 74.1%
    * - Standby against full load (at most 15%)
      -
-     - 10.93%
+     - 12.95%
 
 The latencies of every beam were measured on the same netlists, without
 delays, by the testbench's ``workload`` run at D = 255
 (``make gate-latency``). The decision latency runs from a sample on the west
 ports to the first blank that it causes at the read side, and the
 west-to-east latency from the west ports to the east ports. The results of
-run ``top-route-9`` are given below.
+run ``top-route-11`` are given below.
 
 .. list-table:: Latency in cycles of smp_clk
    :header-rows: 1
@@ -577,7 +331,7 @@ run ``top-route-9`` are given below.
 
 All registers are scanned except the first stage of each synchronizer. The
 11 chains never mix clocks and are listed below with their lengths in the
-final netlists of run ``top-route-9`` (``make scan-shift``). The SRAMs are
+final netlists of run ``top-route-11`` (``make scan-shift``). The SRAMs are
 on no chain, and their BIST inputs are tied inactive.
 
 .. list-table:: Scan chains
@@ -606,11 +360,11 @@ on no chain, and their BIST inputs are tied inactive.
    * - 8
      - ``smp_clk``
      - Top, sample domain
-     - 1487
+     - 1622
    * - 9
      - ``smp_clk``
      - Top, sample domain
-     - 1486
+     - 1622
    * - 10
      - ``hclk``
      - Top, fabric domain
@@ -621,7 +375,7 @@ sets ``test_mode`` and ``scan_en`` high and runs both clocks at 25 MHz, at
 any phase to each other. It holds ``smp_rst_n`` and ``hresetn`` high for the
 whole of shift (*KPB interface*, section 6), because ``test_mode`` bypasses
 the reset synchronizers and a reset pulse would clear the chains. A full
-load or unload takes 1487 shift cycles. The scan ports have a budget of
+load or unload takes 1622 shift cycles. The scan ports have a budget of
 10 ns of the 40 ns period (section 5.1). Only shift is timed. Capture, with
 ``scan_en`` low and ``test_mode`` high, is not a timed mode.
 
@@ -658,7 +412,7 @@ load or unload takes 1487 shift cycles. The scan ports have a budget of
      - Modes ``func`` and ``shift``
    * - Budget SDC
      - ``kpb_beam_budget.sdc``
-     - Partition port budgets of section 5.2, counted from the ideal clock
+     - Partition port budgets of section 5.1, counted from the ideal clock
        edge
 
 9 Pin order
@@ -671,9 +425,13 @@ The pins of every edge are listed below in order.
 10 Open items
 =============
 
-The items below are open on run ``top-route-9`` with its ECO. They are the
-rows of sign-off's pending list (``signoff/pending``), with the figures of
-that run and of the project's own checks on its final netlists.
+The items below are open in release 1.0 (run ``top-route-11``). They are
+the rows of sign-off's pending list (``signoff/pending``), with the
+figures of that run and of the project's own checks on its final
+netlists. The cause of the first, the third and the boundary skew is the
+same: the clock branches of the engines and part of the fabric clock run
+round the bank column after routing, which the trees' balance on placement
+estimates does not see.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -681,24 +439,27 @@ that run and of the project's own checks on its final netlists.
    * - Item
      - Finding
    * - Sign-off slack
-     - Recovery −0.353 ns at 29 endpoints of the synchronized sample reset,
-       setup −0.349 ns at 9 endpoints of the bank read mux into
-       ``u_bank_fetch.response``, and removal −0.298 ns in mode ``shift``
-       from ``smp_rst_n`` through the test bypass
+     - Setup −1.149 ns at 32 endpoints at the slow corner, in the engines'
+       adders (``u_engine0.read_bank`` to ``u_engine0.low_sum[25]``);
+       every hold, recovery and removal check passes
    * - Sign-off electrical
-     - 29 pins over the slew limit at the slow corner (worst 6.46 ns, on
-       the ``test_mode`` net) and 7 over the capacitance limit (worst
-       463 fF)
+     - 4 pins over the slew limit at the slow corner (worst 5.352 ns) and
+       8 over the capacitance limit (worst 355.8 fF against 300 fF)
    * - Sign-off clocks
-     - Port-register skew 1.05 ns against 0.5 ns (the ``in_valid``
-       registers of the west spine) and clock slew 908 ps against 150 ps
-       at 10 pins
-   * - Sign-off antenna
-     - 3 nets on Metal3 over the ratio of 200, all rerouted by the ECO
+     - Port-register skew 0.587 ns against 0.5 ns on ``smp_clk`` and
+       0.981 ns against 0.6 ns on ``hclk`` at the slow corner (0.670 ns at
+       typical); clock slew passes (89.7 ps)
+   * - Sign-off routing and LVS
+     - One Metal5 short between VDD and ``u_engine0.u_bank1.dout[57]`` at
+       (2942.66, 1910.34) µm, left by the ECO's route
+   * - Sign-off record
+     - The top's figures differ from its recorded row; it is recorded
+       again once it is signed off
    * - Flat timing
-     - Setup −0.453 ns at 82 endpoints (the paths of the sign-off slack
-       item), hold −0.029 ns at 11 endpoints in mode ``func`` (section 5.2)
-       and −0.422 ns in mode ``shift``
+     - Setup −1.364 ns at 69 endpoints (the paths of the sign-off slack
+       item), hold −0.310 ns at one endpoint at the slow corner and
+       −0.114 ns at four at the fast corner; the boundary paths pass
+       (+0.834 ns setup, +0.088 ns hold at slow)
    * - Boundary clock skew
-     - Boundary register pairs lie −0.957 to +0.832 ns apart at the slow
+     - Boundary register pairs lie −0.500 to +1.854 ns apart at the slow
        corner against the 0.3 ns of the partition budgets

@@ -227,8 +227,9 @@ The skew budget is as follows.
 The registers at the top's own ports are clocked within the same ±0.3 ns of
 the mean, inside the 0.5 ns that the specification allows. The second share
 is not yet met: after routing, the engine branches, which detour around the
-banks, arrive up to 1.8 ns after the partitions' registers, and padding the
-routed tree in the ECO stage stopped its detailed route at pin access.
+banks, arrive up to 1.85 ns after the partitions' registers (run
+``top-route-11``), and padding the routed tree in the ECO stage stopped its
+detailed route at pin access.
 
 3 Cycle timing of the sample path
 =================================

@@ -185,6 +185,26 @@ and macros over the core, without fill.
      - 0
      - 0
      - die 3611 × 2257 µm, cells 535,410 µm²
+   * - ``top-route-11``
+     - ``kpb_top``, commit 6d33c5a, tree stage ending with repair on
+       global-route parasitics
+     - clock tree
+     - −0.306
+     - not read
+     - +0.051 ns
+     - not run
+     - not run
+     - top sinks 4.03 to 4.75 ns on estimates; 26 slew, 8 capacitance
+       misses in the routing stage's global route
+   * - ``top-route-11``
+     - ``kpb_top``, final, with its ECO (commit 802fbd0), release 1.0
+     - GDS, whole sign-off run
+     - −1.149
+     - −18.18
+     - +0.024 ns
+     - 0
+     - 1 (Metal5 short)
+     - die 3611 × 2257 µm, cells 532,653 µm²
 
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
@@ -211,6 +231,14 @@ counts the kit's deck (main and extra rules).
 * ``kpb_top_closure.rst``: each failing class of run ``top-route-9`` taken
   to its cause and fix, the attempts left out, and the figures of run
   ``top-route-10`` against it.
+* ``kpb_top_closure2.rst``: the second closure pass, its causes, fixes and
+  attempts left out, the engines' clock branches on global-route
+  parasitics, and the figures of run ``top-route-11`` against
+  ``top-route-10``.
+* ``release_1.0/``: excerpts of run ``top-route-11``, release 1.0: the
+  summary table of ``make signoff``, both sign-off runs, flat timing,
+  boundary skew, standby power, gate latency, scan shift, TopMetal2, the
+  budget report, the views check and list, and the run's timing.
 * ``kpb_top_route10/``: excerpts of run ``top-route-10``, copied from the
   outputs of ``make signoff-top``, ``make signoff-beam``,
   ``make flat-timing``, ``make standby-power``, ``make gate-latency``,
@@ -220,6 +248,6 @@ counts the kit's deck (main and extra rules).
   ``top-route-10``, with the partitions and banks named and the clock
   buffers, root gate buffers and pads in green.
 * ``top_route.png``: the top after routing and its ECO, run
-  ``top-route-10``.
+  ``top-route-11``, with the partitions and banks named.
 * ``beam_place.png``: the partition after placement, from ``3_place.odb`` of
   run ``beam-route-final``, with its two SRAMs in green.
