@@ -235,7 +235,10 @@ nets that the engines' adders share, here a 1.24 ns delay cell on
 violation left after 64 rounds, a Metal5 short between VDD and
 ``u_engine0.u_bank1.dout[57]`` at bank 1's pin edge, which sign-off's
 routing and LVS checks report; the ECO does not yet fail on, or reroute,
-a violation left by its route.
+a violation left by its route. The ECO's own report of its last route
+(``eco_route_drc.rpt``) lists that net three times, each a short with VDD
+on Metal5 at y = 1909.34 to 1911.34 µm, where the banks' Metal5 supply
+straps run along bank 1's pin edge.
 
 The next steps, in order: trunks to each engine's gate along the row
 channels and the east spine, and padding on global-route parasitics at the
