@@ -238,7 +238,12 @@ routing and LVS checks report; the ECO does not yet fail on, or reroute,
 a violation left by its route. The ECO's own report of its last route
 (``eco_route_drc.rpt``) lists that net three times, each a short with VDD
 on Metal5 at y = 1909.34 to 1911.34 µm, where the banks' Metal5 supply
-straps run along bank 1's pin edge.
+straps run along bank 1's pin edge. A trial of the same ECO that cleared
+that net's wires and routed it again whenever its route left a violation
+ended three times with the same three shorts, at x = 2912.92, 2942.56 and
+2985.88 µm, so a reroute alone does not mend it; the supply straps at that
+pin edge, or the net's access to its pin, must change. The trial is not in
+the flow.
 
 The next steps, in order: trunks to each engine's gate along the row
 channels and the east spine, and padding on global-route parasitics at the
