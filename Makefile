@@ -154,8 +154,7 @@ $(STAMPS)/top-final.sum: $(STAMPS)/top-route.sum FORCE
 	$(call stamp,$<)
 
 $(STAMPS)/top-eco.sum: $(STAMPS)/top-final.sum FORCE
-	$(call stamp,$< flow/kpb_top/eco.tcl \
-	  flow/kpb_top/rebuffer_chains.tcl signoff/kpb_top.toml)
+	$(call stamp,$< flow/kpb_top/eco.tcl signoff/kpb_top.toml)
 
 # ============================================================================
 # Beam stages

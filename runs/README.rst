@@ -185,6 +185,17 @@ and macros over the core, without fill.
      - 0
      - 0
      - die 3611 × 2257 µm, cells 535,410 µm²
+   * - ``top-route-11-move``
+     - ``kpb_top``, trial not committed: flow of 6d33c5a with each
+       engine's registers moved into its channel after global placement
+     - clock tree, repair on global-route parasitics
+     - −0.351
+     - not read
+     - −0.727 ns
+     - not run
+     - not run
+     - wire length 4.56 million µm on global routing; repair 1,320 s;
+       left out (``kpb_top_closure2.rst``, section 3)
    * - ``top-route-11``
      - ``kpb_top``, commit 6d33c5a, tree stage ending with repair on
        global-route parasitics

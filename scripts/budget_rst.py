@@ -61,12 +61,11 @@ def main():
         "",
     ]
 
-    def emit(title, columns, rows, join):
+    def emit(title, columns, rows):
         text.extend([f".. list-table:: {title}", "   :header-rows: 1", ""])
         for index, row in enumerate([columns] + rows):
-            cells = row if index == 0 else join(row)
-            text.append(f"   * - {cells[0]}")
-            text.extend(f"     - {cell}" for cell in cells[1:])
+            text.append(f"   * - {row[0]}")
+            text.extend(f"     - {cell}" for cell in row[1:])
         text.append("")
 
     numbers = ["Setup, slow", "Hold, slow", "Setup, fast", "Hold, fast", "Endpoints"]
@@ -74,7 +73,7 @@ def main():
     rows = table(lines, boundary_at, "boundary", ["Copy", "Group", "Budget"])
     boundary = [[f"``{row[0]}``"] + row[1:] for row in rows]
     emit(f"Partition boundary slack (ns), mode ``func``, run ``{run}``",
-         ["Copy", "Group", "Budget, top / partition"] + numbers, boundary, lambda row: row)
+         ["Copy", "Group", "Budget, top / partition"] + numbers, boundary)
 
     rows = table(lines, port_at, "ports", ["Ports", "Mode", "Budget"])
     for row in rows:
@@ -82,7 +81,7 @@ def main():
             fail(f"cannot read the port row {' '.join(row)}")
     ports = [[row[0], f"``{row[1]}``"] + row[2:] for row in rows]
     emit(f"Top port budgets and slack (ns), run ``{run}``",
-         ["Ports", "Mode", "Budget"] + numbers, ports, lambda row: row)
+         ["Ports", "Mode", "Budget"] + numbers, ports)
 
     text.append(f"Source: {source[len('Top port budgets from sign-off ('):].rstrip(')')}.")
     text.append(f"Verdict of the report: {verdict[0]}")

@@ -7,8 +7,9 @@ source [file dirname [info script]]/../common/repair.tcl
 
 # A chain of rebuffer cells that the common repair removes was also the
 # repeater chain of its long net, and the repair after it adds no buffer,
-# so design rules are repaired once more here. Run top-route-10 reached
-# global routing with 253 slew and 149 capacitance misses without this.
+# so design rules are repaired once more here. In run top-route-11 this
+# found 16 slew and 22 fanout misses on placement estimates and added 27
+# buffers.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -match_cell_footprint -verbose
 
