@@ -92,7 +92,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 define stamp
 	@mkdir -p $(@D)
 	@test -n "$(strip $(1))" || { echo "$(@F): no inputs"; exit 1; }
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed 's|  $(BUILD)/|  build/|' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -144,6 +144,7 @@ $(STAMPS)/top-place.sum: $(STAMPS)/top-floorplan.sum FORCE
 $(STAMPS)/top-cts.sum: $(STAMPS)/top-place.sum FORCE
 	$(call stamp,$< flow/kpb_top/route.mk flow/common/cts.tcl flow/common/corner_rc.tcl \
 	  flow/common/clock_boundary.tcl flow/kpb_top/cts.tcl flow/kpb_top/clock_balance.tcl \
+	  flow/kpb_top/clock_east.tcl \
 	  flow/kpb_top/rebuffer_chains.tcl flow/kpb_top/grt_repair.tcl flow/kpb_top/grt_layers.tcl)
 
 $(STAMPS)/top-route.sum: $(STAMPS)/top-cts.sum FORCE

@@ -438,10 +438,15 @@ build_trunk $head_net $spine_x $port_y y -1 $south spine_south
 
 remove_unloaded
 
+# ============================================================================
+# East of the partitions
+# ============================================================================
+source [file dirname [info script]]/clock_east.tcl
+
 update_timing
 
-# Long leaf wires of the H-tree in the east get a buffer beside their
-# sinks, so that the clock slew stays within the limit at every corner.
+# Long leaf wires get a buffer beside their sinks, so that the clock slew
+# stays within the limit at every corner.
 set slow_leaves [dict create]
 foreach pin [all_registers -clock smp_clk -clock_pins] {
   if {[get_property $pin slew_max_rise] < 0.12} continue

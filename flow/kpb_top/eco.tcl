@@ -79,6 +79,50 @@ foreach driver [get_cells -quiet clkbuf_0_u_engine*.eclk_regs] {
 # Design rules and timing
 # ============================================================================
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design sizes and buffers on its own wire estimates here (EST-0027:
+# no estimated parasitics), which are straight lines, so a net that the
+# router led round the banks keeps its extracted load: in run top-route-11
+# a nor4 in engine 2's gap still drove 353 fF to a gate 220 um away, with
+# 5.35 ns of slew at sign-off. Each net that still breaks the slew or the
+# capacitance limit on sign-off's extraction gets a buffer beside its
+# driver, which then drives the extracted wire.
+proc long_net_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[string first / $name] < 0} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} { error "eco.tcl: no pin $name in the violator report" }
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] $net
+  }
+  return $nets
+}
+set long_buffers 0
+dict for {name net} [long_net_violators] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || ![llength $loads]} continue
+  # Clock nets keep their tree.
+  if {[get_property $driver is_clock]} continue
+  # The buffer stands at the driver's pin, which for a partition's output
+  # is on its edge.
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  if {!$found} { error "eco.tcl: no position for [get_full_name $driver]" }
+  set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+  set y [expr {$y / double([$block getDbUnitsPerMicron])}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_long_net
+  incr long_buffers
+  puts "ECO long net $name: buffer beside [get_full_name $driver]"
+}
+puts "ECO long nets buffered: $long_buffers"
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # Hold is repaired with 0.10 ns of margin: the ECO's own route moves the
 # wires it touches, and in run top-route-10 an output port repaired to

@@ -55,7 +55,12 @@ add_pdn_connect -grid beam -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name bank -voltage_domains CORE -macro \
   -cells RM_IHPSG13_1P_256x64_c2_bm_bist -halo 2.0 -grid_over_boundary
 
-add_pdn_stripe  -grid bank -layer Metal5 -width 2.00 -pitch 15.12 -offset 5.0
+# With an offset of 5 um the last VDD strap of each bank lay across its top
+# edge, which is the pin edge of the banks that are mirrored, and in run
+# top-route-11 the ECO's route left a Metal5 short between that strap and
+# u_engine0.u_bank1.dout[57]. An offset of 6.5 um puts the first and last
+# straps 5.5 um inside both edges.
+add_pdn_stripe  -grid bank -layer Metal5 -width 2.00 -pitch 15.12 -offset 6.5
 
 add_pdn_connect -grid bank -layers {Metal4 Metal5}
 add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
