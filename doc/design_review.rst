@@ -229,3 +229,98 @@ gives the fix that was taken for each case.
        cycle, and the release stage of the sample reset
      - ``test=resets`` for the behaviour. The text of the notes is not
        covered
+
+4 Fourth review
+===============
+
+The east part of the sample clock tree was rebuilt on trunks that keep to
+the free channels (plan section 2.4). The changed plan and its script were
+read against the requirements before the tree was routed. The table gives
+each case and the fix that was taken. Figures that need the routed tree
+are in the run record of ``top-route-12``.
+
+.. list-table:: Fourth review cases
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The feed along the middle row channel put three trunk buffers in
+       the gap between bank pairs 1 and 2, which holds no cells. The
+       legalizer moved one of them 217 µm into engine 1's gap, across a
+       bank, so the feed of every east sink ran round the column again
+     - major
+     - The feed ends at a buffer in the west column, which drives the
+       spine head across the bank column
+     - Position of ``east_feed_bridge`` and the feed buffers after
+       legalization, in the tree stage's log and database
+   * - F2
+     - The engine clock gates moved to the east column, up to 1.1 mm from
+       the logic that drives their enables, and their clock arrives ahead
+       of their registers. Only the root gates have an enable budget
+     - medium
+     - None in the plan. The gating checks are timed by sign-off like
+       any other setup path and repaired by the flow
+     - Sign-off timing (clock gating setup at the slow corner)
+   * - F3
+     - The feed, the spine and the ungated trunks toggle in standby, and
+       the pads sit as high in the tree as they can, above the gates.
+       Run ``top-route-11`` stood at 12.95% against 15%
+     - medium
+     - None. Standby power is measured on the routed top
+     - ``make standby-power``
+   * - F4
+     - The 3% of top registers above the padding target, about 110, stay
+       late, and padding cannot make them earlier
+     - medium
+     - The target rule is kept. The late tail is read from the tree
+       stage's report and from the boundary skew
+     - ``make flat-timing`` (boundary skew), sign-off clocks check
+   * - F5
+     - A gap trunk's head drives an unbuffered wire to the median of its
+       registers, up to 870 µm for groups of west-column registers, and a
+       branch with a larger share of wire drifts against the padded cells
+       at the fast corner
+     - medium
+     - Ungated west-column registers join the row channel trees, which
+       end beside them. Gated ones stay below their engine's gate, and
+       the longest head wire left is about 860 µm (engine 0's registers
+       of the west column, north of its banks)
+     - ``make flat-timing`` (hold and boundary skew at the fast corner)
+   * - F6
+     - The bank branch now hangs off the engine gate's buffer in the east
+       column, so the bank clocks can be earlier still against their
+       engine registers, which costs setup on the bank inputs. The ECO's
+       split of the builder's first engine buffer matched nothing any more
+     - low
+     - The ECO step was removed. The bank inputs stay timed by sign-off
+       (case T3)
+     - Sign-off timing (setup into the bank macros)
+   * - F7
+     - A gate's own gap is chosen by the registers inside the bank
+       column only
+     - low
+     - None. The tree stage's log gives each gate's gap and register count
+     - Tree stage log
+   * - F8
+     - The check that the feed's channel continues into a bank gap could
+       never fail
+     - low
+     - The check now tests the channel's height against every bank row
+     - Tree stage (stops with an error)
+   * - F9
+     - The plan did not mention the buffer behind each engine gate, and
+       still gave the figures of ``top-route-11`` after the skew table
+     - low
+     - Plan section 2.4 updated
+     - Reading of the plan
+   * - F10
+     - The west trunks took every sample-clock register west of the
+       partitions' edge, gated or not, so an engine register placed there
+       would have lost its clock gate
+     - low
+     - Registers behind a clock gate stay below their gate
+     - Tree stage log (each engine gate keeps its 564 registers)

@@ -178,12 +178,14 @@ is therefore balanced to the partition's own insertion, which the routed
 timing view gives as its clock tree path: 1.61 to 1.70 ns at the slow
 corner, 0.78 to 0.81 ns at the fast one, behind the partition's clock pin.
 
-The tree is built in three parts from the clock port on the west edge.
+The tree is built in four parts from the clock port on the west edge.
 
 * The stock tree builder makes an H-tree over the die. Its delay chains,
   which it adds to meet the partitions' pins, are taken out again, and the
   wires they leave are buffered every 300 µm. Every branch is then mostly
   cell delay, which scales between corners like the partition's own tree.
+  Only the bank clocks keep the builder's tree in the end: the three
+  parts below take every register off it.
 * The west spine and each row channel get trees of their own, because
   branch points of the H-tree that fall on a partition are moved into the
   channels and the west spine was then clocked through up to 700 µm of
@@ -192,11 +194,30 @@ The tree is built in three parts from the clock port on the west edge.
   buffer for every 8 registers. Each root gate drives its partition's pin
   through a buffer of its own, because ``sg13g2_slgcp_1`` alone gave about
   1 ns of slew there.
+* East of the partitions the banks stand in one column, with logic in the
+  gaps between them and in the free columns west and east of it. The banks
+  block Metal2 to Metal4, so a wire from one gap to another runs round
+  the column, which placement estimates do not see: the H-tree's straight
+  branches across the column put engine 0's registers between 4.88 and
+  6.20 ns on global-route parasitics. Registers of the west column join
+  the row channel trees, which end beside them. The rest of the east gets
+  trunks that keep to the free channels. A feed runs from the port along
+  the middle row channel to the west column and crosses the bank column
+  on one buffer, since the gaps between bank pairs hold no cells. A spine
+  in the east column runs north and south, with the east column's
+  registers on trunks of their own and the heads of the gap trunks and
+  the engines' clock gates on others. Each gap's trunk is fed at the
+  median of its registers and runs both ways from there. Each engine's
+  clock gate stands in the east column at its own gap, the gap with most
+  of its registers, drives a buffer beside it, and its registers get the
+  same structure below it. Registers behind a clock gate stay below it
+  wherever they are placed. Each group's own trunk lets the padding delay
+  it at its root.
 * Every branch is then padded from the root down with small buffers
   (``sg13g2_buf_4``, about 0.13 ns each at the slow corner) until its
   sinks arrive within 0.1 ns of a common target. The target is the later
   of the partitions' register insertion and the 97th percentile of the top
-  sinks, which is where the deepest branches of the H-tree end. SRAM clocks
+  sinks, so that a few late registers do not delay the whole tree. SRAM clocks
   are not padded. An early SRAM clock lengthens the paths from its read
   data, the longest of the design, and eases the 0.94 ns of hold that its
   data inputs need at the slow corner, at the cost of setup on its address

@@ -90,6 +90,32 @@ proc clock_input {inst} {
   return $iterm
 }
 
+proc is_gate {inst} {
+  return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
+# Sinks below a net through buffers and inverters: registers, and gates,
+# which end the walk. Banks and partitions are left out.
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[is_clock_cell $load] && [clock_input $load] eq $iterm} {
+      if {[is_gate $load]} {
+        lappend sinks $iterm
+      } else {
+        set out [output_net $load]
+        if {$out ne "NULL"} { lappend sinks {*}[sinks_below $out] }
+      }
+    } elseif {![$master isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
 # Earliest and latest sink below a clock cell, and the sinks themselves
 proc subtree_range {inst} {
   set low 1e9
@@ -374,13 +400,28 @@ proc build_trunk {source_net x y axis sign sinks name} {
 
 set port_net [get_nets [[[$block findBTerm smp_clk] getNet] getName]]
 set port_y [micron [[[$block findBTerm smp_clk] getBBox] yMin]]
+# Registers up to the bank column's west edge go on the west trunks, those
+# of the column west of the banks too, since the row channels end beside
+# them. Registers behind a clock gate stay below their gate.
+set bank_west 1e9
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set bank_west [expr {min($bank_west, [micron [[$inst getBBox] xMin]])}]
+  }
+}
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {![is_gate $inst] || [output_net $inst] eq "NULL"} continue
+  foreach iterm [sinks_below [output_net $inst]] { dict set gated [[$iterm getInst] getName] 1 }
+}
 set spine_sinks {}
 set channel_sinks [lrepeat [llength $gaps] {}]
 foreach pin [all_registers -clock smp_clk -clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock] || [is_clock_cell $inst]} continue
+  if {[dict exists $gated [$inst getName]]} continue
   lassign [inst_center $inst] x y
-  if {$x > $partition_east + 10.0} continue
+  if {$x > $bank_west} continue
   if {$x < [micron $::west_limit]} {
     lappend spine_sinks [list $pin $x $y]
     continue

@@ -87,14 +87,10 @@ proc pin_point {iterm} {
 
 bank_geometry
 set ::east_x [expr {$::bank_x1 + 30.0}]
-set east_limit [expr {$partition_east + 10.0}]
+set east_limit $bank_west
 
 proc get_db_net {name} {
   return [[ord::get_db_block] findNet $name]
-}
-
-proc is_gate {inst} {
-  return [string match *lgcp* [[$inst getMaster] getName]]
 }
 
 proc feeds_partition {gate} {
@@ -106,28 +102,6 @@ proc feeds_partition {gate} {
     if {[string match *_clock_buffer* [$load getName]]} { return 1 }
   }
   return 0
-}
-
-# Sinks below a net through buffers and inverters: registers, and gates,
-# which end the walk. Banks and partitions are left out.
-proc sinks_below {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    set master [$load getMaster]
-    if {[is_clock_cell $load] && [clock_input $load] eq $iterm} {
-      if {[is_gate $load]} {
-        lappend sinks $iterm
-      } else {
-        set out [output_net $load]
-        if {$out ne "NULL"} { lappend sinks {*}[sinks_below $out] }
-      }
-    } elseif {![$master isBlock]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
 }
 
 proc sink_entry {iterm} {
@@ -267,6 +241,17 @@ foreach gate $east_gates {
     [expr {round($gate_y * $dbu - [$master getHeight] / 2)}]
   $gate setPlacementStatus PLACED
   build_east [get_nets [[output_net $gate] getName]] $gate_y $gate_sinks {} [$gate getName]_east
+
+  # sg13g2_slgcp_1 gave 1.23 ns of slew on its own trunks and the banks'
+  # branch, so a buffer beside the gate drives them all.
+  set gate_net [output_net $gate]
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+  }
+  insert_buffer -buffer_cell $::pad_cell -net [get_nets [$gate_net getName]] -load_pins $loads \
+    -location [list [expr {$::east_x + 10.0}] $gate_y] -buffer_name [$gate getName]_clock_buffer \
+    -net_name [$gate getName]_clock
   lappend gate_spine [list [get_pins [$gate getName]/CLK] [expr {$::east_x + 10.0}] $gate_y]
   puts [format "Gate %s moved to the east column at %.1f um, %d registers" [$gate getName] $gate_y [llength $gate_sinks]]
 }
@@ -281,7 +266,11 @@ foreach gap $gaps {
   lassign $gap low high
   if {$low <= [micron [[[ord::get_db_block] getCoreArea] yMin]] + 1.0} continue
   set center [expr {($low + $high) / 2.0}]
-  if {[bank_gap [expr {($::bank_x0 + $::bank_x1) / 2.0}] $center] < 0} continue
+  set in_bank 0
+  foreach row $::bank_rows {
+    if {$center > [lindex $row 0] - 20.0 && $center < [lindex $row 1] + 20.0} { set in_bank 1 }
+  }
+  if {$in_bank} continue
   if {$feed_y eq "" || abs($center - $port_y) < abs($feed_y - $port_y)} { set feed_y $center }
 }
 if {$feed_y eq ""} { error "clock_east.tcl: no partition row channel runs on into a bank gap" }
@@ -289,7 +278,13 @@ if {$feed_y eq ""} { error "clock_east.tcl: no partition row channel runs on int
 set spine_head [insert_named $port_net [lmap sink [concat $east_sinks $gate_spine] {lindex $sink 0}] \
   $::east_x $feed_y east_spine_head]
 build_east [get_nets [[output_net $spine_head] getName]] $feed_y $east_sinks $gate_spine east
-build_trunk $port_net 100.0 $feed_y x 1 [list [list [get_pins [$spine_head getName]/A] $::east_x $feed_y]] east_feed
+
+# The gaps between bank pairs are kept free of cells, so the feed crosses
+# the bank column on one buffer in the west column: trunk buffers placed
+# in the gap were legalized into the next engine's gap, across a bank.
+set bridge_x [expr {$::bank_x0 - 20.0}]
+set bridge [insert_named $port_net [list [get_pins [$spine_head getName]/A]] $bridge_x $feed_y east_feed_bridge]
+build_trunk $port_net 100.0 $feed_y x 1 [list [list [get_pins [$bridge getName]/A] $bridge_x $feed_y]] east_feed
 
 remove_unloaded
 puts [format "East clock: feed at %.1f um, spine at x %.1f um" $feed_y $::east_x]

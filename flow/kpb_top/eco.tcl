@@ -59,21 +59,60 @@ global_route -start_incremental
 # ============================================================================
 # Clock fanout
 # ============================================================================
-# The tree's first buffer behind each engine gate drives 16 buffers, above
-# the Liberty fanout limit of 8. Its loads are split over two new buffers
-# of the same size, which keeps every sink at the same depth.
-foreach driver [get_cells -quiet clkbuf_0_u_engine*.eclk_regs] {
-  set output [get_pins -of_objects $driver -filter "direction == output"]
-  set net    [get_nets -of_objects $output]
-  set loads  [get_pins -of_objects $net -filter "direction == input"]
-  if {[llength $loads] <= 8} continue
-  set half [expr {([llength $loads] + 1) / 2}]
-  set master [get_property $driver ref_name]
-  insert_buffer -buffer_cell $master -net $net -load_pins [lrange $loads 0 [expr {$half - 1}]] \
-    -buffer_name eco_clock_split
-  insert_buffer -buffer_cell $master -net $net -load_pins [lrange $loads $half end] \
-    -buffer_name eco_clock_split
+# The trunks' segments and leaves can carry more loads than the Liberty
+# fanout limit of 8, with the antenna diodes of the route on top. The loads
+# of each such clock net are split, in order along the net, over buffers
+# of the driver's size, so every sink of the net stays at the same depth.
+proc fanout_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_fanout -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\d+\s+\d+\s+(?:-?\d+\s+)?\(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  return $pins
 }
+# get_property is_clock holds only at register clock pins, so the clock
+# network is taken from the timer's list of clock nets.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
+set clock_splits 0
+foreach name [fanout_violators] {
+  set driver [sta::find_pin $name]
+  if {$driver eq "" || $driver eq "NULL"} { error "eco.tcl: no pin $name in the fanout report" }
+  set net [get_nets -of_objects $driver]
+  if {![dict exists $clock_nets [get_full_name $net]]} continue
+  set located {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend located [list $load $x $y]
+  }
+  set xs [lmap item $located {lindex $item 1}]
+  set ys [lmap item $located {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set located [lsort -integer -index $axis $located]
+  set groups [expr {([llength $located] + 6) / 7}]
+  set size [expr {([llength $located] + $groups - 1) / $groups}]
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set first 0} {$first < [llength $located]} {incr first $size} {
+    set group [lrange $located $first [expr {$first + $size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    insert_buffer -buffer_cell $master -net $net -load_pins [lmap item $group {lindex $item 0}] \
+      -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
+      -buffer_name eco_clock_split
+    incr clock_splits
+  }
+  puts "ECO clock fanout $name: [llength $located] loads over $groups buffers"
+}
+puts "ECO clock split buffers: $clock_splits"
 
 # ============================================================================
 # Design rules and timing
@@ -109,7 +148,7 @@ dict for {name net} [long_net_violators] {
   set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength $driver] != 1 || ![llength $loads]} continue
   # Clock nets keep their tree.
-  if {[get_property $driver is_clock]} continue
+  if {[dict exists $clock_nets $name]} continue
   # The buffer stands at the driver's pin, which for a partition's output
   # is on its edge.
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
