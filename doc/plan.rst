@@ -247,10 +247,11 @@ The skew budget is as follows.
 
 The registers at the top's own ports are clocked within the same ±0.3 ns of
 the mean, inside the 0.5 ns that the specification allows. The second share
-is not yet met: after routing, the engine branches, which detour around the
-banks, arrive up to 1.85 ns after the partitions' registers (run
-``top-route-11``), and padding the routed tree in the ECO stage stopped its
-detailed route at pin access.
+is not yet met at the slow corner. On extraction of run ``top-route-12``
+the west spine's input registers arrive about 0.4 ns after the east, since
+the spine shares the west head's pads with the partitions and the row
+channels, and the boundary pairs spread from −0.55 to +0.45 ns. At the fast
+corner they stay within ±0.25 ns.
 
 3 Cycle timing of the sample path
 =================================

@@ -217,6 +217,27 @@ and macros over the core, without fill.
      - 1 (Metal5 short)
      - die 3611 × 2257 µm, cells 532,653 µm²
 
+   * - ``top-route-12``
+     - ``kpb_top``, commit de8118f, east trunks, tree stage ending with
+       repair on global-route parasitics
+     - clock tree
+     - −0.385
+     - not read
+     - −0.368 ns
+     - not run
+     - not run
+     - top sinks 3.16 to 3.86 ns on estimates; on a separate global route
+       all registers 3.39 to 3.86 ns (5% to 95%)
+   * - ``top-route-12``
+     - ``kpb_top``, final, with its ECO (commit de8118f)
+     - GDS, whole sign-off run
+     - +0.034
+     - 0
+     - +0.060 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 535,970 µm²
+
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
 counts the kit's deck (main and extra rules).
@@ -246,19 +267,28 @@ counts the kit's deck (main and extra rules).
   attempts left out, the engines' clock branches on global-route
   parasitics, and the figures of run ``top-route-11`` against
   ``top-route-10``.
+* ``kpb_top_closure3.rst``: the third closure pass: the clock branches
+  across the bank column and the east trunks that replace them, the bank
+  straps at the pin edge, the ECO's buffers for long and over-fanout nets,
+  the attempts left out, and the figures of run ``top-route-12`` against
+  ``top-route-11``.
 * ``release_1.0/``: excerpts of run ``top-route-11``, release 1.0: the
   summary table of ``make signoff``, both sign-off runs, flat timing,
   boundary skew, standby power, gate latency, scan shift, TopMetal2, the
   budget report, the views check and list, and the run's timing.
+* ``kpb_top_route12/``: excerpts of run ``top-route-12``: both sign-off
+  runs, flat timing and boundary skew, standby power, gate latency, scan
+  shift, TopMetal2 and the summary table of its steps.
 * ``kpb_top_route10/``: excerpts of run ``top-route-10``, copied from the
   outputs of ``make signoff-top``, ``make signoff-beam``,
   ``make flat-timing``, ``make standby-power``, ``make gate-latency``,
   ``make scan-shift``, the TopMetal2 check and the clock tree stage's log.
 * ``kpb_top_final/``: the same excerpts of run ``top-route-9``.
 * ``top_cts.png``: the top after its clock tree, from ``4_cts.odb`` of run
-  ``top-route-10``, with the partitions and banks named and the clock
-  buffers, root gate buffers and pads in green.
+  ``top-route-12``, with the partitions and banks named and the nets of the
+  east trunks (feed, spine, gap trunks and engine trees) in yellow, drawn
+  from driver to loads.
 * ``top_route.png``: the top after routing and its ECO, run
-  ``top-route-11``, with the partitions and banks named.
+  ``top-route-12``, with the partitions and banks named.
 * ``beam_place.png``: the partition after placement, from ``3_place.odb`` of
   run ``beam-route-final``, with its two SRAMs in green.

@@ -15,7 +15,7 @@ chip integration in `doc/integration.rst`. Run records are in `runs/`. The
 RTL was frozen at commit 8157cbe; two top changes called for by the sign-off
 timing report followed at commit 585f9f0 (plan, section 9).
 
-![Top level after routing and its ECO, run top-route-11](runs/top_route.png)
+![Top level after routing and its ECO, run top-route-12](runs/top_route.png)
 
 ## Release 1.0
 
@@ -43,79 +43,96 @@ the locked ones, as the sign-off runs in the working checkout compared.
 
 ## Targets and results
 
-Figures are from run `top-route-11`, the release build above at commit
-802fbd0, unless the row names another run. Testbench figures are from the RTL of 585f9f0,
-which is the release's RTL.
+Figures are from run `top-route-12` at commit de8118f unless the row names
+another run. That run is not a clean `make signoff`: its build folder took
+the partition, its views and the top's synthesis from the release build of
+`top-route-11`, whose inputs had not changed, and rebuilt the top from its
+floorplan. The top's ECO stage ran twice on the same routed database (the
+second with the clock fanout split), and the partition's sign-off run and
+the project's checks ran as separate make calls in that build folder.
+Testbench figures are from the RTL of 585f9f0, which is also this run's RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% | 100% | testbench `test=workload`, RTL 585f9f0 |
-| Decision latency | at most 10 cycles | 8 cycles, every beam | gate level, `top-route-11` |
-| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | gate level, `top-route-11` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-route-11` (partition rebuilt from scratch, same figures as `beam-route-final`) |
-| Partition setup / hold | slack ≥ 0 | +0.340 / +0.057 ns | `top-route-11`, sign-off |
-| Partition outline | at most 1,171,000 µm² | 1,170,100 µm² | `top-route-11`, sign-off |
-| Partition static IR drop | 1.5% | 0.11% | `top-route-11`, sign-off |
-| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `top-route-11`, sign-off |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `top-route-11`, sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `top-route-11`, sign-off |
-| Top setup and recovery, slow corner | slack ≥ 0 | −1.149 ns at 32 endpoints (engine adders); recovery passes | `top-route-11`, sign-off |
-| Top hold, every corner and mode | slack ≥ 0 | +0.024 ns | `top-route-11`, sign-off |
-| Top electrical | within limits | 4 slew and 8 capacitance pins over | `top-route-11`, sign-off |
-| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.587 / 0.981 ns at slow, slew 89.7 ps | `top-route-11`, sign-off |
-| Top routing and LVS | clean | one Metal5 short (VDD to one SRAM output net) | `top-route-11`, sign-off |
-| Top DRC, antenna | clean | clean | `top-route-11`, sign-off |
-| Top static IR drop | 1.5% | 0.31% | `top-route-11`, sign-off |
-| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `top-route-11`, sign-off |
-| Flat timing across both levels | slack ≥ 0 | setup −1.364 ns, hold −0.310 ns; boundary paths +0.834 / +0.088 ns | `top-route-11`, `make flat-timing` |
-| Boundary clock skew | 0.3 ns | −0.500 to +1.854 ns | `top-route-11`, `make flat-timing` |
-| Partition and port budgets | slack ≥ 0 | all met | `top-route-11`, `make budgets` |
-| Standby power | at most 15% of full load | 12.95% (24.8 of 191.6 mW) | `top-route-11`, `make standby-power` |
+| Decision latency | at most 10 cycles | 8 cycles, every beam | gate level, `top-route-12` |
+| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | gate level, `top-route-12` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-route-12` (the partition of release 1.0) |
+| Partition setup / hold | slack ≥ 0 | +0.340 / +0.057 ns | `top-route-12`, sign-off |
+| Partition outline | at most 1,171,000 µm² | 1,170,100 µm² | `top-route-12`, sign-off |
+| Partition static IR drop | 1.5% | 0.11% | `top-route-12`, sign-off |
+| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `top-route-12`, sign-off |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `top-route-12`, sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `top-route-12`, sign-off |
+| Top setup and recovery, slow corner | slack ≥ 0 | +0.034 ns | `top-route-12`, sign-off |
+| Top hold, every corner and mode | slack ≥ 0 | +0.060 ns | `top-route-12`, sign-off |
+| Top electrical | within limits | one capacitance pin over (386 fF against 300); slew and fanout pass | `top-route-12`, sign-off |
+| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.549 / 0.969 ns at slow, slew 333 ps at two pins | `top-route-12`, sign-off |
+| Top routing and LVS | clean | clean | `top-route-12`, sign-off |
+| Top DRC, antenna | clean | clean | `top-route-12`, sign-off |
+| Top static IR drop | 1.5% | 0.24% | `top-route-12`, sign-off |
+| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `top-route-12`, sign-off |
+| Flat timing across both levels | slack ≥ 0 | recovery −0.152 ns at 13 endpoints, hold +0.033 ns; boundary paths +0.714 / +0.115 ns | `top-route-12`, `make flat-timing` |
+| Boundary clock skew | 0.3 ns | −0.550 to +0.454 ns at slow, −0.241 to +0.211 ns at fast | `top-route-12`, `make flat-timing` |
+| Partition and port budgets | slack ≥ 0 | all met | `top-route-12`, `make budgets` |
+| Standby power | at most 15% of full load | 14.31% (27.9 of 195.0 mW) | `top-route-12`, `make standby-power` |
 | TopMetal2 rule TM2.bR | no violation | none | `top-route-11`, `make tm2-spacing` |
-| Scan shift, 11 chains | every flop in chain order | pass, both final netlists | `top-route-11`, `make scan-shift` |
+| Scan shift, 11 chains | every flop in chain order | pass, both final netlists | `top-route-12`, `make scan-shift` |
 | Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS | `top-route-11`, `make views-check` |
 | Channels between partitions | at most 40 µm | 40 µm | `top-route-11` |
-| Cells (estimate 82,000) | | 108,440 at all levels | `top-route-11`, sign-off |
+| Cells (estimate 82,000) | | 108,440 at all levels | `top-route-12`, sign-off |
 
 ## Closed and open
 
-Closed: the specification, interface, test protocol and three review
+Closed: the specification, interface, test protocol and four review
 rounds; the RTL of both levels with the two changes after the freeze; the
 reference model and the self-checking testbench (eight runs, all passing);
 mutation testing and coverage (both in CI), with one partition survivor
 proved equivalent (`make mutant-proofs`); the Icarus four-state reset
 check; constraints of both levels in modes `func` and `shift`; the
 partition from RTL to GDS, signed off; the top from RTL to GDS with its
-reworked clock trees, repair on global-route parasitics and an ECO stage;
-standby power (12.95%), latency, TopMetal2 spacing and scan shift on the
-final netlists; every partition boundary and top port budget; the recovery
-and hold misses of the top, and its antenna and clock slew checks; the
-hand-off targets (`make views`, `views-check`, `pin-order`, `budgets`,
-`budgets-doc`, `signoff`) and the integration notes with the release's
-pin order, budgets, standby power and latency; release 1.0, not signed
-off.
+reworked clock trees, the east of them on trunks in the free channels,
+repair on global-route parasitics and an ECO stage; the top's setup, hold,
+recovery, routing, LVS, DRC, antenna, IR, slew and fanout checks (run
+`top-route-12`); hold and the boundary paths in flat timing at both
+corners, and the boundary skew at the fast corner; latency, TopMetal2
+spacing and scan shift on the final netlists; every partition boundary and
+top port budget and standby power (14.31%, run `top-route-12`); the hand-off targets (`make views`,
+`views-check`, `pin-order`, `budgets`, `budgets-doc`, `signoff`) and the
+integration notes with release 1.0's figures; release 1.0, not signed off.
 
-Open, as listed in `signoff/pending` and in `runs/kpb_top_closure2.rst`:
-the top's setup in the engines' adders and port-register skew on both
-clocks, whose cause is the engines' and the fabric clock's branches that
-run round the bank column after routing; four slew and eight capacitance
-pins; one Metal5 short that the ECO's route left (routing and LVS); the
-record row; flat timing across the levels and the boundary clock skew
-against 0.3 ns.
+Open, as listed in `signoff/pending` and in `runs/kpb_top_closure3.rst`
+(run `top-route-12`): one capacitance pin (386 fF against 300); the
+port-register skew on both clocks (0.549 ns on `smp_clk` from the west
+spine's input registers, 0.969 ns on `hclk` from its branch to `u_config`)
+and the clock slew at typical on one leaf (333 ps against 150); the record
+row; one recovery path in flat timing (−0.152 ns); the boundary skew at
+the slow corner (−0.550 to +0.454 ns against 0.3). The top is not signed
+off. The integration notes and `doc/budgets.rst` still carry release 1.0's
+figures.
 
 ## Known weaknesses
 
-- The engines' clock branches are balanced on placement estimates, and on
-  global-route parasitics they arrive up to 1.6 ns late (engine 0's
-  registers span 3.83 to 6.20 ns against 4.57 to 4.65 ns at the
-  partitions), because their upright wires run round the bank column. The
-  hold repair on those parasitics then puts delay on shared nets that the
-  engines' adders need for setup. This is the cause of the top's worst
-  setup paths (`runs/kpb_top_closure2.rst`, section 4).
+- The clock trees are balanced on placement estimates. On extraction the
+  west spine's input registers arrive about 0.4 ns after the east, because
+  the spine shares the six pads of the west head with the partitions and
+  the row channels, and the fabric clock's branch to `u_config` arrives
+  up to 0.97 ns after its mean. The routing stage's global route, which
+  comes after its antenna diodes, put that branch at 5.67 ns where a
+  route of the same database in a session of its own gave 4.11 ns, so a
+  repair at the tree stage does not carry over to it in full.
+- The row channel trees group the registers of the column west of the
+  banks along the channel only, so one leaf spans 514 µm in height and
+  its clock slew is 333 ps at typical.
 - The repair on global-route parasitics runs at the end of the clock tree
   stage on a route of its own, which the routing stage then replaces; the
   flow's own repair after global routing stays off, because its
   incremental route ran without an end twice, for a reason not found.
+- The ECO's design-rule repair sizes and buffers on straight-line
+  estimates of its new nets (EST-0027), so a buffer it places can end
+  over the capacitance limit after its route, as `fanout12314` did. Nets
+  still over a limit on sign-off's extraction get a buffer at their
+  driver, and clock nets over the fanout limit are split, after routing.
 - The clock pads sit where a delay is shared most, which puts the
   partitions' pads ahead of their root gates, on the clock that runs in
   standby. Moving them behind the gates was left out on a misreading and
@@ -127,7 +144,9 @@ against 0.3 ns.
 - The gate-level simulations have no delays, so glitch power is not in the
   standby figures.
 - Flat timing reads the kit's standard-cell Liberty, which differs in
-  revision from the one that sign-off reads.
+  revision from the one that sign-off reads. Its recovery miss from
+  `u_smp_reset.release_n[8]` to `u_config.applied[77]` is not in
+  sign-off's timing of the top, and the two were not reconciled.
 - The scan order check reads the expected order from the same database as
   the simulated netlist, so a misordered stitch between correct chain ends
   in the database itself would not be found, and it injects faults only in
