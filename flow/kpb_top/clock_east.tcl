@@ -35,24 +35,16 @@ proc bank_geometry {} {
   set x0 1e9
   set x1 -1e9
   set rows {}
-  set partition_east 0
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    if {[string match RM_IHPSG13_* [$master getName]]} {
-      set x0 [expr {min($x0, [micron [$box xMin]])}]
-      set x1 [expr {max($x1, [micron [$box xMax]])}]
-      lappend rows [list [micron [$box yMin]] [micron [$box yMax]]]
-    } else {
-      set partition_east [expr {max($partition_east, [micron [$box xMax]])}]
-    }
+    set x0 [expr {min($x0, [micron [$box xMin]])}]
+    set x1 [expr {max($x1, [micron [$box xMax]])}]
+    lappend rows [list [micron [$box yMin]] [micron [$box yMax]]]
   }
   set ::bank_x0 $x0
   set ::bank_x1 $x1
   set ::bank_rows [lsort -real -index 0 $rows]
-  set ::west_column_x [expr {($partition_east + $x0) / 2.0}]
-  set ::east_column_x [expr {$x1 + 20.0}]
 }
 
 # Gap index of a point inside the bank column, or -1 outside it
@@ -79,10 +71,6 @@ proc iterm_pin {iterm} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} { error "clock_east.tcl: no single pin $name" }
   return $pin
-}
-
-proc pin_point {iterm} {
-  return [inst_center [$iterm getInst]]
 }
 
 bank_geometry
