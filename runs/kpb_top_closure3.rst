@@ -181,7 +181,7 @@ two antenna rounds.
      - clean
    * - Flat timing, setup / hold (both modes, both corners)
      - −1.364 / −0.310 ns
-     - −0.152 (recovery) / +0.033 ns; boundary paths +0.714 / +0.115 ns
+     - −0.152 / +0.033 ns; boundary paths +0.714 / +0.115 ns
    * - Boundary skew, slow / fast corner
      - −0.500 to +1.854 / −0.226 to +0.918 ns
      - −0.550 to +0.454 / −0.241 to +0.211 ns
@@ -223,10 +223,11 @@ causes that the tree stage can address:
   channel trees group their registers along the channel only.
 * ``fanout12314`` was placed by the ECO's design-rule repair, whose new
   nets have no extracted parasitics in that session.
-* The flat recovery miss runs from ``u_smp_reset.release_n[8]`` in the
-  east column to ``u_config.applied[77]`` in the column west of the banks,
-  through 0.6 pF on ``fanout5920``. Sign-off's timing of the top passes
-  the same endpoints. The two were not reconciled.
+* The flat setup misses are in engine 0's adder (``u_engine0.read_bank``
+  to ``u_engine0.low_sum[30]``, −0.152 ns, a path of about 6.9 ns) and on
+  the fabric clock from ``hwdata[2]`` to ``u_config.shadow_thresh[6]``
+  (−0.087 ns). Sign-off's timing of the top passes the same endpoints
+  (worst setup +0.034 ns). The two were not reconciled.
 
 6 Not checked
 =============

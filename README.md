@@ -75,7 +75,7 @@ of `flow/kpb_top/clock_east.tcl`, whose content change makes the next
 | Top DRC, antenna | clean | clean | `top-route-12`, sign-off |
 | Top static IR drop | 1.5% | 0.24% | `top-route-12`, sign-off |
 | Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `top-route-12`, sign-off |
-| Flat timing across both levels | slack ≥ 0 | recovery −0.152 ns at 13 endpoints, hold +0.033 ns; boundary paths +0.714 / +0.115 ns | `top-route-12`, `make flat-timing` |
+| Flat timing across both levels | slack ≥ 0 | setup −0.152 ns at 13 endpoints, hold +0.033 ns; boundary paths +0.714 / +0.115 ns | `top-route-12`, `make flat-timing` |
 | Boundary clock skew | 0.3 ns | −0.550 to +0.454 ns at slow, −0.241 to +0.211 ns at fast | `top-route-12`, `make flat-timing` |
 | Partition and port budgets | slack ≥ 0 | all met | `top-route-12`, `make budgets` |
 | Standby power | at most 15% of full load | 14.31% (27.9 of 195.0 mW) | `top-route-12`, `make standby-power` |
@@ -109,7 +109,7 @@ Open, as listed in `signoff/pending` and in `runs/kpb_top_closure3.rst`
 port-register skew on both clocks (0.549 ns on `smp_clk` from the west
 spine's input registers, 0.969 ns on `hclk` from its branch to `u_config`)
 and the clock slew at typical on one leaf (333 ps against 150); the record
-row; one recovery path in flat timing (−0.152 ns); the boundary skew at
+row; 13 setup endpoints in flat timing (−0.152 ns), which sign-off's timing of the top passes; the boundary skew at
 the slow corner (−0.550 to +0.454 ns against 0.3). The top is not signed
 off. The integration notes and `doc/budgets.rst` still carry release 1.0's
 figures.
@@ -147,8 +147,8 @@ figures.
 - The gate-level simulations have no delays, so glitch power is not in the
   standby figures.
 - Flat timing reads the kit's standard-cell Liberty, which differs in
-  revision from the one that sign-off reads. Its recovery miss from
-  `u_smp_reset.release_n[8]` to `u_config.applied[77]` is not in
+  revision from the one that sign-off reads. Its setup misses in engine
+  0's adder and on `hwdata` into `u_config` (up to −0.152 ns) pass in
   sign-off's timing of the top, and the two were not reconciled.
 - The scan order check reads the expected order from the same database as
   the simulated netlist, so a misordered stitch between correct chain ends
