@@ -116,6 +116,23 @@ proc sinks_below {net} {
   return $sinks
 }
 
+proc bank_geometry {} {
+  set block [ord::get_db_block]
+  set x0 1e9
+  set x1 -1e9
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [micron [$box xMin]])}]
+    set x1 [expr {max($x1, [micron [$box xMax]])}]
+    lappend rows [list [micron [$box yMin]] [micron [$box yMax]]]
+  }
+  set ::bank_x0 $x0
+  set ::bank_x1 $x1
+  set ::bank_rows [lsort -real -index 0 $rows]
+}
+
 # Earliest and latest sink below a clock cell, and the sinks themselves
 proc subtree_range {inst} {
   set low 1e9
@@ -403,12 +420,7 @@ set port_y [micron [[[$block findBTerm smp_clk] getBBox] yMin]]
 # Registers up to the bank column's west edge go on the west trunks, those
 # of the column west of the banks too, since the row channels end beside
 # them. Registers behind a clock gate stay below their gate.
-set bank_west 1e9
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    set bank_west [expr {min($bank_west, [micron [[$inst getBBox] xMin]])}]
-  }
-}
+bank_geometry
 set gated [dict create]
 foreach inst [$block getInsts] {
   if {![is_gate $inst] || [output_net $inst] eq "NULL"} continue
@@ -421,7 +433,7 @@ foreach pin [all_registers -clock smp_clk -clock_pins] {
   if {[[$inst getMaster] isBlock] || [is_clock_cell $inst]} continue
   if {[dict exists $gated [$inst getName]]} continue
   lassign [inst_center $inst] x y
-  if {$x > $bank_west} continue
+  if {$x > $::bank_x0} continue
   if {$x < [micron $::west_limit]} {
     lappend spine_sinks [list $pin $x $y]
     continue

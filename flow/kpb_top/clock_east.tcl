@@ -28,24 +28,7 @@
 #
 # Needs the procs and variables of clock_balance.tcl (build_trunk,
 # insert_named, is_clock_cell, clock_input, output_net, inst_center,
-# micron, ::segment, ::pad_cell, gaps, port_net, port_y, partition_east).
-
-proc bank_geometry {} {
-  set block [ord::get_db_block]
-  set x0 1e9
-  set x1 -1e9
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set x0 [expr {min($x0, [micron [$box xMin]])}]
-    set x1 [expr {max($x1, [micron [$box xMax]])}]
-    lappend rows [list [micron [$box yMin]] [micron [$box yMax]]]
-  }
-  set ::bank_x0 $x0
-  set ::bank_x1 $x1
-  set ::bank_rows [lsort -real -index 0 $rows]
-}
+# micron, bank_geometry, ::segment, ::pad_cell, gaps, port_net, port_y).
 
 # Gap index of a point inside the bank column, or -1 outside it
 proc bank_gap {x y} {
@@ -73,13 +56,7 @@ proc iterm_pin {iterm} {
   return $pin
 }
 
-bank_geometry
 set ::east_x [expr {$::bank_x1 + 30.0}]
-set east_limit $bank_west
-
-proc get_db_net {name} {
-  return [[ord::get_db_block] findNet $name]
-}
 
 proc feeds_partition {gate} {
   set net [output_net $gate]
@@ -185,7 +162,7 @@ set queue [list $port_net]
 while {[llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
-  foreach iterm [[get_db_net [get_full_name $net]] getITerms] {
+  foreach iterm [[[ord::get_db_block] findNet [get_full_name $net]] getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
     if {[is_clock_cell $load]} {
@@ -198,7 +175,7 @@ while {[llength $queue]} {
       continue
     }
     if {[[$load getMaster] isBlock]} continue
-    if {[lindex [inst_center $load] 0] <= $east_limit} continue
+    if {[lindex [inst_center $load] 0] <= $::bank_x0} continue
     lappend east_sinks [sink_entry $iterm]
   }
 }
@@ -235,7 +212,7 @@ foreach gate $east_gates {
   set gate_net [output_net $gate]
   set loads {}
   foreach iterm [$gate_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+    if {[$iterm isInputSignal]} { lappend loads [iterm_pin $iterm] }
   }
   insert_buffer -buffer_cell $::pad_cell -net [get_nets [$gate_net getName]] -load_pins $loads \
     -location [list [expr {$::east_x + 10.0}] $gate_y] -buffer_name [$gate getName]_clock_buffer \

@@ -63,13 +63,18 @@ global_route -start_incremental
 # fanout limit of 8, with the antenna diodes of the route on top. The loads
 # of each such clock net are split, in order along the net, over buffers
 # of the driver's size, so every sink of the net stays at the same depth.
-proc fanout_violators {} {
+# Pins that report_check_types lists as violating the given limits
+proc violator_pins {args} {
   utl::teeStringBegin
-  report_check_types -max_fanout -violators
+  report_check_types {*}$args -violators
   set text [utl::teeStringEnd]
   set pins {}
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+\d+\s+\d+\s+(?:-?\d+\s+)?\(VIOLATED\)} $line -> name]} { lappend pins $name }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(?:[-0-9.]+\s+)?\(VIOLATED\)} $line -> name]} continue
+    if {[string first / $name] < 0} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} { error "eco.tcl: no pin $name in the violator report" }
+    lappend pins $pin
   }
   return $pins
 }
@@ -78,14 +83,14 @@ proc fanout_violators {} {
 set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
 set clock_splits 0
-foreach name [fanout_violators] {
-  set driver [sta::find_pin $name]
-  if {$driver eq "" || $driver eq "NULL"} { error "eco.tcl: no pin $name in the fanout report" }
+foreach driver [violator_pins -max_fanout] {
+  set name [get_full_name $driver]
   set net [get_nets -of_objects $driver]
   if {![dict exists $clock_nets [get_full_name $net]]} continue
   set located {}
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    if {!$found} { error "eco.tcl: no position for [get_full_name $load]" }
     lappend located [list $load $x $y]
   }
   set xs [lmap item $located {lindex $item 1}]
@@ -126,24 +131,13 @@ repair_design -slew_margin 10 -cap_margin 10
 # 5.35 ns of slew at sign-off. Each net that still breaks the slew or the
 # capacitance limit on sign-off's extraction gets a buffer beside its
 # driver, which then drives the extracted wire.
-proc long_net_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [utl::teeStringEnd]
-  set nets [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    if {[string first / $name] < 0} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "" || $pin eq "NULL"} { error "eco.tcl: no pin $name in the violator report" }
-    set net [get_nets -of_objects $pin]
-    if {$net eq ""} continue
-    dict set nets [get_full_name $net] $net
-  }
-  return $nets
+set long_nets [dict create]
+foreach pin [violator_pins -max_slew -max_capacitance] {
+  set net [get_nets -of_objects $pin]
+  if {$net ne ""} { dict set long_nets [get_full_name $net] $net }
 }
 set long_buffers 0
-dict for {name net} [long_net_violators] {
+dict for {name net} $long_nets {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength $driver] != 1 || ![llength $loads]} continue

@@ -51,9 +51,12 @@ floorplan. The top's ECO stage ran twice on the same routed database (the
 second with the clock fanout split), and the partition's sign-off run and
 the project's checks ran as separate make calls in that build folder.
 Testbench figures are from the RTL of 585f9f0, which is also this run's RTL.
-The flow scripts after de8118f differ from it only by unused code taken out
-of `flow/kpb_top/clock_east.tcl`, whose content change makes the next
-`make` redo the top from its clock tree stage.
+The flow scripts after de8118f differ from it only in form: unused code
+taken out of `flow/kpb_top/clock_east.tcl`, the bank column's geometry
+found once for both clock scripts, and one violator report parser in
+`flow/kpb_top/eco.tcl` (its clock split and violator list were checked
+unchanged on this run's routed database). Their content change makes the
+next `make` redo the top from its clock tree stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
