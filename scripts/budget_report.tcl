@@ -40,10 +40,15 @@ lassign [dict get $kit_corners $corner] cell_corner sram_corner
 
 set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set kit_lib  $pdk_root/ihp-sg13g2/libs.ref
-set libraries [list $kit_lib/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
-foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  lappend libraries $kit_lib/sg13g2_sram/lib/${sram}_$sram_corner.lib
+# The Liberty files that the flow and sign-off read, as in flat_timing.tcl:
+# the flow platform's standard cells and single-port SRAMs, and the kit's
+# dual-port SRAM.
+set flow_lib [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/lib
+set libraries [list $flow_lib/sg13g2_stdcell_$cell_corner.lib]
+foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  lappend libraries $flow_lib/${sram}_$sram_corner.lib
 }
+lappend libraries $kit_lib/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
 
 set top_netlist  $top_dir/layout/final.v
 set beam_netlist $beam_dir/layout/final.v

@@ -72,11 +72,19 @@ if {![dict exists $kit_corners $corner]} {
 }
 lassign [dict get $kit_corners $corner] cell_corner sram_corner
 
+# The Liberty files are those that the flow and sign-off read: the flow
+# platform's standard cells (revision 0.1.3) and single-port SRAMs, and the
+# kit's dual-port SRAM, which the platform lacks. The kit's own standard-cell
+# Liberty is a later revision (0.1.4) whose delays differ: on run
+# top-route-12 it read setup -0.152 ns in engine 0's adder, where these
+# files read +0.034 ns, as sign-off does.
 set kit_lib  [env_or PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
-set libraries [list $kit_lib/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
-foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  lappend libraries $kit_lib/sg13g2_sram/lib/${sram}_$sram_corner.lib
+set flow_lib [env_or FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
+set libraries [list $flow_lib/sg13g2_stdcell_$cell_corner.lib]
+foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  lappend libraries $flow_lib/${sram}_$sram_corner.lib
 }
+lappend libraries $kit_lib/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
 
 set top_netlist  $top_dir/layout/final.v
 set beam_netlist $beam_dir/layout/final.v
