@@ -144,7 +144,7 @@ $(STAMPS)/top-place.sum: $(STAMPS)/top-floorplan.sum FORCE
 $(STAMPS)/top-cts.sum: $(STAMPS)/top-place.sum FORCE
 	$(call stamp,$< flow/kpb_top/route.mk flow/common/cts.tcl flow/common/corner_rc.tcl \
 	  flow/common/clock_boundary.tcl flow/kpb_top/cts.tcl flow/kpb_top/clock_balance.tcl \
-	  flow/kpb_top/clock_east.tcl \
+	  flow/kpb_top/clock_procs.tcl flow/kpb_top/clock_east.tcl \
 	  flow/kpb_top/rebuffer_chains.tcl flow/kpb_top/grt_repair.tcl flow/kpb_top/grt_layers.tcl)
 
 $(STAMPS)/top-route.sum: $(STAMPS)/top-cts.sum FORCE
@@ -155,7 +155,9 @@ $(STAMPS)/top-final.sum: $(STAMPS)/top-route.sum FORCE
 	$(call stamp,$<)
 
 $(STAMPS)/top-eco.sum: $(STAMPS)/top-final.sum FORCE
-	$(call stamp,$< flow/kpb_top/eco.tcl signoff/kpb_top.toml)
+	$(call stamp,$< flow/kpb_top/eco.tcl flow/kpb_top/eco_clock.tcl flow/kpb_top/eco_repair.tcl \
+	  flow/kpb_top/clock_procs.tcl \
+	  signoff/kpb_top.toml)
 
 # ============================================================================
 # Beam stages
@@ -303,30 +305,54 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------------
 # ECO on the routed top
 # ----------------------------------------------------------------------------
-# The last design-rule and timing repair runs on the routed database with
-# sign-off's own extraction of it, and writes the flow variant eco, which
+# The ECO runs in two parts on the routed database, each on sign-off's own
+# extraction of its start. The clock part balances both clock trees and
+# writes the flow variant clock; the repair part repairs design rules and
+# timing on the extraction of that, and writes the flow variant eco, which
 # sign-off reads.
-TOP_BASE_SPEF   := $(BUILD)/signoff/kpb_top.base/parasitics
+TOP_BASE_SPEF     := $(BUILD)/signoff/kpb_top.base/parasitics
+TOP_CLOCK_SPEF    := $(BUILD)/signoff/kpb_top.clock/parasitics
+TOP_CLOCK_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/kpb_top/clock
+TOP_CLOCK_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/kpb_top/clock
+TOP_CLOCK_LOGS    := $(TOP_WORK)/logs/ihp-sg13g2/kpb_top/clock
 
-ORFS_TOP_ECO = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_TOP))
+ORFS_TOP_ECO   = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_TOP))
+ORFS_TOP_CLOCK = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=clock,$(ORFS_TOP))
 orfs_top_var = $(shell $(ORFS_TOP) print-$(1) | sed -n 's/^$(1): //p')
 
-$(TOP_BASE_SPEF)/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/kpb_top.toml --only parasitics -D flow=base --out $(BUILD)/signoff/kpb_top.base
-
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_BASE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/top-eco.sum
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
-	env KPB_ECO_START=$(TOP_RESULTS)/6_final.odb KPB_ECO_SPEF_DIR=$(TOP_BASE_SPEF) \
-	  KPB_ECO_REPORTS=$(TOP_ECO_REPORTS) KPB_ECO_RESULT=$@.tmp \
+# One ECO part: $(1) part, $(2) start results, $(3) its extraction,
+# $(4) results, $(5) reports, $(6) logs
+define eco_part
+	mkdir -p $(4) $(5) $(6)
+	env KPB_ECO_PART=$(1) KPB_ECO_START=$(2)/6_final.odb KPB_ECO_SPEF_DIR=$(3) \
+	  KPB_ECO_REPORTS=$(5) KPB_ECO_RESULT=$@.tmp \
 	  KPB_BLOCK_VIEWS=$(TOP_BEAM_LIBS) KPB_SDC_FILE=$(CURDIR)/$(TOP_SDC) KPB_FLOW_DIR=$(CURDIR)/flow \
 	  NUM_CORES=$(NUM_CORES) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  DONT_USE_CELLS="$(call orfs_top_var,DONT_USE_CELLS)" FILL_CELLS="$(call orfs_top_var,FILL_CELLS)" \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/kpb_top/eco.tcl \
-	  > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
-	cp $(TOP_REPORTS)/3_scan_chains.rpt $(TOP_ECO_REPORTS)/
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	  > $(6)/6_0_eco.log 2>&1 || { tail -20 $(6)/6_0_eco.log; exit 1; }
+	cp $(TOP_REPORTS)/3_scan_chains.rpt $(5)/
+	cp $(2)/6_final.sdc $(4)/6_1_fill.sdc
+	cp $(2)/6_final.sdc $(4)/6_final.sdc
 	mv $@.tmp $@
+endef
+
+$(TOP_BASE_SPEF)/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/kpb_top.toml --only parasitics -D flow=base --out $(BUILD)/signoff/kpb_top.base
+
+$(TOP_CLOCK_RESULTS)/6_1_fill.odb: $(TOP_BASE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/top-eco.sum
+	$(call eco_part,clock,$(TOP_RESULTS),$(TOP_BASE_SPEF),$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_REPORTS),$(TOP_CLOCK_LOGS))
+
+$(TOP_CLOCK_RESULTS)/6_final.gds: $(TOP_CLOCK_RESULTS)/6_1_fill.odb
+	@test "$(TOP_BEAM_VIEWS)" = final \
+	  || { echo "top-eco: the partition has no routed views and no GDS"; exit 1; }
+	$(ORFS_TOP_CLOCK) do-6_report do-gds
+
+$(TOP_CLOCK_SPEF)/slow_1p08V_125C.spef: $(TOP_CLOCK_RESULTS)/6_final.gds
+	signoff run signoff/kpb_top.toml --only parasitics -D flow=clock --out $(BUILD)/signoff/kpb_top.clock
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_CLOCK_SPEF)/slow_1p08V_125C.spef
+	$(call eco_part,repair,$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_SPEF),$(TOP_ECO_RESULTS),$(TOP_ECO_REPORTS),$(TOP_ECO_LOGS))
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	@test "$(TOP_BEAM_VIEWS)" = final \

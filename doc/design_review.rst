@@ -324,3 +324,96 @@ are in the run record of ``top-route-12``.
      - low
      - Registers behind a clock gate stay below their gate
      - Tree stage log (each engine gate keeps its 564 registers)
+
+5 Fifth review
+==============
+
+After routing, both clock trees are padded once more in the clock part of
+the ECO, on sign-off's extraction, and the ECO's repair part then works on
+the extraction of that result (plan section 2.4). The changed plan and its
+scripts were read against the requirements before the ECO was run on
+``top-route-13``. The table gives each case and what was done about it.
+
+.. list-table:: Fifth review cases
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Padding only adds delay. The west spine's own registers share the
+       west head's pads with the partitions and row channels and stay
+       later than the target
+     - major
+     - None yet. The pairs from ``u_smp_reset`` and ``u_combiner`` to the
+       partitions are the boundary skew's remaining misses
+     - Flat timing, boundary skew
+   * - G2
+     - Pad counts are planned with one fixed delay, and nothing compares
+       the result with the plan
+     - major
+     - The clock part's result was measured on its extraction for
+       ``top-route-13`` and is given in its run record. No check stops on
+       a difference
+     - Sign-off clocks check, flat timing's boundary skew
+   * - G3
+     - The target mixes derated pin arrivals with the view's underated
+       insertion, about 0.08 ns
+     - medium
+     - None. Flat timing gives each copy's top registers within 0.08 ns
+       of the copy's own on average
+     - Flat timing, insertion table
+   * - G4
+     - The fabric clock's target is set by its single latest register
+     - medium
+     - None. The port skew is within its 0.6 ns
+     - Sign-off clocks check
+   * - G5
+     - Pads planned above a clock gate toggle in standby
+     - medium
+     - None. Standby power is measured on each run
+     - ``make standby-power``
+   * - G6
+     - Pads above an engine gate delay its banks, which the plan does not
+       count
+     - medium
+     - The plan names it. Setup into the banks is timed by sign-off
+     - Sign-off timing
+   * - G7
+     - A leaf split adds a buffer stage after the plan
+     - medium
+     - None. No leaf needed a split on ``top-route-13``
+     - Clock part log
+   * - G8
+     - High-slew leaves were searched after the pads, on nets whose
+       extracted wire the timer no longer counts
+     - medium
+     - The leaves are found before any edit
+     - Clock part log
+   * - G9
+     - The repair part split clock nets over the fanout limit after the
+       trees were balanced, and its timer then read those clock paths
+       without their wire: on ``top-route-13`` it reported +0.055 ns where
+       sign-off read −0.150 ns in engine 0's adder
+     - major
+     - The clock part splits them, and its plan counts each split buffer
+     - Sign-off timing of the ECO's result
+   * - G10
+     - Nothing bounds how far legalization moves a pad
+     - medium
+     - None
+     - Sign-off clocks check
+   * - G11
+     - The ECO reads the SDC before the parasitics, so its port delays
+       refer to a register chosen on timing without wire
+     - medium
+     - None yet
+     - Sign-off timing of the ports
+   * - G12
+     - The tree stage's leaf grouping halves by count and can still group
+       registers that stand far apart
+     - minor
+     - None. Clock slew passes on ``top-route-13``
+     - Sign-off clocks check

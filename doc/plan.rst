@@ -191,7 +191,11 @@ The tree is built in four parts from the clock port on the west edge.
   channels and the west spine was then clocked through up to 700 µm of
   channel wire. The spine tree runs north and south from the port, each
   channel tree east from the spine, with a buffer every 300 µm and a leaf
-  buffer for every 8 registers. Each root gate drives its partition's pin
+  buffer for every 8 registers. A trunk segment's registers are split
+  into groups of 8 by halving them along their wider spread, so that a
+  leaf serves registers that stand together; in order along the trunk
+  alone, one leaf of run ``top-route-12`` took registers of the west
+  column 514 µm apart, with 333 ps of clock slew at the typical corner. Each root gate drives its partition's pin
   through a buffer of its own, because ``sg13g2_slgcp_1`` alone gave about
   1 ns of slew there.
 * East of the partitions the banks stand in one column, with logic in the
@@ -229,6 +233,26 @@ branches only, so its early branches are padded in the same way, to the
 97th percentile of its registers less 0.1 ns. Its port registers must lie
 within 0.6 ns of their mean (3% of its period).
 
+Both trees are padded once more after routing, in the clock part of the
+ECO, on sign-off's extraction of the routed top. Placement estimates do
+not see every route: on extraction of run ``top-route-12`` the top's
+registers east of the partitions arrived 0.16 to 0.28 ns before the
+partitions' registers on average, and the fabric clock's branch to
+``u_config``, which the router led round the banks, arrived 0.97 ns after
+the mean of its port registers. The clock part plans every pad count on
+the extraction as read, with the mean delay of the tree stage's pads, and
+then inserts the pads, each beside the clock cell whose input it delays:
+
+* the sample clock's branches, to the partitions' register insertion,
+  within 0.08 ns;
+* the fabric clock's branches, to its latest registers less 0.40 ns,
+  within 0.10 ns;
+* a leaf whose clock slew exceeds 120 ps at the slow corner is split into
+  groups of at most four registers that stand together.
+
+The ECO's repair part then repairs design rules, setup and hold on the
+extraction of the clock part's result.
+
 The skew budget is as follows.
 
 .. list-table:: Sample clock skew budget at the slow corner
@@ -238,8 +262,9 @@ The skew budget is as follows.
      - Budget
    * - Padding tolerance after the tree is built, on placement estimates
      - ±0.10 ns
-   * - Change from placement estimates to extraction
-     - ±0.10 ns
+   * - Change from placement estimates to extraction, padded again in the
+       ECO's clock part to within
+     - ±0.08 ns
    * - Spread within a leaf and within the partition's own tree
      - ±0.10 ns
    * - Residual skew assumed by the port budgets

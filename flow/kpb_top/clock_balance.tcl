@@ -15,222 +15,18 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set ::pad_cell  sg13g2_buf_16
-# Padding drives only the next pad or one clock cell's input, so it uses a
-# small buffer: in run top-route-10, 571 pads of the trunk buffer's size
-# took most of the 27.9 mW that the clock tree drew in standby.
-set ::delay_cell sg13g2_buf_4
 set tolerance    [expr {[info exists ::env(KPB_CLOCK_TOLERANCE)] ? $::env(KPB_CLOCK_TOLERANCE) : 0.10}]
 set ::west_limit [expr {round(200 * $dbu)}]
-set ::balance_count 0
-
-proc micron {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
+source [file dirname [info script]]/clock_procs.tcl
 
 proc update_timing {} {
   estimate_parasitics -placement
 }
 
 # ============================================================================
-# Clock tree as seen from the database
-# ============================================================================
-# Clock cells are buffers, inverters and clock gates on the clock nets.
-# Every other load is a sink: a register's clock pin, an SRAM clock or a
-# partition's clock pin, whose registers follow after the view's insertion.
-proc is_clock_cell {inst} {
-  set name [[$inst getMaster] getName]
-  return [regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $name]
-}
-
-proc view_insertion {lib_file pin_name} {
-  set channel [open $lib_file]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin_name\")" $text]
-  set at [string first "timing_type : max_clock_tree_path;" $text $start]
-  if {$start < 0 || $at < 0} {
-    error "clock_balance.tcl: no clock tree path for $pin_name in $lib_file"
-  }
-  regexp -start $at {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> rise
-  return $rise
-}
-
-# SRAM clocks are left out of the ranges: an early SRAM clock only helps,
-# since its read data has the longest paths and its data inputs need
-# 0.94 ns of hold at slow.
-proc sink_arrival {iterm} {
-  set inst [$iterm getInst]
-  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { return {} }
-  set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq ""} { return {} }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival < -1e10 || $arrival > 1e10} { return {} }
-  set master [[$inst getMaster] getName]
-  if {[dict exists $::view_insertion $master]} {
-    set arrival [expr {$arrival + [dict get $::view_insertion $master]}]
-  }
-  return $arrival
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
-proc clock_input {inst} {
-  set pin [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return NULL }
-  return $iterm
-}
-
-proc is_gate {inst} {
-  return [string match *lgcp* [[$inst getMaster] getName]]
-}
-
-# Sinks below a net through buffers and inverters: registers, and gates,
-# which end the walk. Banks and partitions are left out.
-proc sinks_below {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    set master [$load getMaster]
-    if {[is_clock_cell $load] && [clock_input $load] eq $iterm} {
-      if {[is_gate $load]} {
-        lappend sinks $iterm
-      } else {
-        set out [output_net $load]
-        if {$out ne "NULL"} { lappend sinks {*}[sinks_below $out] }
-      }
-    } elseif {![$master isBlock]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-proc bank_geometry {} {
-  set block [ord::get_db_block]
-  set x0 1e9
-  set x1 -1e9
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set x0 [expr {min($x0, [micron [$box xMin]])}]
-    set x1 [expr {max($x1, [micron [$box xMax]])}]
-    lappend rows [list [micron [$box yMin]] [micron [$box yMax]]]
-  }
-  set ::bank_x0 $x0
-  set ::bank_x1 $x1
-  set ::bank_rows [lsort -real -index 0 $rows]
-}
-
-# Earliest and latest sink below a clock cell, and the sinks themselves
-proc subtree_range {inst} {
-  set low 1e9
-  set high -1e9
-  set net [output_net $inst]
-  if {$net eq "NULL"} { return [list $low $high] }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {[is_clock_cell $load] && [clock_input $load] eq $iterm} {
-      lassign [subtree_range $load] child_low child_high
-      set low  [expr {min($low, $child_low)}]
-      set high [expr {max($high, $child_high)}]
-    } else {
-      set arrival [sink_arrival $iterm]
-      if {$arrival eq ""} continue
-      set low  [expr {min($low, $arrival)}]
-      set high [expr {max($high, $arrival)}]
-    }
-  }
-  return [list $low $high]
-}
-
-proc pad_input {inst} {
-  set iterm [clock_input $inst]
-  set net [$iterm getNet]
-  set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-  lassign [inst_center $inst] x y
-  incr ::balance_count
-  insert_buffer -buffer_cell $::delay_cell -net [get_nets [$net getName]] -load_pins $pin \
-    -location [list $x $y] -buffer_name clock_pad_$::balance_count -net_name clock_pad_net_$::balance_count
-}
-
-# Pads the input of a clock cell with as many buffers as bring its earliest
-# sink towards the target while its latest stays within the target plus
-# the tolerance, and then does the same for each clock cell below it, so
-# that a delay is shared as high in the tree as it can be.
-proc balance {inst target tolerance} {
-  lassign [subtree_range $inst] low high
-  if {$low > 1e8} return
-  set step 0.12
-  for {set round 0} {$round < 5} {incr round} {
-    if {$low >= $target - $tolerance} break
-    set count [expr {min(int(floor(($target + $tolerance - $high) / $step)), int(round(($target - $low) / $step)))}]
-    puts [format "balance %s: %.3f to %.3f, %d pads" [$inst getName] $low $high $count]
-    if {$count < 1} break
-    for {set i 0} {$i < $count} {incr i} { pad_input $inst }
-    update_timing
-    lassign [subtree_range $inst] new_low new_high
-    set step [expr {max(0.03, ($new_high - $high) / $count)}]
-    set low $new_low
-    set high $new_high
-  }
-  set net [output_net $inst]
-  if {$net eq "NULL"} return
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {[is_clock_cell $load] && [clock_input $load] eq $iterm} {
-      balance $load $target $tolerance
-    }
-  }
-}
-
-# Clock buffers left without loads are removed, from the leaves up.
-proc remove_unloaded {} {
-  set block [ord::get_db_block]
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {![is_clock_cell $inst] || ![string match {*buf*} [[$inst getMaster] getName]]} continue
-      set net [output_net $inst]
-      set loads 0
-      if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-        incr loads [llength [$net getBTerms]]
-      }
-      if {$loads == 0} {
-        if {$net ne "NULL"} { odb::dbNet_destroy $net }
-        odb::dbInst_destroy $inst
-        incr removed
-      }
-    }
-  }
-}
-
-# ============================================================================
 # Views of the partitions
 # ============================================================================
-set ::view_insertion [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
-  if {[dict exists $::view_insertion [$master getName]]} continue
-  dict set ::view_insertion [$master getName] \
-    [view_insertion $::env(KPB_BLOCK_VIEWS)/[$master getName]_slow.lib smp_clk]
-}
+load_view_insertion
 
 set_propagated_clock [all_clocks]
 update_timing
@@ -360,16 +156,6 @@ foreach row $rows {
   set previous [lindex $row 1]
 }
 
-proc insert_named {net pins x y name} {
-  insert_buffer -buffer_cell $::pad_cell -net $net -load_pins $pins -load_pins_on_diff_nets \
-    -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[regexp "^${name}\\d*\$" [$inst getName]]} { return $inst }
-  }
-  error "clock_balance.tcl: buffer $name was not inserted"
-}
-
 # Builds a trunk from (x, y) along one axis. Each sink is {pin x y}.
 proc build_trunk {source_net x y axis sign sinks name} {
   set keyed {}
@@ -399,8 +185,8 @@ proc build_trunk {source_net x y axis sign sinks name} {
         lappend local $sink
       }
     }
-    for {set first 0} {$first < [llength $local]} {incr first 8} {
-      set group [lrange $local $first [expr {$first + 7}]]
+    set leaf 0
+    foreach group [leaf_groups $local 8] {
       set sum_x 0.0
       set sum_y 0.0
       foreach sink $group {
@@ -408,7 +194,8 @@ proc build_trunk {source_net x y axis sign sinks name} {
         set sum_y [expr {$sum_y + [lindex $sink 3]}]
       }
       insert_named $net [lmap sink $group {lindex $sink 1}] \
-        [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] ${name}_leaf_${index}_$first
+        [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] ${name}_leaf_${index}_$leaf
+      incr leaf
     }
     set keyed $rest
     incr index
@@ -526,15 +313,7 @@ update_timing
 # Padding
 # ============================================================================
 set arrivals [report_sinks "Before padding"]
-set partition_mean 0.0
-set partition_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
-  set partition_mean [expr {$partition_mean + [sink_arrival [$inst findITerm smp_clk]]}]
-  incr partition_count
-}
-set partition_mean [expr {$partition_mean / $partition_count}]
+set partition_mean [partition_mean]
 set late_leaf [lindex $arrivals [expr {int([llength $arrivals] * 0.97)}]]
 set target [expr {max($partition_mean, $late_leaf - $tolerance)}]
 puts [format "Clock target %.3f ns (partition registers %.3f, 97%% of top sinks %.3f)" \

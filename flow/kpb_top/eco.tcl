@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Last repair of the routed top on sign-off parasitics
+# ECO of the routed top on sign-off parasitics: clock part or repair part
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -57,119 +57,18 @@ remove_fillers
 global_route -start_incremental
 
 # ============================================================================
-# Clock fanout
+# Edits
 # ============================================================================
-# The trunks' segments and leaves can carry more loads than the Liberty
-# fanout limit of 8, with the antenna diodes of the route on top. The loads
-# of each such clock net are split, in order along the net, over buffers
-# of the driver's size, so every sink of the net stays at the same depth.
-# Pins that report_check_types lists as violating the given limits
-proc violator_pins {args} {
-  utl::teeStringBegin
-  report_check_types {*}$args -violators
-  set text [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(?:[-0-9.]+\s+)?\(VIOLATED\)} $line -> name]} continue
-    if {[string first / $name] < 0} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "" || $pin eq "NULL"} { error "eco.tcl: no pin $name in the violator report" }
-    lappend pins $pin
-  }
-  return $pins
+# The ECO runs twice. Its clock part balances both clock trees on the
+# routed database's extraction; its repair part then repairs design rules
+# and timing on the extraction of the clock part's result, so that the
+# repairs see the new clock arrivals and the pads' wires as routed.
+source [file dirname [info script]]/clock_procs.tcl
+switch -- $::env(KPB_ECO_PART) {
+  clock   { source [file dirname [info script]]/eco_clock.tcl }
+  repair  { source [file dirname [info script]]/eco_repair.tcl }
+  default { error "eco.tcl: KPB_ECO_PART is clock or repair, not $::env(KPB_ECO_PART)" }
 }
-# get_property is_clock holds only at register clock pins, so the clock
-# network is taken from the timer's list of clock nets.
-set clock_nets [dict create]
-foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
-set clock_splits 0
-foreach driver [violator_pins -max_fanout] {
-  set name [get_full_name $driver]
-  set net [get_nets -of_objects $driver]
-  if {![dict exists $clock_nets [get_full_name $net]]} continue
-  set located {}
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-    if {!$found} { error "eco.tcl: no position for [get_full_name $load]" }
-    lappend located [list $load $x $y]
-  }
-  set xs [lmap item $located {lindex $item 1}]
-  set ys [lmap item $located {lindex $item 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set located [lsort -integer -index $axis $located]
-  set groups [expr {([llength $located] + 6) / 7}]
-  set size [expr {([llength $located] + $groups - 1) / $groups}]
-  set master [get_property [get_cells -of_objects $driver] ref_name]
-  set dbu [$block getDbUnitsPerMicron]
-  for {set first 0} {$first < [llength $located]} {incr first $size} {
-    set group [lrange $located $first [expr {$first + $size - 1}]]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach item $group {
-      set sum_x [expr {$sum_x + [lindex $item 1]}]
-      set sum_y [expr {$sum_y + [lindex $item 2]}]
-    }
-    insert_buffer -buffer_cell $master -net $net -load_pins [lmap item $group {lindex $item 0}] \
-      -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
-      -buffer_name eco_clock_split
-    incr clock_splits
-  }
-  puts "ECO clock fanout $name: [llength $located] loads over $groups buffers"
-}
-puts "ECO clock split buffers: $clock_splits"
-
-# ============================================================================
-# Design rules and timing
-# ============================================================================
-repair_design -slew_margin 10 -cap_margin 10
-
-# repair_design sizes and buffers on its own wire estimates here (EST-0027:
-# no estimated parasitics), which are straight lines, so a net that the
-# router led round the banks keeps its extracted load: in run top-route-11
-# a nor4 in engine 2's gap still drove 353 fF to a gate 220 um away, with
-# 5.35 ns of slew at sign-off. Each net that still breaks the slew or the
-# capacitance limit on sign-off's extraction gets a buffer beside its
-# driver, which then drives the extracted wire.
-set long_nets [dict create]
-foreach pin [violator_pins -max_slew -max_capacitance] {
-  set net [get_nets -of_objects $pin]
-  if {$net ne ""} { dict set long_nets [get_full_name $net] $net }
-}
-set long_buffers 0
-dict for {name net} $long_nets {
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $driver] != 1 || ![llength $loads]} continue
-  # Clock nets keep their tree.
-  if {[dict exists $clock_nets $name]} continue
-  # The buffer stands at the driver's pin, which for a partition's output
-  # is on its edge.
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-  if {!$found} { error "eco.tcl: no position for [get_full_name $driver]" }
-  set x [expr {$x / double([$block getDbUnitsPerMicron])}]
-  set y [expr {$y / double([$block getDbUnitsPerMicron])}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [list $x $y] \
-    -buffer_name eco_long_net
-  incr long_buffers
-  puts "ECO long net $name: buffer beside [get_full_name $driver]"
-}
-puts "ECO long nets buffered: $long_buffers"
-
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-# Hold is repaired with 0.10 ns of margin: the ECO's own route moves the
-# wires it touches, and in run top-route-10 an output port repaired to
-# +0.05 ns here read -0.073 ns in sign-off's extraction afterwards.
-repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
-# Rebuffer chains are not removed in the ECO: in run top-route-11 the
-# removal of 13 chain cells after this repair stopped the ECO twice with
-# GRT-0703 (no routed segment at a pin of a merged net), once with and once
-# without a design-rule repair after it.
-
-puts "After repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ============================================================================
 # Legalization

@@ -1,0 +1,191 @@
+# ----------------------------------------------------------------------------
+# eco_clock.tcl
+# Clock trees of the routed top balanced on sign-off's extraction
+# ----------------------------------------------------------------------------
+
+# The clock tree stage balances both clocks on placement estimates. On
+# sign-off's extraction of run top-route-12 that balance had moved:
+#   - the top's registers east of the partitions arrived at 2.9 to 3.2 ns at
+#     the slow corner, 0.16 to 0.28 ns before the partitions' registers on
+#     average and the engines' record registers up to 0.55 ns before, while
+#     the west spine's input registers arrived at 3.4 to 3.7 ns, 0.549 ns
+#     from the mean of the port registers;
+#   - the fabric clock's branch to u_config, which the router led round the
+#     banks, arrived 0.97 ns after the mean of its port registers;
+#   - one leaf drove two registers 300 um from the rest, with 396 ps of
+#     clock slew at the slow corner and 333 at the typical.
+# This step is the ECO's clock part, on sign-off's parasitics of the routed
+# database. It pads the early branches of the sample clock up to the
+# partitions' register insertion and those of the fabric clock up to their
+# latest registers, less the skew they may keep, then splits the clock nets
+# over the fanout limit and every leaf whose clock slew is high into groups
+# of registers that stand together. A pad stands beside the clock cell
+# whose input it delays, so the routed wires keep their length and the new
+# nets are short.
+#
+# Needs clock_procs.tcl and the ECO's timer with sign-off's parasitics.
+
+# A pad's delay is not measured after it is inserted: once a net's pins
+# change, the timer no longer counts its extracted wire. In a first trial on
+# run top-route-12, which padded and measured in turn, one trunk read
+# 0.16 ns earlier after its first pad, took ten, and engine 1's registers
+# ended up to 0.8 ns late on sign-off's extraction. Every pad count is planned on the extraction as read,
+# with a fixed pad delay, and the pads are inserted afterwards.
+proc update_timing {} {}
+set ::pad_prefix eco_clock_pad
+
+load_view_insertion
+
+# ============================================================================
+# Arrivals and the pad delay
+# ============================================================================
+proc clock_sinks {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[is_clock_cell $inst]} continue
+    set arrival [sink_arrival [$inst findITerm [get_property $pin lib_pin_name]]]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  return [lsort -real $arrivals]
+}
+
+proc report_clock {clock title} {
+  set arrivals [clock_sinks $clock]
+  set count [llength $arrivals]
+  set sum 0.0
+  foreach value $arrivals { set sum [expr {$sum + $value}] }
+  puts [format "ECO %-8s %-24s %4d sinks %.3f to %.3f, mean %.3f (5%% %.3f, 95%% %.3f)" $clock $title \
+    $count [lindex $arrivals 0] [lindex $arrivals end] [expr {$sum / $count}] \
+    [lindex $arrivals [expr {int($count * 0.05)}]] [lindex $arrivals [expr {int($count * 0.95)}]]]
+  return $arrivals
+}
+
+# The mean delay of the clock tree stage's pads, from each pad's input to
+# the next cell's input, on the extraction
+set sum 0.0
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $::delay_cell || ![string match clock_pad_* [$inst getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set next [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set this [get_pins "[$inst getName]/A"]
+    set sum [expr {$sum + [get_property $next arrival_max_rise] - [get_property $this arrival_max_rise]}]
+    incr count
+  }
+}
+if {$count < 10} { error "eco_clock.tcl: only $count pads of the clock tree stage to measure" }
+set ::pad_delay [expr {$sum / $count}]
+puts [format "ECO pad delay %.3f ns at the slow corner, mean of %d pads" $::pad_delay $count]
+
+# Leaves with high clock slew, split after the pads
+set slew_limit 0.120
+set slow_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] < $slew_limit} continue
+  set net [get_nets -of_objects $pin]
+  dict set slow_nets [get_full_name $net] $net
+}
+
+# ============================================================================
+# Pad plan
+# ============================================================================
+# Clock nets over the fanout limit are split after the pads, which puts a
+# buffer of the driver's size below each. The plan counts that buffer at
+# the pad delay, so the repair part's timing starts from balanced trees.
+set ::split_nets [clock_fanout_nets]
+puts "ECO clock nets over the fanout limit: [dict size $::split_nets]"
+
+proc split_delay {inst} {
+  set net [output_net $inst]
+  if {$net ne "NULL" && [dict exists $::split_nets [$net getName]]} { return $::pad_delay }
+  return 0.0
+}
+
+# Pads go at the input of a clock cell, as many as bring its earliest sink
+# towards the target while its latest stays within the target plus the
+# tolerance, and then the same for each clock cell below it, counting the
+# pads and split buffers above.
+set ::pad_plan {}
+proc plan_pads {inst target tolerance offset} {
+  lassign [subtree_range $inst split_delay] low high
+  if {$low > 1e8} return
+  set low  [expr {$low + $offset}]
+  set high [expr {$high + $offset}]
+  set count 0
+  if {$low < $target - $tolerance} {
+    set count [expr {max(0, min(int(floor(($target + $tolerance - $high) / $::pad_delay)),
+                                int(round(($target - $low) / $::pad_delay))))}]
+  }
+  if {$count > 0} { lappend ::pad_plan [list $inst $count] }
+  set offset [expr {$offset + $count * $::pad_delay + [split_delay $inst]}]
+  foreach child [clock_children $inst] { plan_pads $child $target $tolerance $offset }
+}
+
+proc plan_clock {port target tolerance} {
+  set block [ord::get_db_block]
+  set first [llength $::pad_plan]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[is_clock_cell $load] && [clock_input $load] eq $iterm} { plan_pads $load $target $tolerance 0.0 }
+  }
+  set pads 0
+  foreach item [lrange $::pad_plan $first end] { incr pads [lindex $item 1] }
+  puts "ECO $port: $pads pads planned at [expr {[llength $::pad_plan] - $first}] clock cells"
+}
+
+# Sample clock: the target is the partitions' mean register insertion, so
+# that the top's registers facing a partition copy are clocked with that
+# copy's registers.
+report_clock smp_clk "as routed"
+set target [partition_mean]
+puts [format "ECO smp_clk target %.3f ns (partition registers)" $target]
+plan_clock smp_clk $target 0.08
+
+# Fabric clock: no partition to meet. Its early branches are padded up to
+# its latest registers less 0.40 ns, so that its port registers stay
+# within sign-off's 0.6 ns of their mean.
+set hclk_arrivals [report_clock hclk "as routed"]
+set hclk_target [expr {[lindex $hclk_arrivals end] - 0.40}]
+puts [format "ECO hclk target %.3f ns" $hclk_target]
+plan_clock hclk $hclk_target 0.10
+
+foreach item $::pad_plan {
+  lassign $item inst count
+  for {set i 0} {$i < $count} {incr i} { pad_input $inst }
+}
+puts "ECO clock pads inserted: $::balance_count"
+puts "ECO clock split buffers: [split_clock_fanout $::split_nets]"
+
+# ============================================================================
+# Leaves with high clock slew
+# ============================================================================
+# Sign-off's limit is 150 ps at the typical corner. On the leaf of run
+# top-route-12 the typical slew was 0.84 of the slow one, so 120 ps at the
+# slow corner keeps a margin. The nets are found on the extraction as read,
+# before any edit, and their registers end one buffer later than planned.
+set leaf_splits 0
+dict for {name net} $slow_nets {
+  set sinks {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    if {!$found} { error "eco_clock.tcl: no position for [get_full_name $load]" }
+    lappend sinks [list 0 $load [micron $x] [micron $y]]
+  }
+  foreach group [leaf_groups $sinks 4] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 2]}]
+      set sum_y [expr {$sum_y + [lindex $sink 3]}]
+    }
+    incr leaf_splits
+    insert_named $net [lmap sink $group {lindex $sink 1}] [expr {$sum_x / [llength $group]}] \
+      [expr {$sum_y / [llength $group]}] eco_clock_leaf_$leaf_splits
+  }
+  puts "ECO clock leaf $name: [llength $sinks] loads regrouped"
+}
+puts "ECO clock leaf buffers: $leaf_splits"

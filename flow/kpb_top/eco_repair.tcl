@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------------
+# eco_repair.tcl
+# Design-rule and timing repair of the routed top on sign-off parasitics
+# ----------------------------------------------------------------------------
+
+# Sourced by eco.tcl, with the design, sign-off's parasitics, the start
+# state (before) and clock_procs.tcl loaded.
+
+# ============================================================================
+# Clock fanout
+# ============================================================================
+# The clock part splits the clock nets over the fanout limit. Nets that its
+# own route pushed over the limit, with antenna diodes, are split here.
+set clock_splits [split_clock_fanout [clock_fanout_nets]]
+puts "ECO clock split buffers: $clock_splits"
+
+# ============================================================================
+# Design rules and timing
+# ============================================================================
+repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design sizes and buffers on its own wire estimates here (EST-0027:
+# no estimated parasitics), which are straight lines, so a net that the
+# router led round the banks keeps its extracted load: in run top-route-11
+# a nor4 in engine 2's gap still drove 353 fF to a gate 220 um away, with
+# 5.35 ns of slew at sign-off. Each net that still breaks the slew or the
+# capacitance limit on sign-off's extraction gets a buffer beside its
+# driver, which then drives the extracted wire.
+set long_nets [dict create]
+foreach pin [violator_pins -max_slew -max_capacitance] {
+  set net [get_nets -of_objects $pin]
+  if {$net ne ""} { dict set long_nets [get_full_name $net] $net }
+}
+
+# Nets within 5% of their driver's capacitance limit get the buffer too:
+# the antenna diodes of the ECO's own route add load, and in run
+# top-route-13 they left u_engine1.host_data[21] at 300.5 fF against 300.
+# The limits are the slow Liberty's max_capacitance of each cell's outputs.
+set cap_limits [dict create]
+set channel [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^  cell \((\w+)\)} $line -> name]} {
+    set cell $name
+  } elseif {$cell ne "" && [regexp {max_capacitance : ([0-9.]+);} $line -> limit]} {
+    if {![dict exists $cap_limits $cell] || $limit < [dict get $cap_limits $cell]} { dict set cap_limits $cell $limit }
+  }
+}
+close $channel
+if {[dict size $cap_limits] < 50} { error "eco_repair.tcl: read only [dict size $cap_limits] cell limits" }
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
+foreach net [get_nets *] {
+  set name [get_full_name $net]
+  if {[dict exists $clock_nets $name] || [dict exists $long_nets $name]} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  if {![dict exists $cap_limits $master]} continue
+  if {[sta::Net_capacitance $net slow max] * 1e12 > 0.95 * [dict get $cap_limits $master]} {
+    dict set long_nets $name $net
+  }
+}
+set long_buffers 0
+dict for {name net} $long_nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || ![llength $loads]} continue
+  # Clock nets keep their tree.
+  if {[dict exists $clock_nets $name]} continue
+  # The buffer stands at the driver's pin, which for a partition's output
+  # is on its edge.
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  if {!$found} { error "eco.tcl: no position for [get_full_name $driver]" }
+  set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+  set y [expr {$y / double([$block getDbUnitsPerMicron])}]
+  # The new net keeps the extracted wire's load for the timer, which has no
+  # parasitics for it.
+  set wire [expr {[sta::Net_wire_capacitance $net slow max] * 1e12}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_long_net -net_name eco_long_net_wire
+  set_load $wire [get_nets -of_objects [lindex $loads 0]]
+  incr long_buffers
+  puts "ECO long net $name: buffer beside [get_full_name $driver]"
+}
+puts "ECO long nets buffered: $long_buffers"
+
+# Setup is repaired by sizing alone. A buffer, a clone or a pin swap
+# changes a net's pins, and the timer then no longer counts that net's
+# extracted wire: in run top-route-13 the repair read +0.059 ns in engine
+# 0's adder after seven pin swaps, where sign-off read -0.161 ns.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap
+
+# A buffer that this ECO adds drives a net that has no parasitics yet, so
+# the repairs size it for its pins alone: in run top-route-12 an
+# sg13g2_buf_1 from repair_design drove 1,400 um of the east column, 386 fF
+# against its limit of 300. Each new buffer is sized for its net's wire,
+# taken as the half-perimeter of its pins at 0.25 fF/um (that net's
+# extracted ratio) with 10 fF for each load, within 80% of its limit. The
+# limits are the slow Liberty's max_capacitance of each size.
+set buffer_limits {sg13g2_buf_1 0.3 sg13g2_buf_2 0.6 sg13g2_buf_4 1.2 sg13g2_buf_8 2.4 sg13g2_buf_16 4.8}
+set resized_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![dict exists $buffer_limits $master]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  set loads 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "eco.tcl: no position for a pin of [$net getName]" }
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  set load [expr {[micron [expr {$x1 - $x0 + $y1 - $y0}]] * 0.25e-3 + 0.010 * $loads}]
+  if {$load <= 0.8 * [dict get $buffer_limits $master]} continue
+  set size ""
+  dict for {candidate limit} $buffer_limits {
+    if {$size eq "" && $load <= 0.8 * $limit} { set size $candidate }
+  }
+  if {$size eq "" || $size eq $master} continue
+  $inst swapMaster [[ord::get_db] findMaster $size]
+  incr resized_buffers
+  puts [format "ECO buffer %s: %s to %s for %.0f fF" [$inst getName] $master $size [expr {$load * 1000}]]
+}
+puts "ECO new buffers sized for their wire: $resized_buffers"
+# Hold is repaired with 0.10 ns of margin: the ECO's own route moves the
+# wires it touches, and in run top-route-10 an output port repaired to
+# +0.05 ns here read -0.073 ns in sign-off's extraction afterwards.
+repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
+# Rebuffer chains are not removed in the ECO: in run top-route-11 the
+# removal of 13 chain cells after this repair stopped the ECO twice with
+# GRT-0703 (no routed segment at a pin of a merged net), once with and once
+# without a design-rule repair after it.
+
+puts "After repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
