@@ -85,43 +85,43 @@ dict for {name net} $long_nets {
 }
 puts "ECO long nets buffered: $long_buffers"
 
-# Setup is repaired by sizing alone. A buffer, a clone or a pin swap
-# changes a net's pins, and the timer then no longer counts that net's
-# extracted wire: in run top-route-13 the repair read +0.059 ns in engine
-# 0's adder after seven pin swaps, where sign-off read -0.161 ns.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -skip_pin_swap
-
-# A buffer that this ECO adds drives a net that has no parasitics yet, so
-# the repairs size it for its pins alone: in run top-route-12 an
-# sg13g2_buf_1 from repair_design drove 1,400 um of the east column, 386 fF
-# against its limit of 300. Each new buffer is sized for its net's wire,
-# taken as the half-perimeter of its pins at 0.25 fF/um (that net's
-# extracted ratio) with 10 fF for each load, within 80% of its limit. The
-# limits are the slow Liberty's max_capacitance of each size.
-set buffer_limits {sg13g2_buf_1 0.3 sg13g2_buf_2 0.6 sg13g2_buf_4 1.2 sg13g2_buf_8 2.4 sg13g2_buf_16 4.8}
-set resized_buffers 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  set master [[$inst getMaster] getName]
-  if {![dict exists $buffer_limits $master]} continue
-  set net [output_net $inst]
-  if {$net eq "NULL"} continue
+# A net that this ECO creates has no parasitics, so the timer and the
+# repairs see its pins alone: in run top-route-12 an sg13g2_buf_1 from
+# repair_design drove 1,400 um of the east column, 386 fF against its limit
+# of 300. Each new net gets a wire load of 0.25 fF/um (that net's extracted
+# ratio) over the half-perimeter of its pins, and each new buffer is sized
+# for it with 10 fF for each load, within 80% of its limit. The limits are
+# the slow Liberty's max_capacitance of each size.
+proc pin_span {net} {
   set x0 1e12
   set y0 1e12
   set x1 -1e12
   set y1 -1e12
-  set loads 0
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
-    if {!$found} { error "eco.tcl: no position for a pin of [$net getName]" }
+    if {!$found} { error "eco_repair.tcl: no position for a pin of [$net getName]" }
     set x0 [expr {min($x0, $x)}]
     set y0 [expr {min($y0, $y)}]
     set x1 [expr {max($x1, $x)}]
     set y1 [expr {max($y1, $y)}]
-    if {[$iterm isInputSignal]} { incr loads }
   }
-  set load [expr {[micron [expr {$x1 - $x0 + $y1 - $y0}]] * 0.25e-3 + 0.010 * $loads}]
+  return [micron [expr {$x1 - $x0 + $y1 - $y0}]]
+}
+set buffer_limits {sg13g2_buf_1 0.3 sg13g2_buf_2 0.6 sg13g2_buf_4 1.2 sg13g2_buf_8 2.4 sg13g2_buf_16 4.8}
+set resized_buffers 0
+set estimated_nets 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL" || [string match eco_long_net_wire* [$net getName]]} continue
+  set wire [expr {[pin_span $net] * 0.25e-3}]
+  set_load $wire [get_nets [$net getName]]
+  incr estimated_nets
+  set master [[$inst getMaster] getName]
+  if {![dict exists $buffer_limits $master]} continue
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  set load [expr {$wire + 0.010 * $loads}]
   if {$load <= 0.8 * [dict get $buffer_limits $master]} continue
   set size ""
   dict for {candidate limit} $buffer_limits {
@@ -132,7 +132,55 @@ foreach inst [$block getInsts] {
   incr resized_buffers
   puts [format "ECO buffer %s: %s to %s for %.0f fF" [$inst getName] $master $size [expr {$load * 1000}]]
 }
+puts "ECO new nets with a wire estimate: $estimated_nets"
 puts "ECO new buffers sized for their wire: $resized_buffers"
+
+# Setup is repaired by sizing alone. A buffer, a clone or a pin swap
+# changes a net's pins, and the timer then no longer counts that net's
+# extracted wire: in run top-route-13 the repair read +0.059 ns in engine
+# 0's adder after seven pin swaps, where sign-off read -0.161 ns.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap
+
+# ============================================================================
+# Useful skew
+# ============================================================================
+# A setup miss that sizing leaves gets its capture register or bank clocked
+# later, by pads in front of its clock pin, as far as the paths that it
+# launches allow. In run top-route-13 the clock part took away the skew
+# that had helped engine 0's adder (about 7 ns from read_written to
+# low_sum), which then missed by 0.16 ns after sizing.
+set skew_pad_delay 0.14
+set skew_pads 0
+utl::teeStringBegin
+report_checks -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1 -format end
+set text [utl::teeStringEnd]
+foreach line [split $text \n] {
+  if {![regexp {^(\S+/\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> name slack]} continue
+  set endpoint [sta::find_pin $name]
+  if {$endpoint eq "" || $endpoint eq "NULL"} { error "eco_repair.tcl: no pin $name in the setup report" }
+  set cell [get_cells -of_objects $endpoint]
+  set clock_pin ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} { set clock_pin $pin }
+  }
+  if {$clock_pin eq ""} continue
+  set room 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack < $room} { set room $pin_slack }
+  }
+  set count [expr {min(int(ceil((0.03 - $slack) / $skew_pad_delay)), int(floor(($room - 0.05) / $skew_pad_delay)))}]
+  puts [format "ECO useful skew %s: slack %.3f, launch slack %.3f, %d pads" $name $slack $room $count]
+  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::delay_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -location [list [micron $x] [micron $y]] -buffer_name eco_skew_pad
+    incr skew_pads
+  }
+}
+puts "ECO useful skew pads: $skew_pads"
+
 # Hold is repaired with 0.10 ns of margin: the ECO's own route moves the
 # wires it touches, and in run top-route-10 an output port repaired to
 # +0.05 ns here read -0.073 ns in sign-off's extraction afterwards.
