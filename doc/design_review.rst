@@ -347,8 +347,10 @@ scripts were read against the requirements before the ECO was run on
        west head's pads with the partitions and row channels and stay
        later than the target
      - major
-     - None yet. The pairs from ``u_smp_reset`` and ``u_combiner`` to the
-       partitions are the boundary skew's remaining misses
+     - None. The pairs from ``u_smp_reset`` and ``u_combiner`` to the
+       partitions are among the boundary skew's remaining misses. A trial
+       that took pads out above the west head cleared them but was left
+       out (run record of ``top-route-13``, section 3)
      - Flat timing, boundary skew
    * - G2
      - Pad counts are planned with one fixed delay, and nothing compares

@@ -251,7 +251,11 @@ then inserts the pads, each beside the clock cell whose input it delays:
   groups of at most four registers that stand together.
 
 The ECO's repair part then repairs design rules, setup and hold on the
-extraction of the clock part's result.
+extraction of the clock part's result. It repairs setup by sizing alone,
+because a buffer, a clone or a pin swap changes a net's pins and the timer
+then drops that net's extracted wire. A setup miss that sizing leaves gets
+pads ahead of its capture register's clock pin, within the slack of the
+paths that the register launches.
 
 The skew budget is as follows.
 
@@ -270,13 +274,14 @@ The skew budget is as follows.
    * - Residual skew assumed by the port budgets
      - ±0.30 ns
 
-The registers at the top's own ports are clocked within the same ±0.3 ns of
-the mean, inside the 0.5 ns that the specification allows. The second share
-is not yet met at the slow corner. On extraction of run ``top-route-12``
-the west spine's input registers arrive about 0.4 ns after the east, since
-the spine shares the west head's pads with the partitions and the row
-channels, and the boundary pairs spread from −0.55 to +0.45 ns. At the fast
-corner they stay within ±0.25 ns.
+The registers at the top's own ports must lie within 0.5 ns of their mean
+on the sample clock and 0.6 ns on the fabric clock. On extraction of
+run ``top-route-13`` the port registers lie within 0.38 ns of their mean on
+both clocks, and the boundary pairs spread from −0.34 to +0.33 ns at the
+slow corner and within ±0.14 ns at the fast one. The pairs beyond 0.3 ns
+start or end at the west spine's own registers, which share the west
+head's pads with the partitions and row channels and stay later than the
+target, or at the engines' record registers.
 
 3 Cycle timing of the sample path
 =================================

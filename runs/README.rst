@@ -237,6 +237,16 @@ and macros over the core, without fill.
      - 0
      - 0
      - die 3611 × 2257 µm, cells 535,970 µm²
+   * - ``top-route-13``
+     - ``kpb_top``, final, tree stage with leaf groups by position, ECO in
+       two parts (commits 754fcbd, 72887ce, 8109ef6)
+     - GDS, whole sign-off run
+     - +0.058
+     - 0
+     - +0.007 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 536,180 µm²
 
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
@@ -276,6 +286,12 @@ counts the kit's deck (main and extra rules).
   summary table of ``make signoff``, both sign-off runs, flat timing,
   boundary skew, standby power, gate latency, scan shift, TopMetal2, the
   budget report, the views check and list, and the run's timing.
+* ``kpb_top_closure4.rst``: the ECO's clock part and repair part, the
+  ECO variants run on ``top-route-13``, and its figures against
+  ``top-route-12``.
+* ``kpb_top_route13/``: excerpts of run ``top-route-13``: the top's
+  sign-off runs, flat timing and boundary skew, budgets, standby power,
+  latency, scan shift, TopMetal2 spacing and the summary table.
 * ``kpb_top_route12/``: excerpts of run ``top-route-12``: both sign-off
   runs, flat timing and boundary skew, standby power, gate latency, scan
   shift, TopMetal2 and the summary table of its steps.
@@ -289,6 +305,6 @@ counts the kit's deck (main and extra rules).
   east trunks (feed, spine, gap trunks and engine trees) in yellow, drawn
   from driver to loads.
 * ``top_route.png``: the top after routing and its ECO, run
-  ``top-route-12``, with the partitions and banks named.
+  ``top-route-13``, with the partitions and banks named.
 * ``beam_place.png``: the partition after placement, from ``3_place.odb`` of
   run ``beam-route-final``, with its two SRAMs in green.

@@ -15,7 +15,7 @@ chip integration in `doc/integration.rst`. Run records are in `runs/`. The
 RTL was frozen at commit 8157cbe; two top changes called for by the sign-off
 timing report followed at commit 585f9f0 (plan, section 9).
 
-![Top level after routing and its ECO, run top-route-12](runs/top_route.png)
+![Top level after routing and its ECO, run top-route-13](runs/top_route.png)
 
 ## Release 1.0
 
@@ -41,118 +41,131 @@ no locked limits lay beside that checkout; the committed limits files are
 the locked ones, as the sign-off runs in the working checkout compared.
 `signoff run --release` was not run, because the top does not pass.
 
+## Since release 1.0
+
+Run `top-route-13` gives SIGNOFF PASS at both levels: the partition is
+that of release 1.0, and the top was rebuilt from its clock tree stage with
+the ECO in two parts (commits 72887ce and 8109ef6, record
+`runs/kpb_top_closure4.rst`). Flat timing passes in both modes at both
+corners. The boundary clock skew still misses at the slow corner (24 of
+11,308 pairs beyond 0.3 ns), so the project's own `make signoff` summary
+does not pass. No release has been cut from this run: a clean
+`make signoff` of a release commit has not been run since release 1.0.
+
 ## Targets and results
 
-Figures are from run `top-route-12` at commit de8118f unless the row names
-another run. That run is not a clean `make signoff`: its build folder took
-the partition, its views and the top's synthesis from the release build of
-`top-route-11`, whose inputs had not changed, and rebuilt the top from its
-floorplan. The top's ECO stage ran twice on the same routed database (the
-second with the clock fanout split), and the partition's sign-off run and
-the project's checks ran as separate make calls in that build folder.
-Testbench figures are from the RTL of 585f9f0, which is also this run's RTL.
-The flow scripts after de8118f differ from it only in form: unused code
-taken out of `flow/kpb_top/clock_east.tcl`, the bank column's geometry
-found once for both clock scripts, and one violator report parser in
-`flow/kpb_top/eco.tcl` (its clock split and violator list were checked
-unchanged on this run's routed database). Their content change makes the
-next `make` redo the top from its clock tree stage.
+Figures are from run `top-route-13` unless the row names another run. That
+run is not a clean `make signoff`. Its build folder took the partition, its
+views and the top's synthesis, floorplan and placement from the build of
+`top-route-12`, whose inputs had not changed, and rebuilt the top from its
+clock tree stage at commit 754fcbd with the leaf grouping of commit
+72887ce. The ECO ran several times on the same routed database as its
+scripts changed (the variants are in `runs/kpb_top_closure4.rst`); the
+figures are those of the last, whose scripts are those of commit
+8109ef6. The later changes of the shared clock procedures were checked to
+give the same pad plan on this database. The top's sign-off run that
+recorded its figures (`signoff run --record`) and the run after it give
+SIGNOFF PASS. The partition's sign-off run and the project's checks ran as
+separate make calls in that build folder. Testbench figures are from the
+RTL of 585f9f0, which is also this run's RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% | 100% | testbench `test=workload`, RTL 585f9f0 |
-| Decision latency | at most 10 cycles | 8 cycles, every beam | gate level, `top-route-12` |
-| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | gate level, `top-route-12` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-route-12` (the partition of release 1.0) |
+| Decision latency | at most 10 cycles | 8 cycles, every beam | gate level, `top-route-13` |
+| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | gate level, `top-route-13` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-route-12` (the partition of release 1.0, also that of `top-route-13`) |
 | Partition setup / hold | slack ≥ 0 | +0.340 / +0.057 ns | `top-route-12`, sign-off |
 | Partition outline | at most 1,171,000 µm² | 1,170,100 µm² | `top-route-12`, sign-off |
 | Partition static IR drop | 1.5% | 0.11% | `top-route-12`, sign-off |
-| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `top-route-12`, sign-off |
+| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `top-route-12` / `top-route-13`, sign-off |
 | Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `top-route-12`, sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `top-route-12`, sign-off |
-| Top setup and recovery, slow corner | slack ≥ 0 | +0.034 ns | `top-route-12`, sign-off |
-| Top hold, every corner and mode | slack ≥ 0 | +0.060 ns | `top-route-12`, sign-off |
-| Top electrical | within limits | one capacitance pin over (386 fF against 300); slew and fanout pass | `top-route-12`, sign-off |
-| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.549 / 0.969 ns at slow, slew 333 ps at two pins | `top-route-12`, sign-off |
-| Top routing and LVS | clean | clean | `top-route-12`, sign-off |
-| Top DRC, antenna | clean | clean | `top-route-12`, sign-off |
-| Top static IR drop | 1.5% | 0.24% | `top-route-12`, sign-off |
-| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `top-route-12`, sign-off |
-| Flat timing across both levels | slack ≥ 0 | setup −0.152 ns at 13 endpoints, hold +0.033 ns; boundary paths +0.714 / +0.115 ns | `top-route-12`, `make flat-timing` |
-| Boundary clock skew | 0.3 ns | −0.550 to +0.454 ns at slow, −0.241 to +0.211 ns at fast | `top-route-12`, `make flat-timing` |
-| Partition and port budgets | slack ≥ 0 | all met | `top-route-12`, `make budgets` |
-| Standby power | at most 15% of full load | 14.31% (27.9 of 195.0 mW) | `top-route-12`, `make standby-power` |
-| TopMetal2 rule TM2.bR | no violation | none | `top-route-11`, `make tm2-spacing` |
-| Scan shift, 11 chains | every flop in chain order | pass, both final netlists | `top-route-12`, `make scan-shift` |
+| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `top-route-13`, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `top-route-13` |
+| Top setup and recovery, slow corner | slack ≥ 0 | +0.058 ns | `top-route-13`, sign-off |
+| Top hold, every corner and mode | slack ≥ 0 | +0.007 ns (slow), +0.024 ns (fast) | `top-route-13`, sign-off |
+| Top electrical | within limits | pass | `top-route-13`, sign-off |
+| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.379 / 0.382 ns at slow, slew 68 ps | `top-route-13`, sign-off |
+| Top routing and LVS | clean | clean | `top-route-13`, sign-off |
+| Top DRC, antenna | clean | clean | `top-route-13`, sign-off |
+| Top static IR drop | 1.5% | 0.24% | `top-route-13`, sign-off |
+| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `top-route-13`, sign-off |
+| Flat timing across both levels | slack ≥ 0 | pass: setup +0.058 ns, hold +0.069 ns; boundary paths +0.835 / +0.142 ns | `top-route-13`, `make flat-timing` |
+| Boundary clock skew | 0.3 ns | −0.342 to +0.326 ns at slow (24 of 11,308 pairs over), −0.129 to +0.135 ns at fast | `top-route-13`, `make flat-timing` |
+| Partition and port budgets | slack ≥ 0 | all met | `top-route-13`, `make budgets` |
+| Standby power | at most 15% of full load | 14.09% (27.4 of 194.4 mW) | `top-route-13`, `make standby-power` |
+| TopMetal2 rule TM2.bR | no violation | none | `top-route-13`, `make tm2-spacing` |
+| Scan shift, 11 chains | every flop in chain order | pass, both final netlists | `top-route-13`, `make scan-shift` |
 | Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS | `top-route-11`, `make views-check` |
 | Channels between partitions | at most 40 µm | 40 µm | `top-route-11` |
-| Cells (estimate 82,000) | | 108,440 at all levels | `top-route-12`, sign-off |
+| Cells (estimate 82,000) | | 108,440 at all levels | `top-route-13`, sign-off |
 
 ## Closed and open
 
-Closed: the specification, interface, test protocol and four review
+Closed: the specification, interface, test protocol and five review
 rounds; the RTL of both levels with the two changes after the freeze; the
 reference model and the self-checking testbench (eight runs, all passing);
 mutation testing and coverage (both in CI), with one partition survivor
 proved equivalent (`make mutant-proofs`); the Icarus four-state reset
 check; constraints of both levels in modes `func` and `shift`; the
 partition from RTL to GDS, signed off; the top from RTL to GDS with its
-reworked clock trees, the east of them on trunks in the free channels,
-repair on global-route parasitics and an ECO stage; the top's setup, hold,
-recovery, routing, LVS, DRC, antenna, IR, slew and fanout checks (run
-`top-route-12`); hold and the boundary paths in flat timing at both
-corners, and the boundary skew at the fast corner; latency, TopMetal2
-spacing and scan shift on the final netlists; every partition boundary and
-top port budget and standby power (14.31%, run `top-route-12`); the hand-off targets (`make views`,
+reworked clock trees, the east of them on trunks in the free channels, and
+an ECO in two parts that balances both clock trees on sign-off's
+extraction and then repairs design rules and timing, signed off in run
+`top-route-13`; flat timing in both modes at both corners and the
+boundary skew at the fast corner; latency, TopMetal2 spacing and scan
+shift on the final netlists; every partition boundary and top port budget
+and standby power (14.09%); the hand-off targets (`make views`,
 `views-check`, `pin-order`, `budgets`, `budgets-doc`, `signoff`) and the
 integration notes with release 1.0's figures; release 1.0, not signed off.
 
-Open, as listed in `signoff/pending` and in `runs/kpb_top_closure3.rst`
-(run `top-route-12`): one capacitance pin (386 fF against 300); the
-port-register skew on both clocks (0.549 ns on `smp_clk` from the west
-spine's input registers, 0.969 ns on `hclk` from its branch to `u_config`)
-and the clock slew at typical on one leaf (333 ps against 150); the record
-row; 13 setup endpoints in flat timing (−0.152 ns), which sign-off's timing of the top passes; the boundary skew at
-the slow corner (−0.550 to +0.454 ns against 0.3). The top is not signed
-off. The integration notes and `doc/budgets.rst` still carry release 1.0's
+Open, as listed in `signoff/pending` and in `runs/kpb_top_closure4.rst`
+(run `top-route-13`): the boundary skew at the slow corner (−0.342 to
++0.326 ns, 24 of 11,308 pairs beyond 0.3 ns), from the west spine's own
+registers and the engines' record registers. The project's `make signoff`
+summary therefore does not pass. No release has been cut from
+`top-route-13`, and the integration notes, `doc/budgets.rst` and the hand-off
+views (`make views-check`, run `top-route-11`) still carry release 1.0's
 figures.
 
 ## Known weaknesses
 
-- The clock trees are balanced on placement estimates. On extraction the
-  west spine's input registers arrive about 0.4 ns after the east, because
-  the spine shares the six pads of the west head with the partitions and
-  the row channels, and the fabric clock's branch to `u_config` arrives
-  up to 0.97 ns after its mean. The routing stage's global route, which
-  comes after its antenna diodes, put that branch at 5.67 ns where a
-  route of the same database in a session of its own gave 4.11 ns, so a
-  repair at the tree stage does not carry over to it in full.
-- The row channel trees group the registers of the column west of the
-  banks along the channel only, so one leaf spans 514 µm in height and
-  its clock slew is 333 ps at typical.
+- The ECO's clock part plans its pads with one fixed pad delay (0.151 ns)
+  and nothing compares the result with the plan. On the extraction of its
+  result in `top-route-13`, padded branches of the sample clock reached
+  3.324 ns where the plan gave 3.442 ns or later.
+- Padding only adds delay, so the west spine's own registers, which share
+  the west head's pads with the partitions and the row channels, stay up
+  to 0.14 ns after the padding target; they give most of the boundary
+  skew's remaining misses.
+- The ECO reads the SDC before the parasitics, so its port delays refer to
+  a register chosen on timing without wire, where sign-off chooses it on
+  extraction.
+- The timer drops a net's extracted wire once its pins change, so the
+  ECO's repair part repairs setup by sizing alone and gives new nets a
+  wire estimate of 0.25 fF/µm. Its hold repair still inserts buffers, whose
+  nets it times without their route, with 0.10 ns of margin; top hold is
+  met by 7 ps at the slow corner.
+- The fabric clock's target is its single latest register less 0.40 ns,
+  and its branch to `u_config`, which the router leads round the banks, is
+  not rebuilt; every other branch is padded up to it.
+- The clock pads sit where a delay is shared most, which puts some ahead of
+  clock gates, on the clock that runs in standby (14.09% against 15%).
 - The repair on global-route parasitics runs at the end of the clock tree
   stage on a route of its own, which the routing stage then replaces; the
   flow's own repair after global routing stays off, because its
   incremental route ran without an end twice, for a reason not found.
-- The ECO's design-rule repair sizes and buffers on straight-line
-  estimates of its new nets (EST-0027), so a buffer it places can end
-  over the capacitance limit after its route, as `fanout12314` did. Nets
-  still over a limit on sign-off's extraction get a buffer at their
-  driver, and clock nets over the fanout limit are split, after routing.
-- The clock pads sit where a delay is shared most, which puts the
-  partitions' pads ahead of their root gates, on the clock that runs in
-  standby. Moving them behind the gates was left out on a misreading and
-  has not been routed.
 - The ECO stage keeps the rebuffer chains of its setup repair: removing
   them stopped its route with a router error (GRT-0703).
 - The testbench takes its latency figures from beam 0 alone; the gate-level
   latency check measures every beam.
 - The gate-level simulations have no delays, so glitch power is not in the
   standby figures.
-- Flat timing reads the kit's standard-cell Liberty, which differs in
-  revision from the one that sign-off reads. Its setup misses in engine
-  0's adder and on `hwdata` into `u_config` (up to −0.152 ns) pass in
-  sign-off's timing of the top, and the two were not reconciled.
+- Flat timing and the budget report read the flow platform's
+  standard-cell Liberty (revision 0.1.3), as the flow and sign-off do. The
+  kit's own Liberty is a later revision (0.1.4), which read setup
+  −0.152 ns in engine 0's adder on `top-route-12` where the platform's read
+  +0.034 ns; the design has not been timed against it since.
 - The scan order check reads the expected order from the same database as
   the simulated netlist, so a misordered stitch between correct chain ends
   in the database itself would not be found, and it injects faults only in
@@ -182,7 +195,7 @@ proofs. Layout pictures need `xvfb-run`.
     make ci              # the test command: bench, mutants, coverage, checks, flow to placement
     make beam-final      # partition to GDS, and its routed views
     make top-final       # top to GDS
-    make top-eco         # ECO stage on the routed top, the database that sign-off reads
+    make top-eco         # ECO on the routed top in two parts (clocks, then repair), the database that sign-off reads
     make signoff-beam    # whole sign-off run of the partition
     make signoff-top     # whole sign-off run of the top (needs the partition's)
     make signoff         # every build, both sign-off runs and the own checks, one summary table
