@@ -305,19 +305,25 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------------
 # ECO on the routed top
 # ----------------------------------------------------------------------------
-# The ECO runs in two parts on the routed database, each on sign-off's own
+# The ECO runs in parts on the routed database, each on sign-off's own
 # extraction of its start. The clock part balances both clock trees and
-# writes the flow variant clock; the repair part repairs design rules and
-# timing on the extraction of that, and writes the flow variant eco, which
-# sign-off reads.
+# writes the flow variant clock, and runs again on its extraction to
+# correct what its plan missed (variant clock2); the repair part repairs
+# design rules and timing on the extraction of that, and writes the flow
+# variant eco, which sign-off reads.
 TOP_BASE_SPEF     := $(BUILD)/signoff/kpb_top.base/parasitics
 TOP_CLOCK_SPEF    := $(BUILD)/signoff/kpb_top.clock/parasitics
 TOP_CLOCK_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/kpb_top/clock
 TOP_CLOCK_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/kpb_top/clock
 TOP_CLOCK_LOGS    := $(TOP_WORK)/logs/ihp-sg13g2/kpb_top/clock
+TOP_CLOCK2_SPEF    := $(BUILD)/signoff/kpb_top.clock2/parasitics
+TOP_CLOCK2_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/kpb_top/clock2
+TOP_CLOCK2_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/kpb_top/clock2
+TOP_CLOCK2_LOGS    := $(TOP_WORK)/logs/ihp-sg13g2/kpb_top/clock2
 
 ORFS_TOP_ECO   = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_TOP))
 ORFS_TOP_CLOCK = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=clock,$(ORFS_TOP))
+ORFS_TOP_CLOCK2 = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=clock2,$(ORFS_TOP))
 orfs_top_var = $(shell $(ORFS_TOP) print-$(1) | sed -n 's/^$(1): //p')
 
 # One ECO part: $(1) part, $(2) start results, $(3) its extraction,
@@ -351,8 +357,19 @@ $(TOP_CLOCK_RESULTS)/6_final.gds: $(TOP_CLOCK_RESULTS)/6_1_fill.odb
 $(TOP_CLOCK_SPEF)/slow_1p08V_125C.spef: $(TOP_CLOCK_RESULTS)/6_final.gds
 	signoff run signoff/kpb_top.toml --only parasitics -D flow=clock --out $(BUILD)/signoff/kpb_top.clock
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_CLOCK_SPEF)/slow_1p08V_125C.spef
-	$(call eco_part,repair,$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_SPEF),$(TOP_ECO_RESULTS),$(TOP_ECO_REPORTS),$(TOP_ECO_LOGS))
+$(TOP_CLOCK2_RESULTS)/6_1_fill.odb: $(TOP_CLOCK_SPEF)/slow_1p08V_125C.spef
+	$(call eco_part,clock,$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_SPEF),$(TOP_CLOCK2_RESULTS),$(TOP_CLOCK2_REPORTS),$(TOP_CLOCK2_LOGS))
+
+$(TOP_CLOCK2_RESULTS)/6_final.gds: $(TOP_CLOCK2_RESULTS)/6_1_fill.odb
+	@test "$(TOP_BEAM_VIEWS)" = final \
+	  || { echo "top-eco: the partition has no routed views and no GDS"; exit 1; }
+	$(ORFS_TOP_CLOCK2) do-6_report do-gds
+
+$(TOP_CLOCK2_SPEF)/slow_1p08V_125C.spef: $(TOP_CLOCK2_RESULTS)/6_final.gds
+	signoff run signoff/kpb_top.toml --only parasitics -D flow=clock2 --out $(BUILD)/signoff/kpb_top.clock2
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_CLOCK2_SPEF)/slow_1p08V_125C.spef
+	$(call eco_part,repair,$(TOP_CLOCK2_RESULTS),$(TOP_CLOCK2_SPEF),$(TOP_ECO_RESULTS),$(TOP_ECO_REPORTS),$(TOP_ECO_LOGS))
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	@test "$(TOP_BEAM_VIEWS)" = final \

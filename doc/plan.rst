@@ -244,12 +244,18 @@ the extraction as read, with the mean delay of the tree stage's pads, and
 then inserts the pads, each beside the clock cell whose input it delays:
 
 * the sample clock's branches, to the partitions' register insertion,
-  within 0.08 ns;
+  within 0.08 ns, and each engine's gate to its own partition copy's,
+  since the engine's record registers face that copy;
+* where a branch's latest sink is later than the target, the tree stage's
+  pads straight above it are taken out and the cells below are padded back
+  up, which brings the west spine's own registers to the target;
 * the fabric clock's branches, to its latest registers less 0.40 ns,
   within 0.10 ns;
 * a leaf whose clock slew exceeds 120 ps at the slow corner is split into
   groups of at most four registers that stand together.
 
+The clock part then runs a second time on the extraction of its first
+result, since the plan's fixed pad delay does not hold for every branch.
 The ECO's repair part then repairs design rules, setup and hold on the
 extraction of the clock part's result. It repairs setup by sizing alone,
 because a buffer, a clone or a pin swap changes a net's pins and the timer

@@ -105,16 +105,60 @@ proc split_delay {inst} {
   return 0.0
 }
 
+# The tree stage's pads in a chain straight above a clock cell, nearest
+# first
+proc pads_above {inst} {
+  set chain {}
+  set cell $inst
+  while {1} {
+    set iterm [clock_input $cell]
+    if {$iterm eq "NULL"} break
+    set driver ""
+    set loads 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+      if {[$other isInputSignal]} { incr loads }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match clock_pad_* [$driver getName]]} break
+    lappend chain $driver
+    set cell $driver
+  }
+  return $chain
+}
+
 # Pads go at the input of a clock cell, as many as bring its earliest sink
 # towards the target while its latest stays within the target plus the
 # tolerance, and then the same for each clock cell below it, counting the
-# pads and split buffers above.
+# pads and split buffers above. Where a cell's latest sink is later than
+# the target plus the tolerance, the tree stage's pads straight above it
+# are taken out, as many as bring that sink towards the target, and the
+# cells below are padded back up: the west spine's own registers share the
+# west head's pads with the partitions and row channels, and in run
+# top-route-13 stayed up to 0.14 ns late.
+# An engine's clock gate takes the register insertion of its own partition
+# copy as its target, since its record registers face that copy's.
 set ::pad_plan {}
-proc plan_pads {inst target tolerance offset} {
+set ::pad_removals {}
+proc plan_pads {inst target tolerance offset hoist} {
+  if {[regexp {^u_engine(\d)\.u_gate_engine\.u_cell$} [$inst getName] -> copy] &&
+      [dict exists $::copy_targets $copy]} {
+    set target [dict get $::copy_targets $copy]
+  }
   lassign [subtree_range $inst split_delay] low high
   if {$low > 1e8} return
   set low  [expr {$low + $offset}]
   set high [expr {$high + $offset}]
+  if {$hoist && $high > $target + $tolerance && ![string match clock_pad_* [$inst getName]]} {
+    set chain [pads_above $inst]
+    set removed [expr {min([llength $chain], int(round(($high - $target) / $::pad_delay)))}]
+    if {$removed > 0} {
+      lappend ::pad_removals {*}[lrange $chain 0 [expr {$removed - 1}]]
+      set offset [expr {$offset - $removed * $::pad_delay}]
+      set low    [expr {$low - $removed * $::pad_delay}]
+      set high   [expr {$high - $removed * $::pad_delay}]
+      puts [format "ECO %s: %d pads above taken out" [$inst getName] $removed]
+    }
+  }
   set count 0
   if {$low < $target - $tolerance} {
     set count [expr {max(0, min(int(floor(($target + $tolerance - $high) / $::pad_delay)),
@@ -122,15 +166,17 @@ proc plan_pads {inst target tolerance offset} {
   }
   if {$count > 0} { lappend ::pad_plan [list $inst $count] }
   set offset [expr {$offset + $count * $::pad_delay + [split_delay $inst]}]
-  foreach child [clock_children $inst] { plan_pads $child $target $tolerance $offset }
+  foreach child [clock_children $inst] { plan_pads $child $target $tolerance $offset $hoist }
 }
 
-proc plan_clock {port target tolerance} {
+proc plan_clock {port target tolerance hoist} {
   set block [ord::get_db_block]
   set first [llength $::pad_plan]
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     set load [$iterm getInst]
-    if {[is_clock_cell $load] && [clock_input $load] eq $iterm} { plan_pads $load $target $tolerance 0.0 }
+    if {[is_clock_cell $load] && [clock_input $load] eq $iterm} {
+      plan_pads $load $target $tolerance 0.0 $hoist
+    }
   }
   set pads 0
   foreach item [lrange $::pad_plan $first end] { incr pads [lindex $item 1] }
@@ -143,7 +189,13 @@ proc plan_clock {port target tolerance} {
 report_clock smp_clk "as routed"
 set target [partition_mean]
 puts [format "ECO smp_clk target %.3f ns (partition registers)" $target]
-plan_clock smp_clk $target 0.08
+set ::copy_targets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_beam(\d)$} [$inst getName] -> copy]} continue
+  dict set ::copy_targets $copy [sink_arrival [$inst findITerm smp_clk]]
+  puts [format "ECO smp_clk target of engine %d %.3f ns" $copy [dict get $::copy_targets $copy]]
+}
+plan_clock smp_clk $target 0.08 1
 
 # Fabric clock: no partition to meet. Its early branches are padded up to
 # its latest registers less 0.40 ns, so that its port registers stay
@@ -151,8 +203,24 @@ plan_clock smp_clk $target 0.08
 set hclk_arrivals [report_clock hclk "as routed"]
 set hclk_target [expr {[lindex $hclk_arrivals end] - 0.40}]
 puts [format "ECO hclk target %.3f ns" $hclk_target]
-plan_clock hclk $hclk_target 0.10
+set ::copy_targets [dict create]
+plan_clock hclk $hclk_target 0.10 0
 
+foreach pad $::pad_removals {
+  set input [$pad findITerm A]
+  set upstream [$input getNet]
+  set downstream [output_net $pad]
+  foreach iterm [$downstream getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+  }
+  $input disconnect
+  odb::dbNet_destroy $downstream
+  odb::dbInst_destroy $pad
+}
+puts "ECO clock pads taken out: [llength $::pad_removals]"
 foreach item $::pad_plan {
   lassign $item inst count
   for {set i 0} {$i < $count} {incr i} { pad_input $inst }
