@@ -347,25 +347,25 @@ scripts were read against the requirements before the ECO was run on
        west head's pads with the partitions and row channels and stay
        later than the target
      - major
-     - None. The pairs from ``u_smp_reset`` and ``u_combiner`` to the
-       partitions are among the boundary skew's remaining misses. A trial
-       that took pads out above the west head cleared them but was left
-       out (run record of ``top-route-13``, section 3)
+     - The clock part takes the tree stage's pads out above a branch
+       whose latest sink is late, and pads the cells below back up. In
+       ``top-route-13b`` two pads came out above the west head in the
+       first pass and one in the second
      - Flat timing, boundary skew
    * - G2
      - Pad counts are planned with one fixed delay, and nothing compares
        the result with the plan
      - major
-     - The clock part's result was measured on its extraction for
-       ``top-route-13`` and is given in its run record. No check stops on
-       a difference
+     - The clock part runs a second time on the extraction of its first
+       result and corrects what the first missed. No check stops on a
+       difference after the second
      - Sign-off clocks check, flat timing's boundary skew
    * - G3
      - The target mixes derated pin arrivals with the view's underated
        insertion, about 0.08 ns
      - medium
-     - None. Flat timing gives each copy's top registers within 0.08 ns
-       of the copy's own on average
+     - Each engine's gate takes its own copy's insertion as its target.
+       The derate is still mixed
      - Flat timing, insertion table
    * - G4
      - The fabric clock's target is set by its single latest register

@@ -247,6 +247,16 @@ and macros over the core, without fill.
      - 0
      - 0
      - die 3611 × 2257 µm, cells 536,180 µm²
+   * - ``top-route-13b``
+     - ``kpb_top``, final, the routed database of ``top-route-13`` with
+       the ECO of commit c0c9fd7 (two clock passes)
+     - GDS, whole sign-off run
+     - +0.047
+     - 0
+     - +0.079 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 538,780 µm²
 
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
@@ -287,8 +297,11 @@ counts the kit's deck (main and extra rules).
   boundary skew, standby power, gate latency, scan shift, TopMetal2, the
   budget report, the views check and list, and the run's timing.
 * ``kpb_top_closure4.rst``: the ECO's clock part and repair part, the
-  ECO variants run on ``top-route-13``, and its figures against
-  ``top-route-12``.
+  ECO variants run on ``top-route-13``, and the figures of
+  ``top-route-13`` and ``top-route-13b`` against ``top-route-12``.
+* ``kpb_top_route13b/``: excerpts of run ``top-route-13b``: the top's
+  sign-off run, flat timing and boundary skew, budgets, standby power,
+  latency, scan shift, TopMetal2 spacing and the summary table.
 * ``kpb_top_route13/``: excerpts of run ``top-route-13``: the top's
   sign-off runs, flat timing and boundary skew, budgets, standby power,
   latency, scan shift, TopMetal2 spacing and the summary table.
@@ -305,6 +318,6 @@ counts the kit's deck (main and extra rules).
   east trunks (feed, spine, gap trunks and engine trees) in yellow, drawn
   from driver to loads.
 * ``top_route.png``: the top after routing and its ECO, run
-  ``top-route-13``, with the partitions and banks named.
+  ``top-route-13b``, with the partitions and banks named.
 * ``beam_place.png``: the partition after placement, from ``3_place.odb`` of
   run ``beam-route-final``, with its two SRAMs in green.

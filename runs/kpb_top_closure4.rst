@@ -8,11 +8,12 @@ kpb_top closure, fourth pass: the ECO's clocks
 Run ``top-route-12`` (``runs/kpb_top_closure3.rst``) left the top with
 setup and hold met but the clocks and electrical checks failing, and flat
 timing and the boundary skew failing. This record gives the causes, the
-fixes of commits 754fcbd and 72887ce and the commit after them, the ECO
-variants that were run and left out, and the figures of run
-``top-route-13``. That run rebuilt the top from its clock tree stage in the
-build folder of ``top-route-12``, whose partition, views and placement it
-kept.
+fixes of commits 754fcbd, 72887ce, 8109ef6 and c0c9fd7, the ECO variants
+that were run, and the figures of runs ``top-route-13`` and
+``top-route-13b``. Run ``top-route-13`` rebuilt the top from its clock tree
+stage in the build folder of ``top-route-12``, whose partition, views and
+placement it kept; ``top-route-13b`` is its routed database with the last
+ECO.
 
 2 Causes and fixes
 ==================
@@ -40,6 +41,16 @@ wire once its pins change. A first trial on the routed database of
 ``top-route-12`` padded and measured in turn: one trunk read 0.16 ns
 earlier after its first pad and took ten, 404 pads went in, and engine 1's
 registers ended up to 0.8 ns late.
+
+Padding alone left the west spine's own registers (``u_smp_reset``,
+``u_combiner``, the input registers) up to 0.14 ns late, because they share
+the west head's pads with the partitions and the row channels, and the
+engines' record registers up to 0.3 ns before partition copies 1 and 2.
+The clock part now takes the tree stage's pads out above a branch whose
+latest sink is late and pads the cells below back up, and gives each
+engine's gate its own copy's insertion as its target. Its result strayed
+from the plan by up to 0.2 ns on some branches, so it runs a second time
+on the extraction of the first.
 
 2.2 Leaves across the west column
 ---------------------------------
@@ -119,7 +130,7 @@ electrical checks.
      - Setup −0.161 ns (repair read +0.059 ns)
    * - Setup repair by sizing alone
      - Setup −0.175 ns (repair read −0.181 ns)
-   * - Sizing, wire loads on new nets, useful skew (final)
+   * - Sizing, wire loads on new nets, useful skew (``top-route-13``)
      - Setup +0.058 ns, hold +0.007 ns, every check but the record
        passes
    * - As the final, with the tree stage's pads taken out above a cell
@@ -129,19 +140,32 @@ electrical checks.
        west spine's pairs left the boundary skew, but engine 3's record
        registers ended at 3.04 ns and ``u_config``'s at 3.18 ns, earlier
        than planned, so 32 pairs lay beyond 0.3 ns (−0.336 to +0.325 ns)
-       against 24. Left out
+       against 24
+   * - As the one before, with a second clock pass on the extraction of
+       the first (``top-route-13b``, final)
+     - Setup +0.047 ns, hold +0.079 ns, every sign-off check passes, and
+       the boundary skew passes at both corners
 
 4 Results
 =========
 
-The clock part of the final ECO planned 85 pads on the sample clock and 9
+Run ``top-route-13`` is the routed database with the ECO of commit 8109ef6,
+one clock pass. Its clock part planned 85 pads on the sample clock and 9
 on the fabric clock, and split 21 clock nets with 58 buffers. On the
 extraction of its result the sample clock's top registers spread from
 3.324 to 3.862 ns (5% to 95%: 3.346 to 3.627 ns) against a target of
 3.522 ns. The plan had put every padded branch at 3.442 ns or later, so
 the fixed pad delay (0.151 ns) overstates the split buffers and some pads.
-The repair part buffered 14 long nets and resized 11 cells, and the ECO's
-route ended clean after two antenna rounds.
+
+Run ``top-route-13b`` is the same routed database with the ECO of commit
+c0c9fd7. The first clock pass took 18 of the tree stage's pads out (2
+above the west head) and inserted 224, and the second, on the extraction
+of the first, took one more out above the west head and inserted 95. The
+repair part buffered 14 long nets, resized 11 cells and put 2 pads ahead of
+``u_engine0.low_sum[25]``, and the ECO's route ended clean after two
+antenna rounds. The first pass ran by ``make top-eco``; the second pass and
+the repair part ran by a script with the Makefile's commands, under
+variant names that were then renamed.
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -149,50 +173,55 @@ route ended clean after two antenna rounds.
    * - Figure
      - ``top-route-12``
      - ``top-route-13``
+     - ``top-route-13b``
    * - Sign-off verdict of the top
      - OPEN: clocks, electrical, record (28 checks pass)
-     - PASS (31 checks, the record included), in the run after its
-       figures were recorded
+     - PASS (31 checks), in the run after its figures were recorded
+     - PASS (30 checks, ``lock`` not applicable in that checkout)
    * - Flat timing, setup / hold (both modes, both corners)
      - −0.152 / +0.033 ns (kit Liberty)
-     - +0.058 / +0.069 ns; boundary paths +0.835 / +0.142 ns
+     - +0.058 / +0.069 ns
+     - +0.047 / +0.079 ns
    * - Boundary skew, slow / fast corner
      - −0.550 to +0.454 / −0.241 to +0.211 ns, 551 pairs beyond 0.3 ns
      - −0.342 to +0.326 / −0.129 to +0.135 ns, 24 pairs beyond 0.3 ns
+     - −0.232 to +0.213 / −0.127 to +0.160 ns, none beyond 0.3 ns
    * - Standby power
      - 14.31%
      - 14.09%
+     - 14.30%
    * - Worst setup or recovery, slow corner
      - +0.034 ns
      - +0.058 ns
+     - +0.047 ns
    * - Worst hold, every corner and mode
      - +0.060 ns
      - +0.007 ns
+     - +0.079 ns
    * - Slew, capacitance, fanout over the limit
      - 0, 1, 0 pins
+     - 0, 0, 0 pins
      - 0, 0, 0 pins
    * - Port-register skew, ``smp_clk`` / ``hclk``, slow corner
      - 0.549 / 0.969 ns
      - 0.379 / 0.382 ns
+     - 0.106 / 0.378 ns
    * - Clock slew at typical
      - 333 ps
+     - 68 ps
      - 68 ps
    * - Power, cell area, wire length
      - 227.8 mW, 535,970 µm², 3,664,800 µm
      - 227.2 mW, 536,180 µm², 3,595,800 µm
+     - 227.8 mW, 538,780 µm², 3,597,200 µm
 
 5 Open
 ======
 
-* The boundary skew at the slow corner: 24 of 11,308 pairs beyond 0.3 ns
-  (−0.342 to +0.326 ns). The west spine's own registers (``u_smp_reset``,
-  ``u_combiner``) share the west head's pads with the partitions and the
-  row channels, so they stay later than the target (review case G1), and
-  eleven pairs run from the partitions' record registers to the engines'.
-  Taking pads out above the west head removed the first kind but made the
-  second worse (section 3), because the result strays from the plan.
-* Nothing checks the clock part's result against its plan (case G2). A
-  second clock pass on the extraction of the first would measure it.
+* Nothing checks the second clock pass's result against its plan (case
+  G2); sign-off's clocks check and the boundary skew judge it.
 * The ECO reads the SDC before the parasitics, so its port delays refer
   to a register chosen on timing without wire (case G11).
-* Hold is met by 7 ps, at the fast corner.
+* The second clock pass and the repair part of ``top-route-13b`` ran by a
+  script, not by ``make top-eco``, and no clean ``make signoff`` has been
+  run with the two passes.

@@ -15,7 +15,7 @@ chip integration in `doc/integration.rst`. Run records are in `runs/`. The
 RTL was frozen at commit 8157cbe; two top changes called for by the sign-off
 timing report followed at commit 585f9f0 (plan, section 9).
 
-![Top level after routing and its ECO, run top-route-13](runs/top_route.png)
+![Top level after routing and its ECO, run top-route-13b](runs/top_route.png)
 
 ## Release 1.0
 
@@ -43,62 +43,64 @@ the locked ones, as the sign-off runs in the working checkout compared.
 
 ## Since release 1.0
 
-Run `top-route-13` gives SIGNOFF PASS at both levels: the partition is
-that of release 1.0, and the top was rebuilt from its clock tree stage with
-the ECO in two parts (commits 72887ce and 8109ef6, record
-`runs/kpb_top_closure4.rst`). Flat timing passes in both modes at both
-corners. The boundary clock skew still misses at the slow corner (24 of
-11,308 pairs beyond 0.3 ns), so the project's own `make signoff` summary
-does not pass. No release has been cut from this run: a clean
-`make signoff` of a release commit has not been run since release 1.0.
+Run `top-route-13b` gives SIGNOFF PASS at both levels, and flat timing and
+the boundary clock skew pass in both modes at both corners. The partition
+is that of release 1.0. The top was rebuilt from its clock tree stage and
+its ECO balances both clock trees on sign-off's extraction in two passes
+before it repairs timing (commits 754fcbd, 72887ce, 8109ef6, c0c9fd7,
+record `runs/kpb_top_closure4.rst`). No release has been cut from this run:
+a clean `make signoff` of a release commit has not been run since release
+1.0.
 
 ## Targets and results
 
-Figures are from run `top-route-13` unless the row names another run. That
+Figures are from run `top-route-13b` unless the row names another run. That
 run is not a clean `make signoff`. Its build folder took the partition, its
 views and the top's synthesis, floorplan and placement from the build of
 `top-route-12`, whose inputs had not changed, and rebuilt the top from its
-clock tree stage at commit 754fcbd with the leaf grouping of commit
-72887ce. The ECO ran several times on the same routed database as its
-scripts changed (the variants are in `runs/kpb_top_closure4.rst`); the
-figures are those of the last, whose scripts are those of commit
-8109ef6. The later changes of the shared clock procedures were checked to
-give the same pad plan on this database. The top's sign-off run that
-recorded its figures (`signoff run --record`) and the run after it give
-SIGNOFF PASS. The partition's sign-off run and the project's checks ran as
-separate make calls in that build folder. Testbench figures are from the
-RTL of 585f9f0, which is also this run's RTL.
+clock tree stage (run `top-route-13`, at commit 754fcbd with the leaf
+grouping of commit 72887ce). The ECO ran several times on that routed
+database as its scripts changed (the variants are in
+`runs/kpb_top_closure4.rst`). In the last, whose scripts are those of
+commit c0c9fd7, `make top-eco` ran the first clock pass, and the second
+clock pass and the repair part were run by a script with the same commands
+as the Makefile's, under variant names that were then renamed to `clock2`
+and `eco`. The top's sign-off run and the project's checks ran as separate
+make calls in a second checkout of commit c0c9fd7, where sign-off's `lock`
+check was not applicable; the same limits files passed it in the working
+checkout. The partition's sign-off run is that of `top-route-12`. Testbench
+figures are from the RTL of 585f9f0, which is also this run's RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% | 100% | testbench `test=workload`, RTL 585f9f0 |
-| Decision latency | at most 10 cycles | 8 cycles, every beam | gate level, `top-route-13` |
-| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | gate level, `top-route-13` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-route-12` (the partition of release 1.0, also that of `top-route-13`) |
+| Decision latency | at most 10 cycles | 8 cycles, every beam | gate level, `top-route-13b` |
+| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | gate level, `top-route-13b` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-route-12` (the partition of release 1.0, also that of `top-route-13b`) |
 | Partition setup / hold | slack ≥ 0 | +0.340 / +0.057 ns | `top-route-12`, sign-off |
 | Partition outline | at most 1,171,000 µm² | 1,170,100 µm² | `top-route-12`, sign-off |
 | Partition static IR drop | 1.5% | 0.11% | `top-route-12`, sign-off |
-| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `top-route-12` / `top-route-13`, sign-off |
+| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `top-route-12` / `top-route-13b`, sign-off |
 | Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `top-route-12`, sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `top-route-13`, sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `top-route-13` |
-| Top setup and recovery, slow corner | slack ≥ 0 | +0.058 ns | `top-route-13`, sign-off |
-| Top hold, every corner and mode | slack ≥ 0 | +0.007 ns (slow), +0.024 ns (fast) | `top-route-13`, sign-off |
-| Top electrical | within limits | pass | `top-route-13`, sign-off |
-| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.379 / 0.382 ns at slow, slew 68 ps | `top-route-13`, sign-off |
-| Top routing and LVS | clean | clean | `top-route-13`, sign-off |
-| Top DRC, antenna | clean | clean | `top-route-13`, sign-off |
-| Top static IR drop | 1.5% | 0.24% | `top-route-13`, sign-off |
-| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `top-route-13`, sign-off |
-| Flat timing across both levels | slack ≥ 0 | pass: setup +0.058 ns, hold +0.069 ns; boundary paths +0.835 / +0.142 ns | `top-route-13`, `make flat-timing` |
-| Boundary clock skew | 0.3 ns | −0.342 to +0.326 ns at slow (24 of 11,308 pairs over), −0.129 to +0.135 ns at fast | `top-route-13`, `make flat-timing` |
-| Partition and port budgets | slack ≥ 0 | all met | `top-route-13`, `make budgets` |
-| Standby power | at most 15% of full load | 14.09% (27.4 of 194.4 mW) | `top-route-13`, `make standby-power` |
-| TopMetal2 rule TM2.bR | no violation | none | `top-route-13`, `make tm2-spacing` |
-| Scan shift, 11 chains | every flop in chain order | pass, both final netlists | `top-route-13`, `make scan-shift` |
+| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `top-route-13b`, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`lock` not applicable in that checkout) | `top-route-13b` |
+| Top setup and recovery, slow corner | slack ≥ 0 | +0.047 ns | `top-route-13b`, sign-off |
+| Top hold, every corner and mode | slack ≥ 0 | +0.079 ns | `top-route-13b`, sign-off |
+| Top electrical | within limits | pass | `top-route-13b`, sign-off |
+| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.106 / 0.378 ns at slow, slew 68 ps | `top-route-13b`, sign-off |
+| Top routing and LVS | clean | clean | `top-route-13b`, sign-off |
+| Top DRC, antenna | clean | clean | `top-route-13b`, sign-off |
+| Top static IR drop | 1.5% | 0.24% | `top-route-13b`, sign-off |
+| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `top-route-13b`, sign-off |
+| Flat timing across both levels | slack ≥ 0 | pass: setup +0.047 ns, hold +0.079 ns; boundary paths +0.809 / +0.117 ns | `top-route-13b`, `make flat-timing` |
+| Boundary clock skew | 0.3 ns | pass: −0.232 to +0.213 ns at slow, −0.127 to +0.160 ns at fast | `top-route-13b`, `make flat-timing` |
+| Partition and port budgets | slack ≥ 0 | all met | `top-route-13b`, `make budgets` |
+| Standby power | at most 15% of full load | 14.30% (27.9 of 194.9 mW) | `top-route-13b`, `make standby-power` |
+| TopMetal2 rule TM2.bR | no violation | none | `top-route-13b`, `make tm2-spacing` |
+| Scan shift, 11 chains | every flop in chain order | pass, both final netlists | `top-route-13b`, `make scan-shift` |
 | Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS | `top-route-11`, `make views-check` |
 | Channels between partitions | at most 40 µm | 40 µm | `top-route-11` |
-| Cells (estimate 82,000) | | 108,440 at all levels | `top-route-13`, sign-off |
+| Cells (estimate 82,000) | | 108,440 at all levels | `top-route-13b`, sign-off |
 
 ## Closed and open
 
@@ -110,47 +112,41 @@ proved equivalent (`make mutant-proofs`); the Icarus four-state reset
 check; constraints of both levels in modes `func` and `shift`; the
 partition from RTL to GDS, signed off; the top from RTL to GDS with its
 reworked clock trees, the east of them on trunks in the free channels, and
-an ECO in two parts that balances both clock trees on sign-off's
-extraction and then repairs design rules and timing, signed off in run
-`top-route-13`; flat timing in both modes at both corners and the
-boundary skew at the fast corner; latency, TopMetal2 spacing and scan
-shift on the final netlists; every partition boundary and top port budget
-and standby power (14.09%); the hand-off targets (`make views`,
-`views-check`, `pin-order`, `budgets`, `budgets-doc`, `signoff`) and the
-integration notes with release 1.0's figures; release 1.0, not signed off.
+an ECO that balances both clock trees on sign-off's extraction in two
+passes and then repairs design rules and timing, signed off in run
+`top-route-13b`; flat timing and the boundary clock skew in both modes at
+both corners; latency, TopMetal2 spacing and scan shift on the final
+netlists; every partition boundary and top port budget and standby power;
+the hand-off targets (`make views`, `views-check`, `pin-order`, `budgets`,
+`budgets-doc`, `signoff`) and the integration notes with release 1.0's
+figures; release 1.0, not signed off.
 
-Open, as listed in `signoff/pending` and in `runs/kpb_top_closure4.rst`
-(run `top-route-13`): the boundary skew at the slow corner (−0.342 to
-+0.326 ns, 24 of 11,308 pairs beyond 0.3 ns), from the west spine's own
-registers and the engines' record registers. The project's `make signoff`
-summary therefore does not pass. No release has been cut from
-`top-route-13`, and the integration notes, `doc/budgets.rst` and the hand-off
-views (`make views-check`, run `top-route-11`) still carry release 1.0's
-figures.
+Open: no release has been cut from `top-route-13b`. A clean, uninterrupted
+`make signoff` of a release commit has not been run since release 1.0, and
+the integration notes, `doc/budgets.rst` and the hand-off views
+(`make views-check`, run `top-route-11`) still carry release 1.0's figures.
+`signoff/pending` lists no item.
 
 ## Known weaknesses
 
-- The ECO's clock part plans its pads with one fixed pad delay (0.151 ns)
-  and nothing compares the result with the plan. On the extraction of its
-  result in `top-route-13`, padded branches of the sample clock reached
-  3.324 ns where the plan gave 3.442 ns or later.
-- Padding only adds delay, so the west spine's own registers, which share
-  the west head's pads with the partitions and the row channels, stay up
-  to 0.14 ns after the padding target; they give most of the boundary
-  skew's remaining misses.
+- The ECO's clock part plans its pads with one fixed pad delay and runs a
+  second time to correct what the first missed. Nothing compares the
+  second pass's result with its plan; sign-off's clocks check and flat
+  timing's boundary skew judge it.
+- The clock part's target mixes derated pin arrivals with the partition
+  view's underated insertion (about 0.08 ns).
 - The ECO reads the SDC before the parasitics, so its port delays refer to
   a register chosen on timing without wire, where sign-off chooses it on
   extraction.
 - The timer drops a net's extracted wire once its pins change, so the
   ECO's repair part repairs setup by sizing alone and gives new nets a
   wire estimate of 0.25 fF/µm. Its hold repair still inserts buffers, whose
-  nets it times without their route, with 0.10 ns of margin; top hold is
-  met by 7 ps at the slow corner.
+  nets it times without their route, with 0.10 ns of margin.
 - The fabric clock's target is its single latest register less 0.40 ns,
   and its branch to `u_config`, which the router leads round the banks, is
   not rebuilt; every other branch is padded up to it.
 - The clock pads sit where a delay is shared most, which puts some ahead of
-  clock gates, on the clock that runs in standby (14.09% against 15%).
+  clock gates, on the clock that runs in standby (14.30% against 15%).
 - The repair on global-route parasitics runs at the end of the clock tree
   stage on a route of its own, which the routing stage then replaces; the
   flow's own repair after global routing stays off, because its
