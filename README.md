@@ -142,6 +142,9 @@ the integration notes, `doc/budgets.rst` and the hand-off views
   ECO's repair part repairs setup by sizing alone and gives new nets a
   wire estimate of 0.25 fF/µm. Its hold repair still inserts buffers, whose
   nets it times without their route, with 0.10 ns of margin.
+- The ECO's useful-skew pads ahead of a capture clock pin are bounded only
+  by the slack of the paths that the register launches; `top-route-13b`
+  used two, at `u_engine0.low_sum[25]`.
 - The fabric clock's target is its single latest register less 0.40 ns,
   and its branch to `u_config`, which the router leads round the banks, is
   not rebuilt; every other branch is padded up to it.
