@@ -471,6 +471,14 @@ FLAT_REPORTS  ?= $(BUILD)/flat/reports
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_TOP_OUT) $(FLAT_BEAM_OUT) $(FLAT_REPORTS)
 
+# A probe, not a check of sign-off: the same flat timing with the kit's
+# later standard-cell Liberty revision in place of the flow platform's.
+FLAT_KIT_REPORTS ?= $(BUILD)/flat/kit_lib
+
+.PHONY: flat-timing-kit-lib
+flat-timing-kit-lib:
+	FLAT_CELL_LIB=kit scripts/flat_timing.sh $(FLAT_TOP_OUT) $(FLAT_BEAM_OUT) $(FLAT_KIT_REPORTS)
+
 # The check must fail on a missing partition SPEF, a cell without a timing
 # view and a clock with half its period taken away.
 flat-timing-selftest:
@@ -507,6 +515,31 @@ budgets:
 budgets-doc:
 	@test -n "$(BUDGET_RUN)" || { echo "budgets-doc: set BUDGET_RUN to the run's name"; exit 1; }
 	$(PYTHON_EXE) scripts/budget_rst.py $(BUDGET_REPORTS)/budgets.rpt $(BUDGET_RUN) doc/budgets.rst
+
+# The tables must fail on a report without its port table and on a row cut
+# short; they are written from a committed report, so this runs in CI.
+BUDGET_DOC_SAMPLE   ?= runs/kpb_top_route13b/budgets.rpt
+BUDGET_DOC_SELFTEST := $(BUILD)/budgets_doc_selftest
+
+.PHONY: budgets-doc-selftest
+budgets-doc-selftest:
+	@rm -rf $(BUDGET_DOC_SELFTEST) && mkdir -p $(BUDGET_DOC_SELFTEST)
+	@$(PYTHON_EXE) scripts/budget_rst.py $(BUDGET_DOC_SAMPLE) sample $(BUDGET_DOC_SELFTEST)/good.rst \
+	  || { echo "budgets-doc-selftest: the committed report was not read"; exit 1; }
+	@sed '/^Ports /,$$d' $(BUDGET_DOC_SAMPLE) > $(BUDGET_DOC_SELFTEST)/no_ports.rpt
+	@echo BUDGETS MET >> $(BUDGET_DOC_SELFTEST)/no_ports.rpt
+	@awk 'f == 1 && NF > 2 { NF = NF - 2; f = 2 } /^Copy / { f = 1 } { print }' $(BUDGET_DOC_SAMPLE) \
+	  > $(BUDGET_DOC_SELFTEST)/short_row.rpt
+	@for fault in no_ports:"lacks the boundary or the port table" short_row:"cannot read the line"; do \
+	  name=$${fault%%:*}; expected=$${fault#*:}; \
+	  if $(PYTHON_EXE) scripts/budget_rst.py $(BUDGET_DOC_SELFTEST)/$$name.rpt sample \
+	      $(BUDGET_DOC_SELFTEST)/$$name.rst > $(BUDGET_DOC_SELFTEST)/$$name.log 2>&1; then \
+	    echo "budgets-doc-selftest: the tables were written from the $$name report"; exit 1; fi; \
+	  grep -q "$$expected" $(BUDGET_DOC_SELFTEST)/$$name.log \
+	    || { echo "budgets-doc-selftest: $$name failed for another reason"; \
+	         cat $(BUDGET_DOC_SELFTEST)/$$name.log; exit 1; }; \
+	done
+	@echo "budgets-doc-selftest: PASS (both bad reports were refused)"
 
 # The report must fail on listings that have lost a budget group: the paths
 # into u_beam2's det_comb, and the sample ports in sign-off's listing. It
@@ -689,4 +722,5 @@ early: $(BEAM_RESULTS)/3_place.odb $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/kpb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/kpb_top.early
 
 ci: bench mutants coverage xcheck unit-tests tm2-selftest mutant-proofs-selftest signoff-summary-selftest \
+    budgets-doc-selftest \
     ci-flow check-floorplan check-floorplan-selftest early

@@ -328,6 +328,16 @@ faults of its self-test.
    * - TopMetal2 spacing (``make tm2-spacing``)
      - KLayout region checks of rule TM2.bR on both GDS files
      - 16 drawn cases (``make tm2-selftest``, in CI)
+   * - Budget tables (``make budgets-doc``)
+     - the budget report of ``make budgets`` written as the integration
+       notes' list-tables, every line read or the run fails
+     - a report without its port table, a boundary row cut short
+       (``make budgets-doc-selftest``, in CI, on a committed report)
+   * - Kit Liberty probe (``make flat-timing-kit-lib``)
+     - flat timing as above with the kit's standard-cell Liberty revision
+       0.1.4 in place of the flow platform's 0.1.3; a probe whose result
+       is listed in the README, not a check of sign-off
+     - an unknown Liberty source (the session fails)
 
 4.1 Standby power
 -----------------

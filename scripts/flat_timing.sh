@@ -44,7 +44,7 @@ for corner in $corners; do
 
     status=0
     env FLAT_TOP="$top" FLAT_BEAM="$beam" FLAT_CORNER="$corner" FLAT_MODE="$mode" \
-      FLAT_REPORTS="$reports" FLAT_FAULT="${FLAT_FAULT:-}" \
+      FLAT_REPORTS="$reports" FLAT_FAULT="${FLAT_FAULT:-}" FLAT_CELL_LIB="${FLAT_CELL_LIB:-flow}" \
       sta -no_init -exit -threads 4 "$root/scripts/flat_timing.tcl" > "$log" 2>&1 || status=$?
     seconds=$((SECONDS - start))
 

@@ -80,7 +80,15 @@ lassign [dict get $kit_corners $corner] cell_corner sram_corner
 # files read +0.034 ns, as sign-off does.
 set kit_lib  [env_or PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
 set flow_lib [env_or FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
-set libraries [list $flow_lib/sg13g2_stdcell_$cell_corner.lib]
+# FLAT_CELL_LIB=kit reads the kit's standard-cell revision instead, as a
+# probe of how far the design's timing depends on it (make
+# flat-timing-kit-lib); sign-off never reads that revision.
+set cell_lib_source [env_or FLAT_CELL_LIB flow]
+switch -- $cell_lib_source {
+  flow    { set libraries [list $flow_lib/sg13g2_stdcell_$cell_corner.lib] }
+  kit     { set libraries [list $kit_lib/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib] }
+  default { fail "unknown FLAT_CELL_LIB $cell_lib_source (flow or kit)" }
+}
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   lappend libraries $flow_lib/${sram}_$sram_corner.lib
 }

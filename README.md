@@ -162,9 +162,13 @@ the integration notes, `doc/budgets.rst` and the hand-off views
   standby figures.
 - Flat timing and the budget report read the flow platform's
   standard-cell Liberty (revision 0.1.3), as the flow and sign-off do. The
-  kit's own Liberty is a later revision (0.1.4), which read setup
-  −0.152 ns in engine 0's adder on `top-route-12` where the platform's read
-  +0.034 ns; the design has not been timed against it since.
+  kit's own Liberty is a later revision (0.1.4). `make flat-timing-kit-lib`
+  times the design with it as a probe: on `top-route-13b` it reads setup
+  −0.156 ns at 10 endpoints at the slow corner in mode `func` (engine 0's
+  adder from `u_engine0.read_bank` to `u_engine0.low_sum[25]`, and the bank
+  fetch's response register), where the platform's revision reads
+  +0.047 ns; hold (+0.058 ns at fast) and the boundary skew pass with it.
+  Sign-off never reads that revision.
 - The scan order check reads the expected order from the same database as
   the simulated netlist, so a misordered stitch between correct chain ends
   in the database itself would not be found, and it injects faults only in
@@ -177,9 +181,6 @@ the integration notes, `doc/budgets.rst` and the hand-off views
   the partition's whole clock latency.
 - `make scan-shift` and `make tm2-spacing` list final databases as
   prerequisites, so a changed flow input starts the flow again from them.
-- `scripts/budget_rst.py`, which turns the budget report into the
-  integration notes' tables, was seen to fail on two bad reports by hand;
-  it has no self-test target.
 
 ## Tools
 
@@ -204,6 +205,7 @@ proofs. Layout pictures need `xvfb-run`.
     make budgets         # partition boundary and top port budgets with their slack
     make budgets-doc BUDGET_RUN=name   # doc/budgets.rst, the notes' budget tables, from that report
     make flat-timing     # timing across both levels from the sign-off netlists and SPEF
+    make flat-timing-kit-lib  # the same with the kit's later standard-cell Liberty, a probe
     make standby-power   # standby against full-load power, gate level
     make gate-latency    # decision and west-to-east latency of every beam, gate level
     make tm2-spacing     # TopMetal2 spacing rule TM2.bR on both GDS files
@@ -214,5 +216,5 @@ proofs. Layout pictures need `xvfb-run`.
 Each own check has a self-test target that must see it fail on a bad input
 (`flat-timing-selftest`, `standby-power-selftest`, `gate-latency-selftest`,
 `tm2-selftest`, `scan-shift-selftest`, `views-check-selftest`,
-`budgets-selftest`, `mutant-proofs-selftest`, `signoff-summary-selftest`).
+`budgets-selftest`, `budgets-doc-selftest`, `mutant-proofs-selftest`, `signoff-summary-selftest`).
 Stages run with `NUM_CORES=8`, and results repeat at that thread count.
