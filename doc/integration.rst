@@ -17,10 +17,11 @@ column at the west of the die, and the eight moment banks with their
 engines lie east of it. The function is specified in *KPB kurtosis and
 pulse-blanking detector* and the ports and registers in *KPB interface*.
 
-The figures in this document are those of release 1.0, commit 802fbd0,
-from run ``top-route-11`` of both levels (*KPB runs*, section 1), unless a
-figure names another run. The partition is signed off; the top is not.
-The top's open items are in section 10.
+The figures in this document are those of release 1.1 (commit 134df12),
+from run ``release-1.1`` of both levels, unless a figure names another run.
+That run is one ``make signoff`` of the release commit from a clean
+checkout with an empty build folder (*KPB runs*, section 1), and both
+levels give SIGNOFF PASS in it. Section 10 lists what stays open.
 
 2 Clocks and resets
 ===================
@@ -30,11 +31,15 @@ The top's open items are in section 10.
 
 The block has the two clocks below. They are asynchronous to each other,
 and every path between them passes a synchronizer or a four-phase
-handshake, so no phase relation is needed. The insertion delay is the mean
+handshake. No phase relation is needed. The insertion delay is the mean
 clock arrival at the registers of the top level, from sign-off of run
-``top-route-11``. Every port budget of section 5 counts from this mean
-arrival, so a neighbour that abuts the block must balance its own clock
-tree to it.
+``release-1.1``. The port budgets of section 5 count from the arrival of
+the register nearest this mean, and a neighbour that abuts the block must
+balance its clock tree to it. At the slow corner every port register of
+``smp_clk`` is clocked within 0.106 ns of the mean, and every one of
+``hclk`` within 0.378 ns. The uncertainty below is that of mode ``func``.
+In mode ``shift`` the setup uncertainty is 0.5 ns on both clocks. Sign-off
+applies an on-chip variation of 5% to every cell and net delay.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -50,13 +55,13 @@ tree to it.
      - 7.352 ns (136 MHz)
      - 40 ns
      - 0.2 / 0.05 ns
-     - 4.782 / 2.006 ns
+     - 3.362 / 1.476 ns
    * - ``hclk``
      - north
      - 20 ns (50 MHz)
      - 40 ns
      - 0.5 / 0.05 ns
-     - 3.870 / 1.599 ns
+     - 3.540 / 1.539 ns
 
 2.2 Resets
 ----------
@@ -76,7 +81,7 @@ Their rules are given in the table below.
    * - Release
      - Asynchronous at the port, synchronized by two flops in its own
        domain. The sample reset then passes one more flop, replicated
-       for each load region, so the sample domain leaves reset at the
+       for each load region. The sample domain leaves reset at the
        third edge that samples ``smp_rst_n`` high
    * - Minimum low time
      - 4 cycles of the slower clock, 80 ns in mode ``func``
@@ -87,11 +92,13 @@ A reset of one domain alone clears that domain only. While the sample
 domain is in reset, the beam inputs are ignored, the east outputs are 0, and
 every AHB access that needs the sample domain ends with an ERROR response.
 After ``smp_rst_n`` is released, such accesses are served once the fabric's
-copy of the sample reset is released, up to 82.1 ns later, from the fifth
-``hclk`` cycle after the release. While
-the fabric domain is in reset, the sample domain keeps its applied
-configuration and keeps processing, and an apply, snapshot or bank read in
-flight is lost.
+copy of the sample reset is released. That copy is released within five
+``hclk`` cycles of the port's rise, at most 82.1 ns later. For D cycles
+after the sample reset is released the east outputs are invalid, with
+valid, blank, V and H all 0 (*KPB interface*, section 2). While the fabric
+domain is in reset, the sample domain keeps its applied configuration and
+keeps processing. An apply, snapshot, bank read or swap event in flight is
+lost.
 
 While the fabric domain is in reset, and until the cycle after its
 synchronized reset is released, ``hreadyout`` is low. The fabric must hold
@@ -135,6 +142,10 @@ section 9.
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - Metal2
 
+``int_strobe`` leaves the north edge with the fabric's ports, but it is a
+one-cycle pulse of ``smp_clk`` at each bank swap. The fabric must take it
+in the ``smp_clk`` domain or through a pulse synchronizer of its own.
+
 3.2 Layers and routing over the block
 -------------------------------------
 
@@ -164,9 +175,11 @@ block Metal1 to Metal4 over their whole area.
 
 The integrator must not route over the block on Metal1 to TopMetal1. On
 TopMetal2, an east-west wire can pass between two strap pairs, where
-63.155 µm lie between the facing edges, if it keeps the kit's TopMetal2
+63.155 µm lie between the facing edges, if it keeps the PDK's TopMetal2
 spacing to the straps and, when it is wider than 5 µm, rule TM2.bR. Such a
-wire is not in the block's extracted parasitics.
+wire is not in the block's extracted parasitics. The supply wires that
+join the strap ends over the margin of section 4 are the only other
+TopMetal2 over the block.
 
 4 Power
 =======
@@ -176,13 +189,17 @@ and 1.32 V at the fast corner). Its pins are 28 pairs of TopMetal2 straps,
 4 µm wide, that run across the core from x = 20.16 µm to x = 3590.88 µm.
 The VSS strap of pair k (k = 0 to 27) is centred at
 y = 28.900 + 79.155 · k µm and its VDD strap 12 µm above it. The straps
-end 20.16 µm inside the die edge, so the integrator's TopMetal2 must reach
-over the margin to every strap end that it feeds.
+end 20.16 µm inside the die edge. The integrator's TopMetal2 must reach over
+that margin to every strap end that it feeds, at the west end, the east end
+or both.
 
 The static drop of 3% per rail is shared as 1.5% in the partition and 1.5%
 at the top. Each analysis holds the supply pins of its level at the ideal
-supply, so the worst drop in a partition is the sum of the two levels. The
-drops measured by sign-off are given below.
+supply, and the worst drop in a partition is the sum of the two levels.
+At the top, each TopMetal2 strap is held at the ideal supply along its
+whole length. The drop along the straps from the points where the
+integrator feeds them is therefore not in these figures and belongs to the
+integrator's share. The drops measured by sign-off are given below.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -196,21 +213,21 @@ drops measured by sign-off are given below.
      - 1.5%
      - 0.108% (1.30 mV)
      - 0.105% (1.26 mV)
-     - ``top-route-11`` (as ``beam-route-final``)
+     - ``release-1.1``
    * - ``kpb_top``, at its TopMetal2 pins
      - 1.5%
-     - 0.177% (2.12 mV)
-     - 0.310% (3.71 mV)
-     - ``top-route-11``
+     - 0.176% (2.12 mV)
+     - 0.240% (2.88 mV)
+     - ``release-1.1``
    * - Both levels
      - 3%
-     - 0.285%
-     - 0.415%
+     - 0.284%
+     - 0.345%
      -
 
 The drop of the integrator's grid up to the TopMetal2 pins is not in these
-figures. Sign-off gives 224.4 mW for the testbench's workload at the
-typical corner (about 187 mA) in run ``top-route-11``, with each partition
+figures. Sign-off gives 227.8 mW for the testbench's workload at the
+typical corner (about 190 mA) in run ``release-1.1``, with each partition
 counted at the 48.23 mW of its own run and without glitch power.
 
 5 Timing budgets
@@ -219,13 +236,14 @@ counted at the 48.23 mW of its own run and without glitch power.
 5.1 Top ports and partition boundary
 ------------------------------------
 
-A port budget is the delay outside the block, counted from the mean clock
+A port budget is the delay outside the block, counted from the clock
 arrival of section 2.1. The minimum delay of every port is 0.0 ns. In mode
-``func`` the test ports get a quarter of their clock's period, and the
-resets are asynchronous inputs bounded by 7.352 ns from the port without
-clock latency (their input delay counts from the ideal clock edge, not
-from the mean arrival), with no hold check. Every port has a budget of
-10 ns in mode ``shift``. For an input group the slack is that of the
+``func`` the scan ports get a quarter of their clock's period. The resets
+are asynchronous inputs and have no port budget. Sign-off bounds the path
+from each reset port to its synchronizer by 7.352 ns without clock
+latency, with no hold check. In mode ``shift`` the scan ports and the
+functional ports have a budget of 10 ns, and ``test_mode``, ``scan_en`` and
+both resets are held constant and not timed. For an input group the slack is that of the
 endpoints whose worst path starts at one of the group's ports, from the
 top's sign-off timing.
 
@@ -241,8 +259,7 @@ ports and the partition, which have a quarter of the period at the port and
 no partition share.
 
 Both tables below are written by ``make budgets`` and ``make budgets-doc``
-from run ``top-route-11`` (the release build of release 1.0), and every
-budget is met there.
+from run ``release-1.1``, and every budget is met there.
 
 .. include:: budgets.rst
 
@@ -255,9 +272,9 @@ cycle at each step. ``det_out`` leaves the register
 combiner's register ``u_combiner.det_comb`` takes it at edge k + 5, and the
 guard's input register ``u_beam<b>/u_guard.det_q`` takes ``det_comb`` at
 edge k + 6. ``make budgets`` fails if a loop path starts or ends at any
-other register. Both steps are single-cycle paths with at least +3.588 ns
-of setup slack at the slow corner and +0.273 ns of hold slack at the fast
-corner in run ``top-route-11``.
+other register. Both steps are single-cycle paths with at least +3.527 ns
+of setup slack at the slow corner and +0.212 ns of hold slack at the fast
+corner in run ``release-1.1``.
 
 6 Standby power and latency
 ===========================
@@ -270,10 +287,10 @@ sustained workload, with all four beams valid in every cycle, noise, and a
 pulse every 2048 cycles on one beam or on all. Standby has every
 ``adc<b>_valid`` low and the bus idle, and its window opens once every
 partition clock has been stopped for 256 cycles. Each window is 4096
-cycles. The standard-cell power of run ``top-route-11`` is given below.
-The SRAM macros are not counted (33.508 mW at full load, 0.007 mW in
-standby), and every driven net has the parasitics of its level, both
-halves of each boundary net joined.
+cycles. The standard-cell power of run ``release-1.1`` is given below.
+The SRAM macros are not counted. They draw 33.508 mW at full load and
+0.007 mW in standby. Every driven net has the parasitics of its level, and
+the two halves of each net that crosses a partition pin are joined.
 
 .. list-table:: Standby power, standard cells, typical corner
    :header-rows: 1
@@ -282,30 +299,30 @@ halves of each boundary net joined.
      - Full load
      - Standby
    * - Internal
-     - 141.865 mW
-     - 18.057 mW
+     - 144.115 mW
+     - 20.118 mW
    * - Switching
-     - 49.734 mW
-     - 6.729 mW
+     - 50.797 mW
+     - 7.722 mW
    * - Leakage
-     - 0.031 mW
-     - 0.031 mW
+     - 0.032 mW
+     - 0.032 mW
    * - Total
-     - 191.631 mW
-     - 24.817 mW
+     - 194.944 mW
+     - 27.872 mW
    * - Clock tree share
-     - 45.6%
-     - 74.1%
+     - 46.6%
+     - 77.0%
    * - Standby against full load (at most 15%)
      -
-     - 12.95%
+     - 14.30%
 
 The latencies of every beam were measured on the same netlists, without
 delays, by the testbench's ``workload`` run at D = 255
 (``make gate-latency``). The decision latency runs from a sample on the west
 ports to the first blank that it causes at the read side, and the
 west-to-east latency from the west ports to the east ports. The results of
-run ``top-route-11`` are given below.
+run ``release-1.1`` are given below.
 
 .. list-table:: Latency in cycles of smp_clk
    :header-rows: 1
@@ -331,7 +348,7 @@ run ``top-route-11`` are given below.
 
 All registers are scanned except the first stage of each synchronizer. The
 11 chains never mix clocks and are listed below with their lengths in the
-final netlists of run ``top-route-11`` (``make scan-shift``). The SRAMs are
+final netlists of run ``release-1.1`` (``make scan-shift``). The SRAMs are
 on no chain, and their BIST inputs are tied inactive.
 
 .. list-table:: Scan chains
@@ -376,8 +393,12 @@ any phase to each other. It holds ``smp_rst_n`` and ``hresetn`` high for the
 whole of shift (*KPB interface*, section 6), because ``test_mode`` bypasses
 the reset synchronizers and a reset pulse would clear the chains. A full
 load or unload takes 1622 shift cycles. The scan ports have a budget of
-10 ns of the 40 ns period (section 5.1). Only shift is timed. Capture, with
-``scan_en`` low and ``test_mode`` high, is not a timed mode.
+10 ns of the 40 ns period (section 5.1).
+
+Capture has ``scan_en`` low and ``test_mode`` high, with one pulse on each
+clock. A pattern that tests the resets changes them only while both clocks
+are stopped, at least 10 ns from any clock edge. Capture is not a timed
+mode. In function, ``test_mode`` and ``scan_en`` must be held at 0.
 
 8 Hand-off views
 ================
@@ -415,51 +436,71 @@ load or unload takes 1622 shift cycles. The scan ports have a budget of
      - Partition port budgets of section 5.1, counted from the ideal clock
        edge
 
+The Liberty models are written from the routed database with sign-off's
+extraction, one corner per session, with propagated clocks and without a
+driving cell on the clock ports. ``make views-check`` compares the top's
+LEF pins with its netlist ports, and the setup, hold and clock-to-output
+of seven port paths in the slow and fast models with flat timing of the
+same paths. In run ``release-1.1`` every pin matches, and every model
+figure lies within 0.004 ns of flat timing, against a tolerance of
+0.050 ns.
+
 9 Pin order
 ===========
 
-The pins of every edge are listed below in order.
+The pins of every edge are listed below in order, from the final databases
+of run ``release-1.1``.
 
 .. include:: pins.rst
 
 10 Open items
 =============
 
-The items below are open in release 1.0 (run ``top-route-11``). They are
-the rows of sign-off's pending list (``signoff/pending``), with the
-figures of that run and of the project's own checks on its final
-netlists. The cause of the first, the third and the boundary skew is the
-same: the clock branches of the engines and part of the fabric clock run
-round the bank column after routing, which the trees' balance on placement
-estimates does not see.
+Sign-off lists no open item for release 1.1. Both levels give SIGNOFF
+PASS in run ``release-1.1``, and the project's flat timing, boundary clock
+skew, scan shift, four-state reset, standby power, latency and TopMetal2
+checks pass on the same build. The table below gives the margins that the
+integrator should know and what was not checked.
 
 .. list-table:: Open items
    :header-rows: 1
 
    * - Item
      - Finding
-   * - Sign-off slack
-     - Setup −1.149 ns at 32 endpoints at the slow corner, in the engines'
-       adders (``u_engine0.read_bank`` to ``u_engine0.low_sum[25]``);
-       every hold, recovery and removal check passes
-   * - Sign-off electrical
-     - 4 pins over the slew limit at the slow corner (worst 5.352 ns) and
-       8 over the capacitance limit (worst 355.8 fF against 300 fF)
-   * - Sign-off clocks
-     - Port-register skew 0.587 ns against 0.5 ns on ``smp_clk`` and
-       0.981 ns against 0.6 ns on ``hclk`` at the slow corner (0.670 ns at
-       typical); clock slew passes (89.7 ps)
-   * - Sign-off routing and LVS
-     - One Metal5 short between VDD and ``u_engine0.u_bank1.dout[57]`` at
-       (2942.66, 1910.34) µm, left by the ECO's route
-   * - Sign-off record
-     - The top's figures differ from its recorded row; it is recorded
-       again once it is signed off
-   * - Flat timing
-     - Setup −1.364 ns at 69 endpoints (the paths of the sign-off slack
-       item), hold −0.310 ns at one endpoint at the slow corner and
-       −0.114 ns at four at the fast corner; the boundary paths pass
-       (+0.834 ns setup, +0.088 ns hold at slow)
-   * - Boundary clock skew
-     - Boundary register pairs lie −0.500 to +1.854 ns apart at the slow
-       corner against the 0.3 ns of the partition budgets
+   * - Setup margin
+     - +0.047 ns at the slow corner, in engine 0's adder from
+       ``u_engine0.read_bank`` to ``u_engine0.low_sum[25]``. Two delay
+       cells ahead of the clock pin of ``u_engine0.low_sum[25]`` give this
+       path its margin
+   * - Standard-cell Liberty revision
+     - Sign-off and the flow read the flow platform's standard-cell
+       Liberty, revision 0.1.3. With the PDK's revision 0.1.4, flat timing
+       of run ``top-route-13b`` (the same databases) reads setup
+       −0.156 ns at 10 endpoints at the slow corner, in the same adder and
+       in the bank fetch's response register. Hold and the boundary skew
+       pass with it (``make flat-timing-kit-lib``, added after the release
+       commit)
+   * - Standby power
+     - Within 0.7 points of its limit (section 6). Some clock delay cells
+       sit ahead of the clock gates and toggle in standby
+   * - Antenna rule at the partition inputs
+     - Not checked by the top's sign-off, because the partition's LEF
+       abstract has no gate area. The partition places an antenna diode at
+       each of its inputs, and the top places one beside each gate that a
+       partition output drives
+   * - DRC and LVS of the top
+     - The partitions and the bank SRAMs are black boxes. Each partition
+       passes DRC and LVS in its own sign-off run. Metal density was not
+       checked at either level. The release runs of both levels left out
+       the PDK's extra DRC rules, which sign-off skips in a release of over
+       10,000 cells. The sign-off runs of ``make signoff`` ran them
+   * - Equivalence
+     - Checked with ``scan_en`` at 0 only, and the scan outputs are not
+       compared. ``make scan-shift`` simulates shift on the final netlists
+   * - Extraction
+     - The PDK's extraction rules are nominal only. Sign-off takes their
+       capacitance times 1.12 at the slow corner and 0.88 at the fast
+   * - Typical Liberty models
+     - ``make views-check`` compares the slow and fast models of the top
+       with flat timing. The typical model is written the same way but is
+       not compared

@@ -257,6 +257,16 @@ and macros over the core, without fill.
      - 0
      - 0
      - die 3611 × 2257 µm, cells 538,780 µm²
+   * - ``release-1.1``
+     - both levels, ``make signoff`` of commit 134df12 from a clean
+       checkout, release 1.1
+     - GDS, whole sign-off runs and ``--release`` at both levels
+     - +0.047
+     - 0
+     - +0.079 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 538,780 µm²
 
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
@@ -296,6 +306,11 @@ counts the kit's deck (main and extra rules).
   summary table of ``make signoff``, both sign-off runs, flat timing,
   boundary skew, standby power, gate latency, scan shift, TopMetal2, the
   budget report, the views check and list, and the run's timing.
+* ``release_1.1/``: excerpts of run ``release-1.1``, release 1.1: the
+  summary table of ``make signoff`` and its timing, both sign-off runs and
+  both ``signoff run --release`` runs, flat timing, boundary skew, standby
+  power, gate latency, scan shift, TopMetal2, the budget report, the views
+  check and list.
 * ``kpb_top_closure4.rst``: the ECO's clock part and repair part, the
   ECO variants run on ``top-route-13``, and the figures of
   ``top-route-13`` and ``top-route-13b`` against ``top-route-12``.
@@ -318,6 +333,6 @@ counts the kit's deck (main and extra rules).
   east trunks (feed, spine, gap trunks and engine trees) in yellow, drawn
   from driver to loads.
 * ``top_route.png``: the top after routing and its ECO, run
-  ``top-route-13b``, with the partitions and banks named.
+  ``release-1.1``, with the partitions and banks named.
 * ``beam_place.png``: the partition after placement, from ``3_place.odb`` of
   run ``beam-route-final``, with its two SRAMs in green.

@@ -51,7 +51,7 @@ lib  = { slow = "build/kpb_beam/views/final/kpb_beam_slow.lib", typical = "build
 # Port budgets
 # ============================================================================
 # The specification budgets the scan ports in mode shift only. In mode func
-# they carry no data and get a quarter of the sample period.
+# they carry no data and get a quarter of their clock's period.
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]

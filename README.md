@@ -15,92 +15,74 @@ chip integration in `doc/integration.rst`. Run records are in `runs/`. The
 RTL was frozen at commit 8157cbe; two top changes called for by the sign-off
 timing report followed at commit 585f9f0 (plan, section 9).
 
-![Top level after routing and its ECO, run top-route-13b](runs/top_route.png)
-
-## Release 1.0
-
-Release 1.0 is commit 802fbd0, and **the block is not signed off**: the
-partition `kpb_beam` gives SIGNOFF PASS, but the top `kpb_top` fails the
-sign-off checks slack, clocks, electrical and record, and the project's
-flat timing, boundary clock skew and standby checks fail too (run
-`top-route-11`, listed in `signoff/pending`). The release was built by
-`make signoff` from a clean checkout with an empty build folder. That
-first call was made at commit 6d33c5a, whose ECO stage stopped with a
-router error; the ECO script was mended twice (573f7b6, 802fbd0, both
-changing `flow/kpb_top/eco.tcl` alone) and `make signoff` was called again
-in the same build folder, where it rebuilt only the ECO stage, since the
-content of every other stage's inputs was unchanged, and then ran both
-sign-off runs and every own check. So the release's figures come from one
-build, but not from one uninterrupted `make signoff` of the release commit.
-`make signoff` took about 155 minutes of run time in its two calls
-(`runs/release_1.0/make_signoff_time.txt`); a single uninterrupted call on
-an idle machine has not been timed.
-The summary table and the report excerpts are in `runs/release_1.0/`.
-Sign-off's `lock` check was not applicable in the release build, because
-no locked limits lay beside that checkout; the committed limits files are
-the locked ones, as the sign-off runs in the working checkout compared.
-`signoff run --release` was not run, because the top does not pass.
-
-## Since release 1.0
-
-Run `top-route-13b` gives SIGNOFF PASS at both levels, and flat timing and
-the boundary clock skew pass in both modes at both corners. The partition
-is that of release 1.0. The top was rebuilt from its clock tree stage and
-its ECO balances both clock trees on sign-off's extraction in two passes
-before it repairs timing (commits 754fcbd, 72887ce, 8109ef6, c0c9fd7,
-record `runs/kpb_top_closure4.rst`). No release has been cut from this run:
-a clean `make signoff` of a release commit has not been run since release
-1.0.
+![Top level after routing and its ECO, run release-1.1](runs/top_route.png)
 
 ## Targets and results
 
-Figures are from run `top-route-13b` unless the row names another run. That
-run is not a clean `make signoff`. Its build folder took the partition, its
-views and the top's synthesis, floorplan and placement from the build of
-`top-route-12`, whose inputs had not changed, and rebuilt the top from its
-clock tree stage (run `top-route-13`, at commit 754fcbd with the leaf
-grouping of commit 72887ce). The ECO ran several times on that routed
-database as its scripts changed (the variants are in
-`runs/kpb_top_closure4.rst`). In the last, whose scripts are those of
-commit c0c9fd7, `make top-eco` ran the first clock pass, and the second
-clock pass and the repair part were run by a script with the same commands
-as the Makefile's, under variant names that were then renamed to `clock2`
-and `eco`. The top's sign-off run and the project's checks ran as separate
-make calls in a second checkout of commit c0c9fd7, where sign-off's `lock`
-check was not applicable; the same limits files passed it in the working
-checkout. The partition's sign-off run is that of `top-route-12`. Testbench
-figures are from the RTL of 585f9f0, which is also this run's RTL.
+Figures are from run `release-1.1` unless the row names another run. That
+run is one `make signoff` of commit 134df12, the release 1.1 commit, from
+a clean checkout with an empty build folder and the locked limits beside
+it. It rebuilt both levels from RTL to GDS, the top's ECO included, ran
+`signoff run` whole at both levels and every own check of the summary
+table, and took 140 minutes on 8 threads beside other runs
+(`runs/release_1.1/`). The
+hand-off rows come from `make views`, `make views-check`, `make budgets`
+and `signoff run --release`, run on the same build after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% | 100% | testbench `test=workload`, RTL 585f9f0 |
-| Decision latency | at most 10 cycles | 8 cycles, every beam | gate level, `top-route-13b` |
-| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | gate level, `top-route-13b` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-route-12` (the partition of release 1.0, also that of `top-route-13b`) |
-| Partition setup / hold | slack ≥ 0 | +0.340 / +0.057 ns | `top-route-12`, sign-off |
-| Partition outline | at most 1,171,000 µm² | 1,170,100 µm² | `top-route-12`, sign-off |
-| Partition static IR drop | 1.5% | 0.11% | `top-route-12`, sign-off |
-| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `top-route-12` / `top-route-13b`, sign-off |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `top-route-12`, sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `top-route-13b`, sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`lock` not applicable in that checkout) | `top-route-13b` |
-| Top setup and recovery, slow corner | slack ≥ 0 | +0.047 ns | `top-route-13b`, sign-off |
-| Top hold, every corner and mode | slack ≥ 0 | +0.079 ns | `top-route-13b`, sign-off |
-| Top electrical | within limits | pass | `top-route-13b`, sign-off |
-| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.106 / 0.378 ns at slow, slew 68 ps | `top-route-13b`, sign-off |
-| Top routing and LVS | clean | clean | `top-route-13b`, sign-off |
-| Top DRC, antenna | clean | clean | `top-route-13b`, sign-off |
-| Top static IR drop | 1.5% | 0.24% | `top-route-13b`, sign-off |
-| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `top-route-13b`, sign-off |
-| Flat timing across both levels | slack ≥ 0 | pass: setup +0.047 ns, hold +0.079 ns; boundary paths +0.809 / +0.117 ns | `top-route-13b`, `make flat-timing` |
-| Boundary clock skew | 0.3 ns | pass: −0.232 to +0.213 ns at slow, −0.127 to +0.160 ns at fast | `top-route-13b`, `make flat-timing` |
-| Partition and port budgets | slack ≥ 0 | all met | `top-route-13b`, `make budgets` |
-| Standby power | at most 15% of full load | 14.30% (27.9 of 194.9 mW) | `top-route-13b`, `make standby-power` |
-| TopMetal2 rule TM2.bR | no violation | none | `top-route-13b`, `make tm2-spacing` |
-| Scan shift, 11 chains | every flop in chain order | pass, both final netlists | `top-route-13b`, `make scan-shift` |
-| Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS | `top-route-11`, `make views-check` |
-| Channels between partitions | at most 40 µm | 40 µm | `top-route-11` |
-| Cells (estimate 82,000) | | 108,440 at all levels | `top-route-13b`, sign-off |
+| Throughput | 100% | 100% | `release-1.1`, sign-off testbench `test=workload` |
+| Decision latency | at most 10 cycles | 8 cycles, every beam | `release-1.1`, gate level |
+| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | `release-1.1`, gate level |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `release-1.1` |
+| Partition setup / hold | slack ≥ 0 | +0.340 / +0.057 ns | `release-1.1`, sign-off |
+| Partition outline | at most 1,171,000 µm² | 1,170,100 µm² | `release-1.1`, sign-off |
+| Partition static IR drop | 1.5% | 0.11% | `release-1.1`, sign-off |
+| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `release-1.1`, sign-off |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `release-1.1`, sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `release-1.1`, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS | `release-1.1` |
+| Top setup and recovery, slow corner | slack ≥ 0 | +0.047 ns | `release-1.1`, sign-off |
+| Top hold, every corner and mode | slack ≥ 0 | +0.079 ns | `release-1.1`, sign-off |
+| Top electrical | within limits | pass | `release-1.1`, sign-off |
+| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.106 / 0.378 ns at slow, slew 68 ps | `release-1.1`, sign-off |
+| Top routing and LVS | clean | clean | `release-1.1`, sign-off |
+| Top DRC, antenna | clean | clean | `release-1.1`, sign-off |
+| Top static IR drop | 1.5% | 0.24% | `release-1.1`, sign-off |
+| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `release-1.1`, sign-off |
+| Flat timing across both levels | slack ≥ 0 | pass: setup +0.047 ns, hold +0.079 ns; boundary paths +0.809 / +0.117 ns | `release-1.1`, `make flat-timing` |
+| Boundary clock skew | 0.3 ns | pass: −0.232 to +0.213 ns at slow, −0.127 to +0.160 ns at fast | `release-1.1`, `make flat-timing` |
+| Partition and port budgets | slack ≥ 0 | all met | `release-1.1`, `make budgets` |
+| Standby power | at most 15% of full load | 14.30% (27.9 of 194.9 mW) | `release-1.1`, `make standby-power` |
+| TopMetal2 rule TM2.bR | no violation | none | `release-1.1`, `make tm2-spacing` |
+| Scan shift, 11 chains | every flop in chain order | pass, both final netlists | `release-1.1`, `make scan-shift` |
+| Four-state reset check | no unknown control output | pass | `release-1.1`, `make xcheck` |
+| Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS | `release-1.1`, `make views-check` |
+| Channels between partitions | at most 40 µm | 40 µm | `release-1.1`, final database |
+| Cells (estimate 82,000) | | 108,440 at all levels | `release-1.1`, sign-off |
+
+## Releases
+
+**Release 1.1** is commit 134df12 (tag `release-1.1`), and the block is
+signed off: `make signoff` of that commit from a clean checkout gave
+SIGNOFF PASS at `kpb_beam` and at `kpb_top` and a passing summary table,
+and `signoff run --release` gave SIGNOFF PASS at both levels on the same
+build (`runs/release_1.1/`). The clean build reproduced run
+`top-route-13b`, which had been built in pieces
+(`runs/kpb_top_closure4.rst`): the top's final database and netlist and
+the partition's slow view have the same SHA-256 as that run's, and every
+figure of the sign-off runs and own checks is the same. The integration
+notes, `doc/budgets.rst`, `doc/pins.rst` and the views check carry this build's
+figures. Commits after 134df12 change records, documents, own checks
+(`make flat-timing-kit-lib`, `make budgets-doc-selftest`) and one comment
+in the top's sign-off configuration, not the flow or the design.
+
+**Release 1.0** is commit 802fbd0 (tag `release-1.0`), and it is not
+signed off. The partition gave SIGNOFF PASS, but the top failed the
+sign-off checks slack, clocks, electrical and record, and the project's
+flat timing, boundary clock skew and standby checks failed too (run
+`top-route-11`). Its `make signoff` ran in two calls in one build folder,
+with the ECO script mended between them (`runs/release_1.0/`).
 
 ## Closed and open
 
@@ -109,23 +91,18 @@ rounds; the RTL of both levels with the two changes after the freeze; the
 reference model and the self-checking testbench (eight runs, all passing);
 mutation testing and coverage (both in CI), with one partition survivor
 proved equivalent (`make mutant-proofs`); the Icarus four-state reset
-check; constraints of both levels in modes `func` and `shift`; the
-partition from RTL to GDS, signed off; the top from RTL to GDS with its
-reworked clock trees, the east of them on trunks in the free channels, and
-an ECO that balances both clock trees on sign-off's extraction in two
-passes and then repairs design rules and timing, signed off in run
-`top-route-13b`; flat timing and the boundary clock skew in both modes at
+check; constraints of both levels in modes `func` and `shift`; both levels
+from RTL to GDS with the top's ECO, signed off in one clean `make signoff`
+(release 1.1); flat timing and the boundary clock skew in both modes at
 both corners; latency, TopMetal2 spacing and scan shift on the final
 netlists; every partition boundary and top port budget and standby power;
-the hand-off targets (`make views`, `views-check`, `pin-order`, `budgets`,
-`budgets-doc`, `signoff`) and the integration notes with release 1.0's
-figures; release 1.0, not signed off.
+the hand-off views with their check, the pin order and the integration
+notes, all from the release 1.1 build.
 
-Open: no release has been cut from `top-route-13b`. A clean, uninterrupted
-`make signoff` of a release commit has not been run since release 1.0, and
-the integration notes, `doc/budgets.rst` and the hand-off views
-(`make views-check`, run `top-route-11`) still carry release 1.0's figures.
-`signoff/pending` lists no item.
+Open: `signoff/pending` lists no item. What stays open is listed under
+known weaknesses below: margins that are thin (setup +0.047 ns, standby
+14.30% against 15%), the kit's later Liberty revision, which reads a setup
+miss, and checks that were not made.
 
 ## Known weaknesses
 
@@ -143,8 +120,8 @@ the integration notes, `doc/budgets.rst` and the hand-off views
   wire estimate of 0.25 fF/µm. Its hold repair still inserts buffers, whose
   nets it times without their route, with 0.10 ns of margin.
 - The ECO's useful-skew pads ahead of a capture clock pin are bounded only
-  by the slack of the paths that the register launches; `top-route-13b`
-  used two, at `u_engine0.low_sum[25]`.
+  by the slack of the paths that the register launches; release 1.1
+  (as `top-route-13b`) uses two, at `u_engine0.low_sum[25]`.
 - The fabric clock's target is its single latest register less 0.40 ns,
   and its branch to `u_config`, which the router leads round the banks, is
   not rebuilt; every other branch is padded up to it.
@@ -179,6 +156,16 @@ the integration notes, `doc/budgets.rst` and the hand-off views
   stage that it does not prove.
 - The path from each partition's `busy` to its root clock gate runs against
   the partition's whole clock latency.
+- Sign-off's notes name what its checks left out: metal density in the
+  DRC of both levels, the kit's extra DRC rules in the `--release` runs
+  (skipped there above 10,000 cells, run in `make signoff`), the antenna rule at the partition inputs in the top's run
+  (the abstract has no gate area), equivalence with `scan_en` high and the
+  scan outputs. The integration notes list them (section 10).
+- The top SDC's comment on the reset port gives the clock insertion as
+  about 5 ns; it is about 3.4 ns at the slow corner since `top-route-13`.
+  The comment stays, because any change to the SDC rebuilds the top.
+- `make views-check` compares the slow and fast Liberty models of the top
+  with flat timing; the typical model is not compared.
 - `make scan-shift` and `make tm2-spacing` list final databases as
   prerequisites, so a changed flow input starts the flow again from them.
 
