@@ -243,9 +243,10 @@ are asynchronous inputs and have no port budget. Sign-off bounds the path
 from each reset port to its synchronizer by 7.352 ns without clock
 latency, with no hold check. In mode ``shift`` the scan ports and the
 functional ports have a budget of 10 ns, and ``test_mode``, ``scan_en`` and
-both resets are held constant and not timed. For an input group the slack is that of the
-endpoints whose worst path starts at one of the group's ports, from the
-top's sign-off timing.
+both resets are held constant and not timed. In mode ``func``,
+``test_mode`` and ``scan_en`` are held at 0. For an input group the slack
+is that of the endpoints whose worst path starts at one of the group's
+ports, from the top's sign-off timing.
 
 Each partition copy is hardened against one set of port budgets, which
 split the 7.152 ns of a boundary path between the top and the partition
