@@ -441,10 +441,12 @@ The Liberty models are written from the routed database with sign-off's
 extraction, one corner per session, with propagated clocks and without a
 driving cell on the clock ports. ``make views-check`` compares the top's
 LEF pins with its netlist ports, and the setup, hold and clock-to-output
-of seven port paths in the slow and fast models with flat timing of the
-same paths. In run ``release-1.1`` every pin matches, and every model
-figure lies within 0.004 ns of flat timing, against a tolerance of
-0.050 ns.
+of seven port paths in the slow, typical and fast models with flat timing
+of the same paths. On the views of run ``release-1.1`` every pin matches,
+and every model figure lies within 0.004 ns of flat timing, against a
+tolerance of 0.050 ns. The release run checked the slow and fast models,
+and the typical model was checked on the same views once the check took
+that corner too.
 
 9 Pin order
 ===========
@@ -501,7 +503,3 @@ integrator should know and what was not checked.
    * - Extraction
      - The PDK's extraction rules are nominal only. Sign-off takes their
        capacitance times 1.12 at the slow corner and 0.88 at the fast
-   * - Typical Liberty models
-     - ``make views-check`` compares the slow and fast models of the top
-       with flat timing. The typical model is written the same way but is
-       not compared

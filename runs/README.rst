@@ -310,7 +310,8 @@ counts the kit's deck (main and extra rules).
   summary table of ``make signoff`` and its timing, both sign-off runs and
   both ``signoff run --release`` runs, flat timing, boundary skew, standby
   power, gate latency, scan shift, TopMetal2, the budget report, the views
-  check and list.
+  check and list, and the views check with its typical corner, run on the
+  same views afterwards.
 * ``kpb_top_closure4.rst``: the ECO's clock part and repair part, the
   ECO variants run on ``top-route-13``, and the figures of
   ``top-route-13`` and ``top-route-13b`` against ``top-route-12``.

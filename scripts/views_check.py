@@ -11,7 +11,7 @@ import subprocess
 import sys
 import time
 
-CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 # One port per interface and clock: a west sample input and an east sample
 # output at opposite ends of the partition column, the AHB-Lite ready input

@@ -57,7 +57,7 @@ and `signoff run --release`, run on the same build after it.
 | TopMetal2 rule TM2.bR | no violation | none | `release-1.1`, `make tm2-spacing` |
 | Scan shift, 11 chains | every flop in chain order | pass, both final netlists | `release-1.1`, `make scan-shift` |
 | Four-state reset check | no unknown control output | pass | `release-1.1`, `make xcheck` |
-| Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS | `release-1.1`, `make views-check` |
+| Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS, within 0.004 ns at slow, typical and fast | `release-1.1`, `make views-check` (typical added after the run, on its views) |
 | Channels between partitions | at most 40 µm | 40 µm | `release-1.1`, final database |
 | Cells (estimate 82,000) | | 108,440 at all levels | `release-1.1`, sign-off |
 
@@ -74,7 +74,8 @@ the partition's slow view have the same SHA-256 as that run's, and every
 figure of the sign-off runs and own checks is the same. The integration
 notes, `doc/budgets.rst`, `doc/pins.rst` and the views check carry this build's
 figures. Commits after 134df12 change records, documents, own checks
-(`make flat-timing-kit-lib`, `make budgets-doc-selftest`) and one comment
+(`make flat-timing-kit-lib`, `make budgets-doc-selftest`, the typical
+corner in `make views-check`) and one comment
 in the top's sign-off configuration, not the flow or the design.
 
 **Release 1.0** is commit 802fbd0 (tag `release-1.0`), and it is not
@@ -164,8 +165,6 @@ miss, and checks that were not made.
 - The top SDC's comment on the reset port gives the clock insertion as
   about 5 ns; it is about 3.4 ns at the slow corner since `top-route-13`.
   The comment stays, because any change to the SDC rebuilds the top.
-- `make views-check` compares the slow and fast Liberty models of the top
-  with flat timing; the typical model is not compared.
 - `make scan-shift` and `make tm2-spacing` list final databases as
   prerequisites, so a changed flow input starts the flow again from them.
 
