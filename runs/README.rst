@@ -306,6 +306,8 @@ counts the kit's deck (main and extra rules).
   summary table of ``make signoff``, both sign-off runs, flat timing,
   boundary skew, standby power, gate latency, scan shift, TopMetal2, the
   budget report, the views check and list, and the run's timing.
+* ``release_1_1.rst``: run ``release-1.1``, its reproduction of
+  ``top-route-13b`` and what it left unchecked.
 * ``release_1.1/``: excerpts of run ``release-1.1``, release 1.1: the
   summary table of ``make signoff`` and its timing, both sign-off runs and
   both ``signoff run --release`` runs, flat timing, boundary skew, standby

@@ -74,15 +74,12 @@ lassign [dict get $kit_corners $corner] cell_corner sram_corner
 
 # The Liberty files are those that the flow and sign-off read: the flow
 # platform's standard cells (revision 0.1.3) and single-port SRAMs, and the
-# kit's dual-port SRAM, which the platform lacks. The kit's own standard-cell
-# Liberty is a later revision (0.1.4) whose delays differ: on run
-# top-route-12 it read setup -0.152 ns in engine 0's adder, where these
-# files read +0.034 ns, as sign-off does.
+# kit's dual-port SRAM, which the platform lacks. FLAT_CELL_LIB=kit takes
+# the kit's later standard-cell revision (0.1.4) instead, as a probe of how
+# far the timing depends on it (make flat-timing-kit-lib). Sign-off never
+# reads that revision.
 set kit_lib  [env_or PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
 set flow_lib [env_or FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
-# FLAT_CELL_LIB=kit reads the kit's standard-cell revision instead, as a
-# probe of how far the design's timing depends on it (make
-# flat-timing-kit-lib); sign-off never reads that revision.
 set cell_lib_source [env_or FLAT_CELL_LIB flow]
 switch -- $cell_lib_source {
   flow    { set libraries [list $flow_lib/sg13g2_stdcell_$cell_corner.lib] }
