@@ -25,9 +25,9 @@ SAMPLE_OUTPUTS = ["out0_v[0]", "hrdata[0]", "int_strobe"]
 # The flat run and the model share netlist, parasitics, cell views and
 # constraints on these paths, and differ only by the linear interpolation
 # of the clock-to-output tables and by rounding. On the routed top they
-# agreed to within 3 ps at both corners. A model written with the clock
+# agreed to within 4 ps at every corner. A model written with the clock
 # ports' driver was 88 to 108 ps off on every path, one written on placement
-# parasitics up to 0.71 ns, and the other corner moves each figure by at
+# parasitics up to 0.71 ns, and another corner moves each figure by at
 # least 0.31 ns. 50 ps lies between the two.
 TOLERANCE_NS = 0.050
 
