@@ -712,22 +712,54 @@ one cycle. Every release of window w has landed by then (section 4.13).
 ----------------------------
 
 Each beam's engine adds each record word into its bank: it reads the word at
-an even cycle of its own sequence, registers the read data, adds the low and
-then the high 32 bits in two cycles, and writes five cycles after the read, so
-that reads and writes alternate and one word every two cycles is sustained. A slot whose written bit is clear is written
-with the record word instead of the sum, and its written bit is set with the
-record's last word. A read from the host of a slot whose written bit is clear
-returns 0. No clearing pass is needed.
+an even cycle of its own sequence and writes the sum five cycles after the
+read, so that reads and writes alternate and one word every two cycles is
+sustained. A slot whose written bit is clear is written with the record word
+instead of the sum, and its written bit is set with the record's last word.
+A read from the host of a slot whose written bit is clear returns 0. No
+clearing pass is needed. The stages are given in the table below, with the
+read in cycle 0.
+
+.. list-table:: Engine stages
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Address and read enable at the bank
+   * - 1
+     - Bank access, read data registered at the macro
+   * - 2
+     - Bank select and written-bit gating, registered as the addend
+   * - 3
+     - Low 32 bits added, carry registered
+   * - 4
+     - High 32 bits added with the carry
+   * - 5
+     - Sum written
+
+The addend is registered before the adder, so that neither the bank select
+nor the written bit sits in front of a carry chain. Each 32-bit adder is a
+parallel-prefix adder of logarithmic depth (``kpb_prefix_adder``), because
+the ripple structure that synthesis gives for a plain sum took about 6 ns of
+the 7.352 ns cycle at the slow corner. The write cycle and the alternation
+of reads and writes are the same as with a select in front of the low adder,
+so the record schedule of sections 4.13 and 5.2 is unchanged. A word address
+never repeats within the five cycles from its read to its write, because the
+releases of one beam are at least one window apart.
 
 A host read of a word is granted in a cycle in which the engine leaves that
 bank alone. The bank's read register holds the word in the second cycle after
 the grant, and the engine registers it, after the written-bit gating, at the
 end of that cycle. The word and its valid bit leave the engine from these
-registers in the third cycle, because the run across the bank column to the
-fetch unit and its beam select leave no room for the bank's output select in
-the same cycle. The read register is sampled at the end of the cycle in which
-it holds the host's word, as the engine's own read data is, so an engine read
-of the same bank in the cycle after the grant replaces it only afterwards.
+registers in the third cycle. Both registers are reset by the sample reset
+and are 0 in every cycle in which they do not carry a granted word, so an
+engine that is not serving the host drives 0. The fetch unit asks one engine
+at a time, so it takes the OR of the four grants, the four valid bits and the
+four words, and no beam select follows the run across the bank column. The read register is sampled at the end of the cycle
+in which it holds the host's word, as the engine's own read data is, so an
+engine read of the same bank in the cycle after the grant replaces it only
+afterwards.
 
 5.4 AHB-Lite slave and crossings
 --------------------------------
