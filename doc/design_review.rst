@@ -419,3 +419,58 @@ scripts were read against the requirements before the ECO was run on
      - minor
      - None. Clock slew passes on ``top-route-13``
      - Sign-off clocks check
+
+6 Sixth review
+==============
+
+The engine and the bank fetch were changed for setup at the slow corner with
+the PDK's standard-cell Liberty 0.1.4, where engine 0's path from its bank
+select through the written-bit gate and the low adder missed by 0.156 ns and
+the fetch's path from its beam register to the response register missed by
+0.087 ns (plan section 5.3). The changed section was read against the
+requirements and the plan by a reviewer who had no part in it, before the
+RTL was written. The table gives each case and what was done about it.
+
+.. list-table:: Sixth review cases
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With only the addend registered in cycle 2, the adds in cycles 3 and
+       4 read the record word after the next read has replaced it, so word k
+       of a release is written as bank[k] + record[k+1]
+     - medium
+     - The record word, bank and address are registered beside the addend
+       in cycle 2, and the plan's stage table says so
+     - Sign-off testbench (every run checks the banks word by word against
+       the model), engine unit test
+   * - H2
+     - A hand-written parallel-prefix adder does not survive synthesis: the
+       top is mapped by ABC for area against the clock period, which gave
+       about 32 gates in series for it, as for a plain sum
+     - medium
+     - The prefix adder is left out. The adder is budgeted as a carry chain
+       from the addend register (plan section 5.3), about 0.6 ns to spare
+       at the slow corner with Liberty 0.1.4
+     - Kit-Liberty flat timing of the release run
+   * - H3
+     - A fetch taken in the cycle before a swap has its even word granted in
+       the swap cycle and its odd word one cycle later, after the old readout
+       bank's written bits are cleared, so the odd word returns 0, which is
+       neither side of the swap. The fault was there before this change
+     - medium
+     - The odd word of a pair takes the written bit sampled with the even
+       word
+     - Engine unit test, pair read across a clear
+   * - H4
+     - The plan gave only the window spacing of releases as the reason why a
+       word address never repeats between its read and its write, which
+       does not cover the words of one record, and the RTL comment said six
+       cycles
+     - minor
+     - Both reasons are given, and the comment says five cycles
+     - Sign-off testbench, engine unit test

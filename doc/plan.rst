@@ -730,36 +730,49 @@ read in cycle 0.
    * - 1
      - Bank access, read data registered at the macro
    * - 2
-     - Bank select and written-bit gating, registered as the addend
+     - Bank select and written-bit gating registered as the addend, and the
+       record word, bank and address registered beside it
    * - 3
      - Low 32 bits added, carry registered
    * - 4
-     - High 32 bits added with the carry
+     - High 32 bits added with the carry, from the registers of cycle 2
    * - 5
      - Sum written
 
 The addend is registered before the adder, so that neither the bank select
-nor the written bit sits in front of a carry chain. Each 32-bit adder is a
-parallel-prefix adder of logarithmic depth (``kpb_prefix_adder``), because
-the ripple structure that synthesis gives for a plain sum took about 6 ns of
-the 7.352 ns cycle at the slow corner. The write cycle and the alternation
-of reads and writes are the same as with a select in front of the low adder,
-so the record schedule of sections 4.13 and 5.2 is unchanged. A word address
-never repeats within the five cycles from its read to its write, because the
-releases of one beam are at least one window apart.
+nor the written bit sits in front of a carry chain. The registers of cycle 2
+are read again in cycle 4, which is safe because the next word is read two
+cycles later at the earliest and reaches them only at the end of cycle 4.
+The write cycle and the alternation of reads and writes are the same as with
+a select in front of the low adder, so the record schedule of sections 4.13
+and 5.2 is unchanged. A word address never repeats within the five cycles
+from its read to its write, because the words of one record have different
+indexes and the records of one beam are released at least one window apart.
+
+Synthesis maps each 32-bit sum to a carry chain of about 33 gates (the top
+is mapped by ABC for area against the clock period), so the adder is
+budgeted as a chain. At the slow corner with the PDK's standard-cell Liberty
+0.1.4, the chain took 5.78 ns and the bank select ahead of it 0.91 ns. From
+the addend register the path is about 0.41 ns of clock to output, 5.78 ns of
+chain and 0.35 ns of setup, which leaves about 0.6 ns of the 7.152 ns that
+the cycle gives after uncertainty, where the path with the select in it
+missed by 0.156 ns.
 
 A host read of a word is granted in a cycle in which the engine leaves that
 bank alone. The bank's read register holds the word in the second cycle after
 the grant, and the engine registers it, after the written-bit gating, at the
 end of that cycle. The word and its valid bit leave the engine from these
-registers in the third cycle. Both registers are reset by the sample reset
-and are 0 in every cycle in which they do not carry a granted word, so an
-engine that is not serving the host drives 0. The fetch unit asks one engine
-at a time, so it takes the OR of the four grants, the four valid bits and the
-four words, and no beam select follows the run across the bank column. The read register is sampled at the end of the cycle
-in which it holds the host's word, as the engine's own read data is, so an
-engine read of the same bank in the cycle after the grant replaces it only
-afterwards.
+registers in the third cycle. The two words of a pair lie in one slot, and
+the odd word takes the written bit sampled with the even word, so that a
+swap between the two grants, which clears the old readout bank's bits, reads
+the pair from one side of the swap. Both registers are reset by the sample
+reset and are 0 in every cycle in which they do not carry a granted word, so
+an engine that is not serving the host drives 0. The fetch unit asks one
+engine at a time, so it takes the OR of the four grants, the four valid bits
+and the four words, and no beam select follows the run across the bank
+column. The read register is sampled at the end of the cycle in which it
+holds the host's word, as the engine's own read data is, so an engine read
+of the same bank in the cycle after the grant replaces it only afterwards.
 
 5.4 AHB-Lite slave and crossings
 --------------------------------
