@@ -121,6 +121,16 @@ module kpb_bank_fetch (
   logic [1:0] issue_count;
   logic [1:0] receive_count;
   logic       issuing;
+  logic       granted;
+  logic       received;
+
+  logic [63:0] word;
+
+  // Only the engine that is asked grants, and the others drive 0, so the
+  // grants, valid bits and words are merged without a beam select.
+  assign granted  = |host_ready;
+  assign received = |host_data_valid;
+  assign word     = host_data[0] | host_data[1] | host_data[2] | host_data[3];
 
   kpb_handshake_respond u_respond (
     .clk       (smp_clk),
@@ -152,18 +162,18 @@ module kpb_bank_fetch (
       issue_count   <= 2'd0;
       receive_count <= 2'd0;
     end else begin
-      if (issuing && host_ready[beam_q]) begin
+      if (issuing && granted) begin
         issue_count <= issue_count + 2'd1;
       end
-      if (host_data_valid[beam_q] && !receive_count[1]) begin
+      if (received && !receive_count[1]) begin
         receive_count <= receive_count + 2'd1;
       end
     end
   end
 
   always_ff @(posedge smp_clk) begin
-    if (host_data_valid[beam_q] && !receive_count[1]) begin
-      response[receive_count[0]] <= host_data[beam_q];
+    if (received && !receive_count[1]) begin
+      response[receive_count[0]] <= word;
     end
   end
 

@@ -37,21 +37,23 @@ module kpb_rmw_engine (
 
   // Read stage, two cycles deep
   logic        read_valid;
-  logic        add_valid;
+  logic        select_valid;
   logic        read_bank;
   logic        read_written;
   logic [7:0]  read_addr;
   logic [63:0] read_data;
 
+  // Select stage
+  logic        select_bank;
+  logic [7:0]  select_addr;
+  logic [63:0] addend;
+  logic [63:0] record_word;
+
   // Add stages, low half then high half
+  logic        low_valid;
   logic        high_valid;
-  logic        sum_valid;
-  logic        high_bank;
-  logic [7:0]  high_addr;
   logic        low_carry;
   logic [31:0] low_sum;
-  logic [31:0] high_addend;
-  logic [31:0] high_data;
 
   // Write stage
   logic        write_valid;
@@ -66,6 +68,7 @@ module kpb_rmw_engine (
   logic        host_bank_2;
   logic        host_written_1;
   logic        host_written_2;
+  logic        pair_written;
 
   logic [31:0]      written;
   logic [1:0]       bank_read;
@@ -73,7 +76,6 @@ module kpb_rmw_engine (
   logic [1:0]       bank_host;
   logic [1:0][7:0]  bank_addr;
   logic [1:0][63:0] bank_rdata;
-  logic [63:0]      addend;
 
   assign take  = rec_valid && rec_edge;
   assign issue = rec_q_valid && !phase;
@@ -82,8 +84,8 @@ module kpb_rmw_engine (
   // Clock gate
   // ==========================================================================
 
-  assign enable = take || rec_q_valid || read_valid || add_valid || high_valid ||
-                  sum_valid || write_valid ||
+  assign enable = take || rec_q_valid || read_valid || select_valid || low_valid ||
+                  high_valid || write_valid ||
                   host_valid || host_valid_1 || host_valid_2 || host_data_valid ||
                   clear;
 
@@ -147,9 +149,9 @@ module kpb_rmw_engine (
       phase           <= 1'b0;
       rec_q_valid     <= 1'b0;
       read_valid      <= 1'b0;
-      add_valid       <= 1'b0;
+      select_valid    <= 1'b0;
+      low_valid       <= 1'b0;
       high_valid      <= 1'b0;
-      sum_valid       <= 1'b0;
       write_valid     <= 1'b0;
       host_valid_1    <= 1'b0;
       host_valid_2    <= 1'b0;
@@ -158,10 +160,10 @@ module kpb_rmw_engine (
       phase           <= !phase;
       rec_q_valid     <= take || (rec_q_valid && !issue);
       read_valid      <= issue;
-      add_valid       <= read_valid;
-      high_valid      <= add_valid;
-      sum_valid       <= high_valid;
-      write_valid     <= sum_valid;
+      select_valid    <= read_valid;
+      low_valid       <= select_valid;
+      high_valid      <= low_valid;
+      write_valid     <= high_valid;
       host_valid_1    <= host_ready;
       host_valid_2    <= host_valid_1;
       host_data_valid <= host_valid_2;
@@ -191,8 +193,9 @@ module kpb_rmw_engine (
   // Read-modify-write data
   // ==========================================================================
 
-  // Records are released at least one window apart, so a word address never
-  // repeats within the six cycles from read to write.
+  // A word address never repeats within the five cycles from read to write,
+  // because the words of one record have different indexes and the records
+  // of one beam are released at least one window apart.
   always_ff @(posedge eclk) begin
     if (take) begin
       rec_q_bank <= tag_bank[rec_tag];
@@ -207,26 +210,28 @@ module kpb_rmw_engine (
       read_written <= written[{rec_q_bank, rec_q_addr[7:4]}];
     end
 
-    if (add_valid) begin
-      high_bank              <= read_bank;
-      high_addr              <= read_addr;
-      {low_carry, low_sum}   <= {1'b0, addend[31:0]} + {1'b0, read_data[31:0]};
-      high_addend            <= addend[63:32];
-      high_data              <= read_data[63:32];
+    // The written bit gates the read word into a register of its own, so
+    // that neither the bank select nor the gate sits ahead of a carry chain.
+    if (select_valid) begin
+      select_bank <= read_bank;
+      select_addr <= read_addr;
+      addend      <= read_written ? bank_rdata[read_bank] : 64'd0;
+      record_word <= read_data;
     end
 
-    // The sum is held for the cycle after the next, when the write falls
-    // in an odd cycle; a new word arrives two cycles later at the earliest.
+    if (low_valid) begin
+      {low_carry, low_sum} <= {1'b0, addend[31:0]} + {1'b0, record_word[31:0]};
+    end
+
+    // The high half is taken from the select registers in the second cycle
+    // after they load. Words are issued two cycles apart at the earliest,
+    // so the next word replaces them only at the end of that cycle.
     if (high_valid) begin
-      write_bank <= high_bank;
-      write_addr <= high_addr;
-      write_sum  <= {high_addend + high_data + {31'd0, low_carry}, low_sum};
+      write_bank <= select_bank;
+      write_addr <= select_addr;
+      write_sum  <= {addend[63:32] + record_word[63:32] + {31'd0, low_carry}, low_sum};
     end
   end
-
-  // The written bit gates the read word ahead of the adder, so that no
-  // select follows the carry chain.
-  assign addend = read_written ? bank_rdata[read_bank] : 64'd0;
 
   // ==========================================================================
   // Host read
@@ -235,14 +240,32 @@ module kpb_rmw_engine (
   // The word is registered before it crosses the bank column. It is taken
   // from bank_rdata in the cycle after the read, as the engine takes its own
   // read data, so a bank read that follows the host read cannot reach it.
+  // Outside that cycle the word is 0, so the fetch unit can OR the words of
+  // all four engines.
+  // The fetch unit reads a pair, even word first, and both words lie in one
+  // slot. The odd word takes the written bit sampled with the even one, so
+  // that a swap between the two grants, which clears the readout bank's old
+  // bits, cannot zero the second word of a pair read from the old bank.
   always_ff @(posedge eclk) begin
+    if (host_ready && !host_word[0]) begin
+      pair_written <= written[{host_bank, host_word[7:4]}];
+    end
     if (host_ready) begin
       host_bank_1    <= host_bank;
-      host_written_1 <= written[{host_bank, host_word[7:4]}];
+      host_written_1 <= host_word[0] ? pair_written : written[{host_bank, host_word[7:4]}];
     end
     host_bank_2    <= host_bank_1;
     host_written_2 <= host_written_1;
-    host_data      <= host_written_2 ? bank_rdata[host_bank_2] : 64'd0;
+  end
+
+  always_ff @(posedge eclk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_data <= 64'd0;
+    end else if (host_valid_2 && host_written_2) begin
+      host_data <= bank_rdata[host_bank_2];
+    end else begin
+      host_data <= 64'd0;
+    end
   end
 
 endmodule
