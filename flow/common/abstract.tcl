@@ -42,4 +42,5 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$::env(KPB_CORNER) \
 
 if {[info exists ::env(KPB_VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(KPB_VIEW_LEF)
+  source [file dirname [info script]]/lef_antenna.tcl
 }
