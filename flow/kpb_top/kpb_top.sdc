@@ -108,7 +108,7 @@ if {$mode eq "shift"} {
   # clock latency, no hold check. The bound counts from the port itself, so
   # the delay is given against the ideal clock edge and not against the
   # mean register arrival, whose reference pin would add the tree's
-  # insertion (about 5 ns at the slow corner) to the start of the bound.
+  # insertion (about 3.5 ns at the slow corner) to the start of the bound.
   set_input_delay -clock smp_clk -max 0.0 [get_ports smp_rst_n]
   set_input_delay -clock smp_clk -min 0.0 [get_ports smp_rst_n]
   set_max_delay 7.352 -ignore_clock_latency -from [get_ports smp_rst_n]
