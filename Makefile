@@ -114,7 +114,7 @@ $(STAMPS)/beam-place.sum: $(STAMPS)/beam-gplace.sum FORCE
 	$(call stamp,$< flow/common/repair.tcl)
 
 $(STAMPS)/beam-abstract.sum: $(STAMPS)/beam-place.sum FORCE
-	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl)
+	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl flow/common/lef_antenna.tcl)
 
 $(STAMPS)/beam-cts.sum: $(STAMPS)/beam-place.sum FORCE
 	$(call stamp,$< flow/kpb_beam/route.mk flow/common/cts.tcl flow/common/corner_rc.tcl)
@@ -126,7 +126,7 @@ $(STAMPS)/beam-final.sum: $(STAMPS)/beam-route.sum FORCE
 	$(call stamp,$<)
 
 $(STAMPS)/beam-abstract-final.sum: $(STAMPS)/beam-final.sum FORCE
-	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl)
+	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl flow/common/lef_antenna.tcl)
 
 $(STAMPS)/top-synth.sum: $(TOP_BEAM_STAMP) FORCE
 	$(call stamp,$< $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) flow/common/cell_count.tcl)
@@ -724,3 +724,27 @@ early: $(BEAM_RESULTS)/3_place.odb $(TOP_RESULTS)/1_synth.odb
 ci: bench mutants coverage xcheck unit-tests tm2-selftest mutant-proofs-selftest signoff-summary-selftest \
     budgets-doc-selftest \
     ci-flow check-floorplan check-floorplan-selftest early
+
+# Placement picture of the top with its standard cells drawn
+.PHONY: top-place-png
+top-place-png: runs/top_place.png
+
+runs/top_place.png: $(TOP_RESULTS)/3_place.odb scripts/layout_png.tcl
+	KPB_ODB=$< KPB_PNG=$@ KPB_PIXELS=1100 KPB_DRAW_CELLS=1 \
+	  xvfb-run -a $(OPENROAD) -exit -no_init scripts/layout_png.tcl
+
+# A probe before routing, not a check of sign-off: the top's slow-corner
+# setup at one stage with the platform's or the kit's cell Liberty.
+STAGE     ?= 3_place
+STAGE_LIB ?= kit
+
+.PHONY: stage-timing
+stage-timing:
+	@mkdir -p $(BUILD)/stage_timing
+	env STAGE_ODB=$(TOP_RESULTS)/$(STAGE).odb STAGE_LIB=$(STAGE_LIB) \
+	  STAGE_PARASITICS=$(if $(filter 3_%,$(STAGE)),placement,global_routing) \
+	  STAGE_REPORT=$(BUILD)/stage_timing/$(STAGE)_$(STAGE_LIB).rpt \
+	  KPB_BLOCK_VIEWS=$(TOP_BEAM_LIBS) KPB_SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+	  $(OPENROAD) -exit -no_init -threads 4 scripts/stage_timing.tcl \
+	  > $(BUILD)/stage_timing/$(STAGE)_$(STAGE_LIB).log 2>&1
+	head -3 $(BUILD)/stage_timing/$(STAGE)_$(STAGE_LIB).rpt

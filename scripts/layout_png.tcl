@@ -6,7 +6,8 @@
 # (under xvfb-run). The picture is drawn by the GUI in the background.
 # KPB_MARK_INSTS and KPB_MARK_NETS take name patterns (globs) drawn in the
 # first and second highlight colour, and KPB_LABEL_MACROS=1 names every
-# macro at its centre.
+# macro at its centre. KPB_DRAW_CELLS=1 fills every standard cell in the
+# third highlight colour.
 read_db $::env(KPB_ODB)
 
 set drawing {
@@ -22,6 +23,31 @@ set drawing {
   gui::set_display_controls "Instances/Physical/Fill cell" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Labels" visible true
+
+  # Standard cells
+  # The viewer leaves out cells a pixel or two high and draws the rest as
+  # thin grey outlines. A highlight group is filled and drawn at any size.
+  # Marked cells are skipped to keep their own colour on top.
+  if {[info exists ::env(KPB_DRAW_CELLS)] && $::env(KPB_DRAW_CELLS)} {
+    set marks [expr {[info exists ::env(KPB_MARK_INSTS)] ? $::env(KPB_MARK_INSTS) : {}}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {![$master isCore] || [$master isFiller]} {
+        continue
+      }
+      set name [$inst getName]
+      set marked 0
+      foreach pattern $marks {
+        if {[string match $pattern $name]} {
+          set marked 1
+          break
+        }
+      }
+      if {!$marked} {
+        gui::highlight_inst $name 2
+      }
+    }
+  }
 
   # Marked objects
   # The select command takes globs, although its help says regular
