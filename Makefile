@@ -471,8 +471,9 @@ FLAT_REPORTS  ?= $(BUILD)/flat/reports
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_TOP_OUT) $(FLAT_BEAM_OUT) $(FLAT_REPORTS)
 
-# A probe, not a check of sign-off: the same flat timing with the kit's
-# later standard-cell Liberty revision in place of the flow platform's.
+# The same flat timing with the kit's later standard-cell Liberty revision
+# in place of the flow platform's, which sign-off reads. Chip integration
+# times the block with the kit's, so make signoff fails when this fails.
 FLAT_KIT_REPORTS ?= $(BUILD)/flat/kit_lib
 
 .PHONY: flat-timing-kit-lib
@@ -652,8 +653,8 @@ pin-order:
 # judges them all. After the builds, the final files are never remade, so a
 # failed build is not started again by each step that reads it.
 SIGNOFF_BUILDS  := beam-final beam-abstract-final top-final top-eco
-SIGNOFF_CHECKS  := signoff-beam signoff-top flat-timing scan-shift xcheck standby-power \
-                   gate-latency tm2-spacing
+SIGNOFF_CHECKS  := signoff-beam signoff-top flat-timing flat-timing-kit-lib scan-shift xcheck \
+                   standby-power gate-latency tm2-spacing
 SIGNOFF_FINAL   := $(BEAM_RESULTS)/6_final.odb $(BEAM_RESULTS)/6_final.gds $(BEAM_FINAL)/kpb_beam_slow.lib \
                    $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
                    $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.gds

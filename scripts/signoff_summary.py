@@ -15,7 +15,8 @@ import tempfile
 
 BUILDS = ["beam-final", "beam-abstract-final", "top-final", "top-eco"]
 LEVELS = [("signoff-beam", "kpb_beam"), ("signoff-top", "kpb_top")]
-CHECKS = ["flat-timing", "scan-shift", "xcheck", "standby-power", "gate-latency", "tm2-spacing"]
+CHECKS = ["flat-timing", "flat-timing-kit-lib", "scan-shift", "xcheck", "standby-power", "gate-latency",
+          "tm2-spacing"]
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 
@@ -104,6 +105,7 @@ def parse_tm2_spacing(text):
 
 PARSERS = {
     "flat-timing": parse_flat_timing,
+    "flat-timing-kit-lib": parse_flat_timing,
     "scan-shift": parse_scan_shift,
     "xcheck": parse_xcheck,
     "standby-power": parse_standby_power,
@@ -205,11 +207,15 @@ def table(rows):
 # Self-test
 # ============================================================================
 # A set of passing inputs must pass, and each fault must fail with its row
-# named: a report.json with verdict FAIL, and a check log missing its figure.
+# named: a report.json with verdict FAIL, a check log missing its figure, and
+# a kit-Liberty flat timing that fails.
 PASSING_LOGS = {
     "flat-timing": "Mode   Corner Setup Hold\n"
                    "func   slow_1p08V_125C    0.100    0.020     0      0     0.131     0.366  -0.250   0.200       0    49\n"
                    "FLAT TIMING PASS\nBOUNDARY SKEW PASS\n",
+    "flat-timing-kit-lib": "Mode   Corner Setup Hold\n"
+                           "func   slow_1p08V_125C    0.100    0.020     0      0     0.131     0.366  -0.250   0.200       0    49\n"
+                           "FLAT TIMING PASS\nBOUNDARY SKEW PASS\n",
     "scan-shift": "0      scan_in[0]   scan_out[0]   smp_clk    1402   1402  pass\nSCAN SHIFT PASS\n"
                   "0      scan_in[0]   scan_out[0]   smp_clk    1402   1402  pass\nSCAN SHIFT PASS\n",
     "xcheck": "XCHECK PASS: no unknown control output in 1159 cycles, 300 valid samples on beam 0\n"
@@ -224,7 +230,7 @@ PASSING_LOGS = {
 }
 
 
-def write_case(folder, report_verdicts, dropped_figure=None):
+def write_case(folder, report_verdicts, dropped_figure=None, failed_step=None):
     levels = {}
     for level, verdict in report_verdicts.items():
         levels[level] = os.path.join(folder, level)
@@ -238,8 +244,10 @@ def write_case(folder, report_verdicts, dropped_figure=None):
         text = PASSING_LOGS.get(step, "")
         if step == dropped_figure:
             text = re.sub(r"^FIGURE standby_ratio_pct .*\n", "", text, flags=re.M)
+        if step == failed_step:
+            text = text.replace("FLAT TIMING PASS", "FLAT TIMING FAIL")
         open(os.path.join(logs, step + ".log"), "w").write(text)
-        open(os.path.join(logs, step + ".status"), "w").write("0\n")
+        open(os.path.join(logs, step + ".status"), "w").write("1\n" if step == failed_step else "0\n")
     return levels, logs
 
 
@@ -248,13 +256,15 @@ def selftest():
         ("passing inputs", {"kpb_beam": "PASS", "kpb_top": "PASS"}, None, 0, None),
         ("report.json with FAIL", {"kpb_beam": "PASS", "kpb_top": "FAIL"}, None, 1, "sign-off kpb_top"),
         ("log without its figure", {"kpb_beam": "PASS", "kpb_top": "PASS"}, "standby-power", 1, "standby-power"),
+        ("kit Liberty setup miss", {"kpb_beam": "PASS", "kpb_top": "PASS"}, None, 1, "flat-timing-kit-lib"),
     ]
     folder = tempfile.mkdtemp(prefix="signoff_summary_")
     failures = 0
     try:
         for number, (label, verdicts, dropped, expected_status, expected_row) in enumerate(cases):
             case = os.path.join(folder, str(number))
-            levels, logs = write_case(case, verdicts, dropped)
+            failed = "flat-timing-kit-lib" if label == "kit Liberty setup miss" else None
+            levels, logs = write_case(case, verdicts, dropped, failed)
             command = [sys.executable, os.path.abspath(__file__), "--require-status", "--logs", logs,
                        "--out", os.path.join(case, "summary.txt")]
             for level, path in levels.items():
