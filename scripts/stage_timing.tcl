@@ -41,8 +41,8 @@ if {[info exists ::clock_tree_built]} {
 # Report
 set handle [open $::env(STAGE_REPORT) w]
 puts $handle "stage $stage, cell Liberty $library, corner $corner, parasitics $::env(STAGE_PARASITICS)"
-puts $handle "worst setup slack [format %.3f [sta::worst_slack_cmd max]]"
-puts $handle "total negative setup slack [format %.3f [sta::total_negative_slack_cmd max]]"
 close $handle
+report_worst_slack -max -digits 3 >> $::env(STAGE_REPORT)
+report_tns -max -digits 3 >> $::env(STAGE_REPORT)
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end >> $::env(STAGE_REPORT)
 report_checks -path_delay max -group_path_count 3 -fields {fanout} >> $::env(STAGE_REPORT)
