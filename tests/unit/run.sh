@@ -55,6 +55,18 @@ if [ "$what" = all ] || [ "$what" = window ]; then
   done
 fi
 
+# kpb_rmw_engine, with the kit's macro and clock gate models
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RMW="tests/top/sg13g2_slgcp_1.v $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+if [ "$what" = all ] || [ "$what" = rmw ]; then
+  verilator $VFLAGS +define+FUNCTIONAL --top-module rmw_engine_tb -Mdir $B/rmw -o rmw_tb -y rtl +libext+.sv \
+    tests/unit/rmw_engine_tb.sv rtl/kpb_rmw_engine.sv $RMW > $B/rmw.build.log 2>&1 || { cat $B/rmw.build.log; exit 1; }
+  for seed in 1 2; do
+    run_sim $B/rmw.s$seed.log $B/rmw/rmw_tb +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2
+    count $B/rmw.s$seed.log rmw_engine
+  done
+fi
+
 # Short four-state runs on Icarus
 if [ "$what" = all ] || [ "$what" = icarus ]; then
   # An X on any checked output counts as a mismatch.
@@ -70,6 +82,10 @@ if [ "$what" = all ] || [ "$what" = icarus ]; then
     tests/unit/window_sums_tb.sv $WS > $B/iv/ws.build.log 2>&1 || { cat $B/iv/ws.build.log; exit 1; }
   run_sim $B/iv/ws.log vvp -n $B/iv/ws_tb.vvp +seed=7
   count $B/iv/ws.log "window_sums L5"
+  iverilog -g2012 -DFUNCTIONAL -Prmw_engine_tb.CYCLES=20000 -o $B/iv/rmw_tb.vvp -y rtl -Y .sv \
+    tests/unit/rmw_engine_tb.sv rtl/kpb_rmw_engine.sv $RMW > $B/iv/rmw.build.log 2>&1 || { cat $B/iv/rmw.build.log; exit 1; }
+  run_sim $B/iv/rmw.log vvp -n $B/iv/rmw_tb.vvp +seed=3
+  count $B/iv/rmw.log rmw_engine
 fi
 
 echo "datapath: $pass passed, $fail failed"
