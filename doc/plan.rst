@@ -748,6 +748,8 @@ a select in front of the low adder, so the record schedule of sections 4.13
 and 5.2 is unchanged. A word address never repeats within the five cycles
 from its read to its write, because the words of one record have different
 indexes and the records of one beam are released at least one window apart.
+The written bit that the engine reads with a record's first word relies on
+the same spacing, because the previous record's last word sets it.
 
 Synthesis maps each 32-bit sum to a carry chain of about 33 gates (the top
 is mapped by ABC for area against the clock period), so the adder is
