@@ -61,6 +61,23 @@ readout bank is still the active one. It reads a word of slot 15, which no
 record reaches in that part, because a word of slot 0 passed only as long as
 the register reads before it took no wait state.
 
+The read-modify-write engine also has a unit testbench of its own
+(``tests/unit/rmw_engine_tb.sv``, run by ``make unit-tests``), which checks
+it against a model of its two banks with records at the fastest rate, host
+pair reads with waited grants, the host word and valid at 0 outside their
+cycle, and a pair read whose even word is granted in the cycle of a bank
+clear (review case H3 of the sixth review). It was seen to fail on copies of
+the engine with the high half's carry dropped, the host word left set, a
+written bit taken per word and a grant that ignores the engine's writes. Two
+outcomes outside the engine's contract were found by it and are not checked.
+A pair read of the bank that the engine is writing, whose even word is
+granted before the slot's first record sets its written bit and whose odd
+word after it, returns 0 for the odd word. The host reads only the readout
+bank, which no record reaches once it is the readout bank. Records into one
+slot a few cycles apart are written rather than added, because the written
+bit is read with the first word, and the plan spaces the records of one beam
+at least one window apart.
+
 2 Mutants
 =========
 
