@@ -743,7 +743,7 @@ STAGE_LIB ?= kit
 stage-timing:
 	@mkdir -p $(BUILD)/stage_timing
 	env STAGE_ODB=$(TOP_RESULTS)/$(STAGE).odb STAGE_LIB=$(STAGE_LIB) \
-	  STAGE_PARASITICS=$(if $(filter 3_%,$(STAGE)),placement,global_routing) \
+	  STAGE_PARASITICS=$(if $(filter 3_% 4_%,$(STAGE)),placement,global_routing) \
 	  STAGE_REPORT=$(BUILD)/stage_timing/$(STAGE)_$(STAGE_LIB).rpt \
 	  KPB_BLOCK_VIEWS=$(TOP_BEAM_LIBS) KPB_SDC_FILE=$(CURDIR)/$(TOP_SDC) \
 	  $(OPENROAD) -exit -no_init -threads 4 scripts/stage_timing.tcl \
