@@ -376,6 +376,24 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	  || { echo "top-eco: the partition has no routed views and no GDS"; exit 1; }
 	$(ORFS_TOP_ECO) do-6_report do-gds
 
+# The clock part's plan check must stop a plan made on twice the pad delay.
+.PHONY: top-eco-selftest
+top-eco-selftest: $(TOP_BASE_SPEF)/slow_1p08V_125C.spef
+	@mkdir -p $(BUILD)/eco_selftest
+	@if env KPB_ECO_SELFTEST=bad_plan KPB_ECO_PART=clock KPB_ECO_START=$(TOP_RESULTS)/6_final.odb \
+	    KPB_ECO_SPEF_DIR=$(TOP_BASE_SPEF) KPB_ECO_REPORTS=$(BUILD)/eco_selftest \
+	    KPB_ECO_RESULT=$(BUILD)/eco_selftest/clock.odb \
+	    KPB_BLOCK_VIEWS=$(TOP_BEAM_LIBS) KPB_SDC_FILE=$(CURDIR)/$(TOP_SDC) KPB_FLOW_DIR=$(CURDIR)/flow \
+	    NUM_CORES=1 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    DONT_USE_CELLS="$(call orfs_top_var,DONT_USE_CELLS)" FILL_CELLS="$(call orfs_top_var,FILL_CELLS)" \
+	    $(OPENROAD) -exit -no_init -threads 1 flow/kpb_top/eco.tcl \
+	    > $(BUILD)/eco_selftest/clock_bad_plan.log 2>&1; then \
+	  echo "top-eco-selftest: the plan check passed a plan on twice the pad delay"; exit 1; fi
+	@grep -q "eco_clock.tcl: result off its plan by more than" $(BUILD)/eco_selftest/clock_bad_plan.log \
+	  || { echo "top-eco-selftest: the clock part failed for another reason"; \
+	       tail -20 $(BUILD)/eco_selftest/clock_bad_plan.log; exit 1; }
+	@echo "top-eco-selftest: PASS (the bad plan was caught)"
+
 # ============================================================================
 # Checks
 # ============================================================================

@@ -24,8 +24,26 @@ foreach corner {slow fast} {
   read_liberty -corner $corner $::env(KPB_BLOCK_VIEWS)/kpb_beam_${corner}.lib
 }
 
+# Sign-off's extraction, a file for each corner
+proc read_extraction {} {
+  read_spef -corner slow $::env(KPB_ECO_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(KPB_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+}
+
+# The extraction is read ahead of the SDC, so that at_mean_arrival picks
+# the port delays' reference register on extracted clock arrivals, as
+# sign-off does. It is read once more after the SDC: the timer keeps each
+# net's reduced model from the first read, and the SDC's port loads, set
+# after it, are timed wrongly until the extraction is read again.
+read_extraction
 set ::clock_tree_built 1
 read_sdc $::env(KPB_SDC_FILE)
+read_extraction
+set_propagated_clock [all_clocks]
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  puts "ECO port delay reference $name"
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(KPB_FLOW_DIR)/common/corner_rc.tcl
 source $::env(KPB_FLOW_DIR)/common/fastroute.tcl
@@ -33,11 +51,6 @@ set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.35
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Sign-off's extraction, a file for each corner
-read_spef -corner slow $::env(KPB_ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(KPB_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-set_propagated_clock [all_clocks]
 
 puts "Before repair"
 report_worst_slack -max -digits 3

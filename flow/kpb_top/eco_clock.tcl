@@ -34,7 +34,17 @@
 proc update_timing {} {}
 set ::pad_prefix eco_clock_pad
 
+# The views are written without derates, and the top's late cell derate
+# of 1.05 applies to the partition's tree as to its own cells. The
+# insertion is derated here to match the late pin arrivals it is added to:
+# underated, it put the partition registers about 0.08 ns early.
+set view_derate 1.05
 load_view_insertion
+dict for {master insertion} $::view_insertion {
+  dict set ::view_insertion $master [expr {$insertion * $view_derate}]
+  puts [format "ECO view insertion %s %.3f ns, derated %.3f ns" $master $insertion \
+    [dict get $::view_insertion $master]]
+}
 
 # ============================================================================
 # Arrivals and the pad delay
@@ -80,6 +90,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$count < 10} { error "eco_clock.tcl: only $count pads of the clock tree stage to measure" }
 set ::pad_delay [expr {$sum / $count}]
 puts [format "ECO pad delay %.3f ns at the slow corner, mean of %d pads" $::pad_delay $count]
+
+# Self-test of the plan check: a plan on twice the pad delay must fail it
+set selftest [expr {[info exists ::env(KPB_ECO_SELFTEST)] ? $::env(KPB_ECO_SELFTEST) : ""}]
+if {$selftest eq "bad_plan"} {
+  set ::pad_delay [expr {2 * $::pad_delay}]
+  puts [format "ECO self-test bad_plan: pads planned at %.3f ns" $::pad_delay]
+} elseif {$selftest ne ""} {
+  error "eco_clock.tcl: KPB_ECO_SELFTEST is bad_plan or unset, not $selftest"
+}
 
 # Leaves with high clock slew, split after the pads
 set slew_limit 0.120
@@ -139,10 +158,12 @@ proc pads_above {inst} {
 # copy as its target, since its record registers face that copy's.
 set ::pad_plan {}
 set ::pad_removals {}
-proc plan_pads {inst target tolerance offset hoist} {
+set ::planned_sinks {}
+proc plan_pads {inst target tolerance offset hoist branch} {
   if {[regexp {^u_engine(\d)\.u_gate_engine\.u_cell$} [$inst getName] -> copy] &&
       [dict exists $::copy_targets $copy]} {
     set target [dict get $::copy_targets $copy]
+    set branch "engine $copy"
   }
   lassign [subtree_range $inst split_delay] low high
   if {$low > 1e8} return
@@ -166,7 +187,15 @@ proc plan_pads {inst target tolerance offset hoist} {
   }
   if {$count > 0} { lappend ::pad_plan [list $inst $count] }
   set offset [expr {$offset + $count * $::pad_delay + [split_delay $inst]}]
-  foreach child [clock_children $inst] { plan_pads $child $target $tolerance $offset $hoist }
+  foreach iterm [[output_net $inst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_clock_cell $load] && [clock_input $load] eq $iterm} continue
+    set arrival [sink_arrival $iterm]
+    if {$arrival eq ""} continue
+    lappend ::planned_sinks [list $branch $target $iterm [expr {$arrival + $offset}]]
+  }
+  foreach child [clock_children $inst] { plan_pads $child $target $tolerance $offset $hoist $branch }
 }
 
 proc plan_clock {port target tolerance hoist} {
@@ -175,7 +204,7 @@ proc plan_clock {port target tolerance hoist} {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     set load [$iterm getInst]
     if {[is_clock_cell $load] && [clock_input $load] eq $iterm} {
-      plan_pads $load $target $tolerance 0.0 $hoist
+      plan_pads $load $target $tolerance 0.0 $hoist $port
     }
   }
   set pads 0
@@ -206,6 +235,30 @@ puts [format "ECO hclk target %.3f ns" $hclk_target]
 set ::copy_targets [dict create]
 plan_clock hclk $hclk_target 0.10 0
 
+# ============================================================================
+# Edits
+# ============================================================================
+# Each net whose pins the edits change loses its extracted wire in the
+# timer. Its wire capacitance is kept here and set on the net that carries
+# that wire afterwards, so that the plan check sees the routed load: a pad
+# stands at its clock cell, and the wire stays on the driver's side.
+proc wire_load {net} {
+  return [expr {[sta::Net_wire_capacitance [get_nets [$net getName]] slow max] * 1e12}]
+}
+set wire_loads [dict create]
+foreach pad $::pad_removals {
+  set upstream [[$pad findITerm A] getNet]
+  set load [expr {[wire_load $upstream] + [wire_load [output_net $pad]]}]
+  dict set wire_loads [$upstream getName] $load
+}
+foreach item $::pad_plan {
+  set net [[clock_input [lindex $item 0]] getNet]
+  if {![dict exists $wire_loads [$net getName]]} { dict set wire_loads [$net getName] [wire_load $net] }
+}
+dict for {name driver} $::split_nets {
+  if {![dict exists $wire_loads $name]} { dict set wire_loads $name [wire_load [[ord::get_db_block] findNet $name]] }
+}
+
 foreach pad $::pad_removals {
   set input [$pad findITerm A]
   set upstream [$input getNet]
@@ -227,6 +280,56 @@ foreach item $::pad_plan {
 }
 puts "ECO clock pads inserted: $::balance_count"
 puts "ECO clock split buffers: [split_clock_fanout $::split_nets]"
+
+dict for {name load} $wire_loads {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} { set_load $load $net }
+}
+
+# ============================================================================
+# Plan check
+# ============================================================================
+# Every sink's arrival after the edits is compared with its planned
+# arrival, branch by branch. The tolerance is 0.30 ns: on the release
+# database the first pass, planned on the tree stage's pad delay, ended up
+# to 0.27 ns early and the second within 0.10 ns, and a difference beyond
+# the 0.3 ns boundary skew bar means a wrong plan.
+set plan_tolerance 0.30
+set branches [dict create]
+foreach item $::planned_sinks {
+  lassign $item branch target iterm planned
+  set measured [sink_arrival $iterm]
+  if {$measured eq ""} { error "eco_clock.tcl: no arrival after the edits at [[$iterm getInst] getName]" }
+  dict lappend branches $branch [list $target $planned $measured [[$iterm getInst] getName]]
+}
+set plan_misses {}
+dict for {branch sinks} $branches {
+  set planned_sum 0.0
+  set measured_sum 0.0
+  set worst 0.0
+  set worst_sink ""
+  foreach sink $sinks {
+    lassign $sink target planned measured name
+    set planned_sum  [expr {$planned_sum + $planned}]
+    set measured_sum [expr {$measured_sum + $measured}]
+    if {abs($measured - $planned) > abs($worst)} {
+      set worst [expr {$measured - $planned}]
+      set worst_sink $name
+    }
+  }
+  set count [llength $sinks]
+  set measured_list [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  puts [format "ECO plan %-9s target %.3f, %4d sinks, planned mean %.3f, result mean %.3f (%.3f to %.3f), worst %+.3f at %s" \
+    $branch $target $count [expr {$planned_sum / $count}] [expr {$measured_sum / $count}] \
+    [lindex $measured_list 0] [lindex $measured_list end] $worst $worst_sink]
+  if {abs($worst) > $plan_tolerance} {
+    lappend plan_misses [format "%s %+.3f ns at %s" $branch $worst $worst_sink]
+  }
+}
+if {[llength $plan_misses]} {
+  error [format "eco_clock.tcl: result off its plan by more than %.2f ns: %s" $plan_tolerance [join $plan_misses {, }]]
+}
+puts [format "ECO plan check passed within %.2f ns" $plan_tolerance]
 
 # ============================================================================
 # Leaves with high clock slew

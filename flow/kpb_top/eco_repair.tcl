@@ -143,43 +143,54 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_ga
   -skip_buffer_removal -skip_pin_swap
 
 # ============================================================================
-# Useful skew
+# Setup left after sizing
 # ============================================================================
-# A setup miss that sizing leaves gets its capture register or bank clocked
-# later, by pads in front of its clock pin, as far as the paths that it
-# launches allow. In run top-route-13 the clock part took away the skew
-# that had helped engine 0's adder (about 7 ns from read_written to
-# low_sum), which then missed by 0.16 ns after sizing.
-set skew_pad_delay 0.14
-set skew_pads 0
+# No delay goes ahead of a capture clock pin: the clock part balances the
+# trees to its plan, and a pad there would skew every path the register
+# launches. A miss that sizing leaves is reported and stays for sign-off.
 utl::teeStringBegin
 report_checks -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1 -format end
 set text [utl::teeStringEnd]
+set setup_misses {}
 foreach line [split $text \n] {
-  if {![regexp {^(\S+/\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> name slack]} continue
-  set endpoint [sta::find_pin $name]
-  if {$endpoint eq "" || $endpoint eq "NULL"} { error "eco_repair.tcl: no pin $name in the setup report" }
-  set cell [get_cells -of_objects $endpoint]
-  set clock_pin ""
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $pin is_clock]} { set clock_pin $pin }
-  }
-  if {$clock_pin eq ""} continue
-  set room 1e9
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set pin_slack [get_property $pin slack_max]
-    if {$pin_slack ne "" && $pin_slack < $room} { set room $pin_slack }
-  }
-  set count [expr {min(int(ceil((0.03 - $slack) / $skew_pad_delay)), int(floor(($room - 0.05) / $skew_pad_delay)))}]
-  puts [format "ECO useful skew %s: slack %.3f, launch slack %.3f, %d pads" $name $slack $room $count]
-  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $::delay_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-      -location [list [micron $x] [micron $y]] -buffer_name eco_skew_pad
-    incr skew_pads
+  if {[regexp {^(\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> name slack]} {
+    lappend setup_misses [list $name $slack]
   }
 }
+puts "ECO setup misses after sizing: [llength $setup_misses]"
+foreach miss [lsort -real -index 1 $setup_misses] {
+  puts [format "ECO setup miss %s: slack %.3f" {*}$miss]
+}
+if {[llength $setup_misses]} {
+  report_checks -path_delay max -slack_max 0.0 -group_path_count 3 -endpoint_path_count 1 -digits 3
+}
+
+# Delay cells in front of a register's or a macro's clock pin, counted
+# along each chain of pads
+set skew_pads 0
+foreach inst [$block getInsts] {
+  if {![string match eco_skew_pad* [$inst getName]]} continue
+  set cell $inst
+  set clocked 0
+  while {!$clocked && [set net [output_net $cell]] ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set pin [get_pins -quiet "[$load getName]/[[$iterm getMTerm] getName]"]
+      if {[string match eco_skew_pad* [$load getName]]} {
+        set next $load
+      } elseif {[[$load getMaster] isBlock] || ($pin ne "" && [get_property $pin is_clock])} {
+        set clocked 1
+      }
+    }
+    if {$next eq ""} break
+    set cell $next
+  }
+  if {$clocked} { incr skew_pads }
+}
 puts "ECO useful skew pads: $skew_pads"
+if {$skew_pads} { error "eco_repair.tcl: $skew_pads delay cells ahead of a clock pin" }
 
 # Hold is repaired with 0.10 ns of margin: the ECO's own route moves the
 # wires it touches, and in run top-route-10 an output port repaired to
