@@ -14,6 +14,8 @@ module rmw_engine_tb #(
   localparam int HOST_EVEN    = 1;
   localparam int HOST_ODD     = 2;
   localparam int REPORT_LIMIT = 30;
+  localparam int RESET_TESTS  = 24;
+  localparam int STAGES       = 7;
 
   logic            clk = 1'b0;
   logic            rst_n = 1'b1;
@@ -63,6 +65,19 @@ module rmw_engine_tb #(
   // Takes per bank over the last eight cycles, bit 0 the previous cycle
   logic [7:0]  take_history [2];
 
+  // Bank words as the macros hold them, for the reset checks
+  bit          known    [2][256];
+  logic [63:0] snapshot [2][256];
+
+  // Takes of the last eight cycles, by cycle modulo 8, undone at a reset
+  bit          recent_valid [8];
+  int          recent_cycle [8];
+  bit          recent_bank  [8];
+  logic [7:0]  recent_addr  [8];
+  logic [63:0] recent_old   [8];
+  bit          recent_known [8];
+  logic [63:0] recent_new   [8];
+
   // Host words due back, by cycle modulo 4
   bit          due_valid  [4];
   logic [63:0] due_value  [4];
@@ -79,6 +94,8 @@ module rmw_engine_tb #(
   int          slot_spacing;
   bit          running;
   bit          in_reset;
+  int          reset_start;
+  int          reset_release;
 
   // Records
   bit          record_active;
@@ -94,6 +111,17 @@ module rmw_engine_tb #(
   bit          hold;
   int          slot_start [2][16];
   logic [3:0]  hot [2][4];
+  bit          bank_irregular [2];
+
+  // Sample resets within records
+  int          next_reset;
+  bit          reset_armed;
+  bit          reset_pending;
+  bit          record_reset;
+  int          reset_word;
+  int          reset_at;
+  int          reset_check;
+  int          slot_check;
 
   // Host pairs
   int          host_state;
@@ -136,6 +164,15 @@ module rmw_engine_tb #(
   int count_swap_late;
   int count_first_write_pairs;
   int count_first_write_zero;
+  int count_spacing [7];
+  int count_meet;
+  int count_irregular_reads;
+  int count_resets;
+  int count_reset_offset [8];
+  int count_reset_stage [STAGES];
+  int count_reset_last;
+
+  string stage_name [STAGES] = '{"queue", "read", "bank access", "select", "low add", "high add", "write"};
 
   task automatic fail(input string text);
     failed++;
@@ -149,6 +186,11 @@ module rmw_engine_tb #(
 
   function automatic logic [63:0] random_word();
     return {32'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic logic [63:0] bank_word(input bit bank, input logic [7:0] addr);
+    if (bank) return dut.u_bank1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[addr];
+    return dut.u_bank0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[addr];
   endfunction
 
   // ==========================================================================
@@ -277,7 +319,13 @@ module rmw_engine_tb #(
     record_fast   = ($urandom_range(0, 4) < 3);
     record_word   = 0;
     record_wait   = 0;
+    record_reset  = reset_armed;
     slot_start[bank][slot] = cycle;
+    if (reset_armed) begin
+      reset_armed = 1'b0;
+      reset_word  = (count_resets % 3 == 2) ? 15 : int'($urandom_range(0, 14));
+      if (count_resets < 16) record_fast = 1'b0;
+    end
     tag_bank[record_tag] = bank;
     tag_slot[record_tag] = slot;
   endtask
@@ -308,6 +356,10 @@ module rmw_engine_tb #(
       return;
     end
 
+    // Nothing is taken between a record's target word and its reset, so that
+    // the reset falls a known number of cycles after the last take.
+    if (reset_pending) return;
+
     if (!record_active && !record_stop) begin
       if (record_gap > 0) record_gap--;
       else start_record();
@@ -329,9 +381,19 @@ module rmw_engine_tb #(
     rec_data  = record_data(content[record_bank][addr],
                             (record_word == 0) ? claimed[record_bank][record_slot] : !model_first);
     hold = 1'b1;
+    if (record_word > 0 && cycle - last_take <= 6) count_spacing[cycle - last_take]++;
+    // In the first eight resets the target word is taken with the engine's
+    // phase at 0, so that it waits a cycle in the queue, and in the next eight
+    // with the phase at 1. Every stage is then busy at one of the offsets.
+    if (record_reset && !reset_pending && record_word >= reset_word &&
+        (count_resets >= 16 || dut.phase === 1'(count_resets / 8) || record_word == 15)) begin
+      reset_pending = 1'b1;
+      reset_word    = record_word;
+      reset_at      = cycle + count_resets % 8;
+    end
     last_take = cycle;
     record_word++;
-    record_wait = record_fast ? 1 : int'($urandom_range(1, 4));
+    record_wait = record_fast ? 1 : int'($urandom_range(1, 5));
     if (record_word == 16) begin
       record_active = 1'b0;
       if (record_fast) count_fast++;
@@ -352,6 +414,10 @@ module rmw_engine_tb #(
     if (host_state == HOST_IDLE && !in_reset && !host_stop && !swap_due && !clear_next) begin
       if (host_gap > 0) begin
         host_gap--;
+      end else if (slot_check < 32) begin
+        // One pair of every slot after a reset
+        start_pair(1'(slot_check / 16), {4'(slot_check % 16), 3'($urandom_range(0, 7))});
+        slot_check++;
       end else if (sweeping && (!running || $urandom_range(0, 9) < 7)) begin
         start_pair(sweep_bank, 7'(sweep_pair));
         sweep_pair++;
@@ -453,6 +519,7 @@ module rmw_engine_tb #(
     else count_zero_reads++;
     if (cycle > pair_request) count_waits++;
     if (take_history[bank] != 0) count_busy_reads++;
+    if (take_history[bank] != 0 && bank_irregular[bank]) count_irregular_reads++;
 
     if (host_state == HOST_EVEN) begin
       host_state = HOST_ODD;
@@ -502,6 +569,7 @@ module rmw_engine_tb #(
       bank = commit_bank[commit_index];
       addr = commit_addr[commit_index];
       visible[bank][addr] = commit_value[commit_index];
+      known[bank][addr]   = 1'b1;
       if (addr[3:0] == 4'd15) written[bank][addr[7:4]] = 1'b1;
       commit_valid[commit_index] = 1'b0;
     end
@@ -534,6 +602,15 @@ module rmw_engine_tb #(
         if (sum < old) count_wrap++;
       end
       content[bank][addr] = sum;
+      recent_valid[cycle % 8] = 1'b1;
+      recent_cycle[cycle % 8] = cycle;
+      recent_bank[cycle % 8]  = bank;
+      recent_addr[cycle % 8]  = addr;
+      recent_old[cycle % 8]   = visible[bank][addr];
+      recent_known[cycle % 8] = known[bank][addr];
+      recent_new[cycle % 8]   = sum;
+      if (take_history[bank][4]) count_meet++;
+      bank_irregular[bank] = !record_fast;
       commit_index = (cycle + 6) % 8;
       if (commit_valid[commit_index]) fail("model commit slot still in use");
       commit_valid[commit_index] = 1'b1;
@@ -543,6 +620,142 @@ module rmw_engine_tb #(
     end
     for (int b = 0; b < 2; b++) begin
       take_history[b] = {take_history[b][6:0], take && bank == 1'(b)};
+    end
+  endtask
+
+  // A single-port bank serves one access per cycle, so an engine read that
+  // meets a write of the same bank gets the written word instead.
+  task automatic check_ports();
+    if ((dut.u_bank0.write && dut.u_bank0.read) === 1'b1) begin
+      fail($sformatf("bank 0 read and written in one cycle, word 0x%02h", dut.u_bank0.addr));
+    end
+    if ((dut.u_bank1.write && dut.u_bank1.read) === 1'b1) begin
+      fail($sformatf("bank 1 read and written in one cycle, word 0x%02h", dut.u_bank1.addr));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sample reset within a record
+  // ==========================================================================
+
+  // The reset falls in the middle of a cycle. A word whose write cycle has not
+  // begun by then is lost and its bank word keeps the old value, so takes up
+  // to six cycles back are undone. A take seven cycles back was written in the
+  // previous cycle or is lost, depending on the engine's phase, so either
+  // value is accepted for that one word. The banks are not cleared, and no
+  // bank word may change from the reset until the next take.
+  task automatic start_reset();
+    int          offset;
+    int          age;
+    int          mismatches;
+    bit          busy [STAGES];
+    bit          either;
+    bit          either_bank;
+    logic [7:0]  either_addr;
+    logic [63:0] either_old;
+    logic [63:0] either_new;
+    bit          either_known;
+    logic [63:0] word;
+
+    offset  = cycle - last_take;
+    busy[0] = dut.rec_q_valid && !dut.issue;
+    busy[1] = dut.issue;
+    busy[2] = dut.read_valid;
+    busy[3] = dut.select_valid;
+    busy[4] = dut.low_valid;
+    busy[5] = dut.high_valid;
+    busy[6] = dut.write_valid;
+    rst_n = 1'b0;
+
+    count_resets++;
+    if (offset <= 7) count_reset_offset[offset]++;
+    for (int s = 0; s < STAGES; s++) begin
+      if (busy[s]) count_reset_stage[s]++;
+    end
+    if (reset_word == 15 && offset <= 6) count_reset_last++;
+
+    // Words in the pipeline
+    either = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      age = cycle - recent_cycle[i];
+      if (recent_valid[i] && age <= 6) begin
+        visible[recent_bank[i]][recent_addr[i]] = recent_old[i];
+        known[recent_bank[i]][recent_addr[i]]   = recent_known[i];
+      end else if (recent_valid[i] && age == 7) begin
+        either       = 1'b1;
+        either_bank  = recent_bank[i];
+        either_addr  = recent_addr[i];
+        either_old   = recent_old[i];
+        either_new   = recent_new[i];
+        either_known = recent_known[i];
+      end
+      recent_valid[i] = 1'b0;
+      commit_valid[i] = 1'b0;
+    end
+
+    // Bank contents at the reset
+    for (int b = 0; b < 2; b++) begin
+      mismatches = 0;
+      for (int a = 0; a < 256; a++) begin
+        word = bank_word(1'(b), 8'(a));
+        snapshot[b][a] = word;
+        if (either && either_bank == 1'(b) && either_addr == 8'(a) && word !== either_new) begin
+          visible[b][a] = either_old;
+          known[b][a]   = either_known;
+        end
+        if (known[b][a] && word !== visible[b][a]) begin
+          mismatches++;
+          fail($sformatf("bank %0d word 0x%02h at a reset %0d cycles after a take: expected 0x%016h, got 0x%016h",
+                         b, 8'(a), offset, visible[b][a], word));
+        end
+        content[b][a] = visible[b][a];
+      end
+      if (mismatches == 0) passed++;
+    end
+
+    // Everything else the reset clears
+    for (int b = 0; b < 2; b++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        written[b][slot] = 1'b0;
+        claimed[b][slot] = 1'b0;
+      end
+      take_history[b] = 8'd0;
+    end
+    for (int i = 0; i < 4; i++) due_valid[i] = 1'b0;
+    host_state    = HOST_IDLE;
+    record_active = 1'b0;
+    reset_pending = 1'b0;
+    hold          = 1'b0;
+    record_gap    = 8;
+    slot_check    = 0;
+
+    reset_start   = cycle;
+    reset_release = cycle + int'($urandom_range(3, 12));
+    reset_check   = reset_release + 5;
+  endtask
+
+  // A write still in the pipeline at the reset would land by now
+  task automatic check_after_reset();
+    int          mismatches;
+    logic [63:0] word;
+
+    for (int b = 0; b < 2; b++) begin
+      mismatches = 0;
+      for (int a = 0; a < 256; a++) begin
+        word = bank_word(1'(b), 8'(a));
+        if (word !== snapshot[b][a]) begin
+          mismatches++;
+          fail($sformatf("bank %0d word 0x%02h changed after the reset: 0x%016h, was 0x%016h",
+                         b, 8'(a), word, snapshot[b][a]));
+        end
+      end
+      if (mismatches == 0) passed++;
+    end
+
+    if (dut.written !== 32'd0) begin
+      fail($sformatf("written bits 0x%08h after the reset", dut.written));
+    end else begin
+      passed++;
     end
   endtask
 
@@ -568,17 +781,22 @@ module rmw_engine_tb #(
       for (int a = 0; a < 256; a++) begin
         content[b][a] = 64'd0;
         visible[b][a] = 64'd0;
+        known[b][a]   = 1'b0;
       end
       for (int s = 0; s < 16; s++) begin
         claimed[b][s]    = 1'b0;
         written[b][s]    = 1'b0;
         slot_start[b][s] = -1000000;
       end
-      take_history[b] = 8'd0;
-      quiet_until[b]  = 0;
+      take_history[b]   = 8'd0;
+      quiet_until[b]    = 0;
+      bank_irregular[b] = 1'b0;
       choose_hot(1'(b));
     end
-    for (int i = 0; i < 8; i++) commit_valid[i] = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      commit_valid[i] = 1'b0;
+      recent_valid[i] = 1'b0;
+    end
     for (int i = 0; i < 4; i++) due_valid[i] = 1'b0;
 
     passed = 0;
@@ -599,6 +817,15 @@ module rmw_engine_tb #(
     next_swap = int'($urandom_range(1500, 3000));
     running = 1'b1;
     quiet = 0;
+    reset_start = -1;
+    reset_release = RESET_CYCLES;
+    reset_check = -1;
+    reset_armed = 1'b0;
+    reset_pending = 1'b0;
+    record_reset = 1'b0;
+    reset_word = 0;
+    slot_check = 32;
+    next_reset = RESET_CYCLES + CYCLES / RESET_TESTS / 2;
 
     // Reset taken with the clock running
     #1 rst_n = 1'b0;
@@ -607,7 +834,7 @@ module rmw_engine_tb #(
     while (quiet < 8) begin
       @(posedge clk);
       #0.5;
-      in_reset = (cycle <= RESET_CYCLES);
+      in_reset = (cycle > reset_start && cycle <= reset_release);
 
       // Wind down, then read back both banks whole
       if (running && cycle >= CYCLES) begin
@@ -624,6 +851,10 @@ module rmw_engine_tb #(
         sweeps_left = 1;
         host_gap = 0;
       end
+      if (running && cycle >= next_reset) begin
+        reset_armed = 1'b1;
+        next_reset  = cycle + CYCLES / RESET_TESTS;
+      end
 
       plan_swap();
       plan_record();
@@ -632,8 +863,11 @@ module rmw_engine_tb #(
       @(negedge clk);
       check_return();
       check_grant();
+      check_ports();
       update_model();
-      if (cycle == RESET_CYCLES) rst_n = 1'b1;
+      if (reset_pending && cycle == reset_at) start_reset();
+      if (cycle == reset_release) rst_n = 1'b1;
+      if (cycle == reset_check) check_after_reset();
 
       if (!running && !host_stop && !sweeping && host_state == HOST_IDLE) quiet++;
       cycle++;
@@ -647,6 +881,15 @@ module rmw_engine_tb #(
              count_clears, count_swap_pairs, count_swap_late);
     $display("pairs across a slot's first write: %0d, odd word returned as 0 in %0d",
              count_first_write_pairs, count_first_write_zero);
+    $display("record words 2 to 6 cycles apart: %0d %0d %0d %0d %0d, five cycles after a take to the bank %0d, host words during irregular records %0d",
+             count_spacing[2], count_spacing[3], count_spacing[4], count_spacing[5], count_spacing[6],
+             count_meet, count_irregular_reads);
+    $display("resets in records: %0d, 0 to 7 cycles after a take %0d %0d %0d %0d %0d %0d %0d %0d, last word in flight %0d",
+             count_resets, count_reset_offset[0], count_reset_offset[1], count_reset_offset[2], count_reset_offset[3],
+             count_reset_offset[4], count_reset_offset[5], count_reset_offset[6], count_reset_offset[7], count_reset_last);
+    $display("stages busy at a reset: queued %0d, read %0d, access %0d, select %0d, low %0d, high %0d, write %0d",
+             count_reset_stage[0], count_reset_stage[1], count_reset_stage[2], count_reset_stage[3],
+             count_reset_stage[4], count_reset_stage[5], count_reset_stage[6]);
 
     require(count_first, "first records");
     require(count_added, "added records");
@@ -659,6 +902,12 @@ module rmw_engine_tb #(
     require(count_busy_reads, "reads while records flow into the bank");
     require(count_swap_pairs, "pair with its even word granted in the clear cycle");
     require(count_swap_late, "pair with its odd word granted in the clear cycle");
+    for (int d = 2; d <= 6; d++) require(count_spacing[d], $sformatf("record words %0d cycles apart", d));
+    require(count_meet, "take five cycles after another to the same bank");
+    require(count_irregular_reads, "reads while irregular records flow into the bank");
+    for (int d = 0; d < 8; d++) require(count_reset_offset[d], $sformatf("reset %0d cycles after a take", d));
+    for (int s = 0; s < STAGES; s++) require(count_reset_stage[s], $sformatf("reset with the %s stage busy", stage_name[s]));
+    require(count_reset_last, "reset with a record's last word in flight");
 
     $display("rmw_engine: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "rmw_engine_tb FAILED");
