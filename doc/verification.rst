@@ -84,15 +84,18 @@ at least one window apart.
 2.1 Top level
 -------------
 
-The sign-off tool's mutation check catches 30 of the 30 mutants drawn over
-all modules and 18 of the 20 drawn in control logic, and proves one more
-equivalent. These figures are from the RTL of commit 9e65ae9. The top's draw
-depends on its RTL, so they must be taken again whenever ``kpb_top.sv`` or
-another module of the top changes.
+The sign-off tool's mutation check catches 29 of the 30 mutants drawn over
+all modules, and proves one more equivalent, and 17 of the 20 drawn in
+control logic. These figures are from the RTL of commit 1c098cc, the engine
+and fetch change of plan section 5.3. The top's draw depends on its RTL, so
+they must be taken again whenever ``kpb_top.sv`` or another module of the top
+changes. The draw of commit 9e65ae9 had 30 of 30 and 18 of 20.
 
-The two survivors lie in partition modules, each in one copy of the
-partition. Both are thought to change no output, for the reasons in the
-table below. Neither reason was checked with a formal tool. Each proof would
+Two survivors lie in the engine and two in partition modules. The sign-off
+testbench is held unchanged for the release that brought the engine change,
+so the engine's unit testbench takes the better tests: it fails on copies of
+the engine with each engine mutant (section 1). The reasons given for the
+partition survivors were not checked with a formal tool. Each proof would
 need the whole partition under the window-start assumption of section 2.3,
 and none was run.
 
@@ -101,6 +104,18 @@ and none was run.
 
    * - Mutant
      - Status
+   * - ``u_engine2``: ``!phase`` stuck at 1 in ``issue``, so a queued word is
+       read in any cycle
+     - Alive in the sign-off testbench, whose record bus sends a record's
+       words exactly two cycles apart, so reads and writes still alternate.
+       Words further apart let a read meet an earlier word's write on one
+       bank. The engine unit test sends words 2 to 6 cycles apart and
+       catches it
+   * - ``u_engine2``: ``low_valid`` never reset
+     - Alive in the sign-off testbench, which resets the sample domain only
+       when no word is in the engine's pipeline. A reset with a word in the
+       low-add stage lets a stale write reach the bank after the reset. The
+       engine unit test resets in every stage and catches it
    * - ``u_beam2``, record store: ``load && closed_ok`` stuck at 1, so the
        write tag follows the closed window's tag every cycle
      - Alive, not proved. The two tags differ only after an incomplete
