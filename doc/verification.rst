@@ -112,10 +112,10 @@ and none was run.
        bank. The engine unit test sends words 2 to 6 cycles apart and
        catches it
    * - ``u_engine2``: ``low_valid`` never reset
-     - Alive in the sign-off testbench, which resets the sample domain only
-       when no word is in the engine's pipeline. A reset with a word in the
-       low-add stage lets a stale write reach the bank after the reset. The
-       engine unit test resets in every stage and catches it
+     - Alive in the sign-off testbench, in which no sample reset lets the
+       stale write reach a word that it reads back. A reset with a word in
+       the low-add stage lets a stale write reach the bank after the reset.
+       The engine unit test resets in every stage and catches it
    * - ``u_beam2``, record store: ``load && closed_ok`` stuck at 1, so the
        write tag follows the closed window's tag every cycle
      - Alive, not proved. The two tags differ only after an incomplete
