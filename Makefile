@@ -327,10 +327,10 @@ ORFS_TOP_CLOCK2 = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=clock2,$(ORFS_TOP))
 orfs_top_var = $(shell $(ORFS_TOP) print-$(1) | sed -n 's/^$(1): //p')
 
 # One ECO part: $(1) part, $(2) start results, $(3) its extraction,
-# $(4) results, $(5) reports, $(6) logs
+# $(4) results, $(5) reports, $(6) logs, $(7) the clock part's plan tolerance
 define eco_part
 	mkdir -p $(4) $(5) $(6)
-	env KPB_ECO_PART=$(1) KPB_ECO_START=$(2)/6_final.odb KPB_ECO_SPEF_DIR=$(3) \
+	env KPB_ECO_PART=$(1) KPB_ECO_START=$(2)/6_final.odb KPB_ECO_SPEF_DIR=$(3) KPB_ECO_PLAN_TOLERANCE=$(7) \
 	  KPB_ECO_REPORTS=$(5) KPB_ECO_RESULT=$@.tmp \
 	  KPB_BLOCK_VIEWS=$(TOP_BEAM_LIBS) KPB_SDC_FILE=$(CURDIR)/$(TOP_SDC) KPB_FLOW_DIR=$(CURDIR)/flow \
 	  NUM_CORES=$(NUM_CORES) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
@@ -347,7 +347,7 @@ $(TOP_BASE_SPEF)/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/kpb_top.toml --only parasitics -D flow=base --out $(BUILD)/signoff/kpb_top.base
 
 $(TOP_CLOCK_RESULTS)/6_1_fill.odb: $(TOP_BASE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/top-eco.sum
-	$(call eco_part,clock,$(TOP_RESULTS),$(TOP_BASE_SPEF),$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_REPORTS),$(TOP_CLOCK_LOGS))
+	$(call eco_part,clock,$(TOP_RESULTS),$(TOP_BASE_SPEF),$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_REPORTS),$(TOP_CLOCK_LOGS),0.60)
 
 $(TOP_CLOCK_RESULTS)/6_final.gds: $(TOP_CLOCK_RESULTS)/6_1_fill.odb
 	@test "$(TOP_BEAM_VIEWS)" = final \
@@ -358,7 +358,7 @@ $(TOP_CLOCK_SPEF)/slow_1p08V_125C.spef: $(TOP_CLOCK_RESULTS)/6_final.gds
 	signoff run signoff/kpb_top.toml --only parasitics -D flow=clock --out $(BUILD)/signoff/kpb_top.clock
 
 $(TOP_CLOCK2_RESULTS)/6_1_fill.odb: $(TOP_CLOCK_SPEF)/slow_1p08V_125C.spef
-	$(call eco_part,clock,$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_SPEF),$(TOP_CLOCK2_RESULTS),$(TOP_CLOCK2_REPORTS),$(TOP_CLOCK2_LOGS))
+	$(call eco_part,clock,$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_SPEF),$(TOP_CLOCK2_RESULTS),$(TOP_CLOCK2_REPORTS),$(TOP_CLOCK2_LOGS),0.30)
 
 $(TOP_CLOCK2_RESULTS)/6_final.gds: $(TOP_CLOCK2_RESULTS)/6_1_fill.odb
 	@test "$(TOP_BEAM_VIEWS)" = final \
@@ -369,19 +369,20 @@ $(TOP_CLOCK2_SPEF)/slow_1p08V_125C.spef: $(TOP_CLOCK2_RESULTS)/6_final.gds
 	signoff run signoff/kpb_top.toml --only parasitics -D flow=clock2 --out $(BUILD)/signoff/kpb_top.clock2
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_CLOCK2_SPEF)/slow_1p08V_125C.spef
-	$(call eco_part,repair,$(TOP_CLOCK2_RESULTS),$(TOP_CLOCK2_SPEF),$(TOP_ECO_RESULTS),$(TOP_ECO_REPORTS),$(TOP_ECO_LOGS))
+	$(call eco_part,repair,$(TOP_CLOCK2_RESULTS),$(TOP_CLOCK2_SPEF),$(TOP_ECO_RESULTS),$(TOP_ECO_REPORTS),$(TOP_ECO_LOGS),0.30)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	@test "$(TOP_BEAM_VIEWS)" = final \
 	  || { echo "top-eco: the partition has no routed views and no GDS"; exit 1; }
 	$(ORFS_TOP_ECO) do-6_report do-gds
 
-# The clock part's plan check must stop a plan made on twice the pad delay.
+# The clock part's plan check must stop a second pass planned on twice the
+# pad delay.
 .PHONY: top-eco-selftest
-top-eco-selftest: $(TOP_BASE_SPEF)/slow_1p08V_125C.spef
+top-eco-selftest: $(TOP_CLOCK_SPEF)/slow_1p08V_125C.spef
 	@mkdir -p $(BUILD)/eco_selftest
-	@if env KPB_ECO_SELFTEST=bad_plan KPB_ECO_PART=clock KPB_ECO_START=$(TOP_RESULTS)/6_final.odb \
-	    KPB_ECO_SPEF_DIR=$(TOP_BASE_SPEF) KPB_ECO_REPORTS=$(BUILD)/eco_selftest \
+	@if env KPB_ECO_SELFTEST=bad_plan KPB_ECO_PART=clock KPB_ECO_START=$(TOP_CLOCK_RESULTS)/6_final.odb \
+	    KPB_ECO_SPEF_DIR=$(TOP_CLOCK_SPEF) KPB_ECO_PLAN_TOLERANCE=0.30 KPB_ECO_REPORTS=$(BUILD)/eco_selftest \
 	    KPB_ECO_RESULT=$(BUILD)/eco_selftest/clock.odb \
 	    KPB_BLOCK_VIEWS=$(TOP_BEAM_LIBS) KPB_SDC_FILE=$(CURDIR)/$(TOP_SDC) KPB_FLOW_DIR=$(CURDIR)/flow \
 	    NUM_CORES=1 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

@@ -4,7 +4,8 @@
 # Flat timing verdict over corners and modes
 # ----------------------------------------------------------------------------
 # Usage: flat_timing.sh TOP_OUT PARTITION_OUT REPORT_DIR
-# FLAT_CORNERS and FLAT_MODES narrow the runs. FLAT_FAULT (drop_spef,
+# FLAT_CORNERS and FLAT_MODES narrow the runs, and FLAT_ENDPOINTS names
+# registers whose worst setup paths are written out. FLAT_FAULT (drop_spef,
 # unlinked or tight_clock) damages one input, to show that the check fails.
 
 set -euo pipefail

@@ -265,6 +265,25 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pin} -digits 3 > $session_dir/hold.rpt
 
+# Named endpoints, for run records: FLAT_ENDPOINTS holds register name
+# patterns, and each gets its worst setup path and the next 20 endpoints.
+set endpoint_patterns [env_or FLAT_ENDPOINTS ""]
+if {$endpoint_patterns ne ""} {
+  set handle [open $session_dir/endpoints.rpt w]
+  close $handle
+  foreach pattern $endpoint_patterns {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+      fail "FLAT_ENDPOINTS pattern $pattern matches no register"
+    }
+    set data_pins [get_pins -of_objects $cells -filter "direction == input && is_clock == 0"]
+    report_checks -to $data_pins -path_delay max -format full_clock_expanded -digits 3 \
+      >> $session_dir/endpoints.rpt
+  }
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 \
+    >> $session_dir/endpoints.rpt
+}
+
 # ============================================================================
 # Boundary paths
 # ============================================================================
