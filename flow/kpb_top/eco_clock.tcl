@@ -156,9 +156,18 @@ proc pads_above {inst} {
 # top-route-13 stayed up to 0.14 ns late.
 # An engine's clock gate takes the register insertion of its own partition
 # copy as its target, since its record registers face that copy's.
+# A register whose clock pin hangs beside clock cells, or beside later
+# registers, gets no share of its cell's pads. One that stays more
+# than 0.30 ns below its target after them is padded at its own clock pin,
+# rounded down, so that the second pass can finish it without making it
+# late. On the database of the engine change, u_config.shadow_combine[1]
+# stood beside three padded branches on a fabric leaf, 1.04 ns ahead of the
+# mean of the fabric port registers, and failed sign-off's port skew.
 set ::pad_plan {}
 set ::pad_removals {}
 set ::planned_sinks {}
+set ::sink_pad_plan {}
+set ::sink_pad_limit 0.30
 proc plan_pads {inst target tolerance offset hoist branch} {
   if {[regexp {^u_engine(\d)\.u_gate_engine\.u_cell$} [$inst getName] -> copy] &&
       [dict exists $::copy_targets $copy]} {
@@ -193,7 +202,15 @@ proc plan_pads {inst target tolerance offset hoist branch} {
     if {[is_clock_cell $load] && [clock_input $load] eq $iterm} continue
     set arrival [sink_arrival $iterm]
     if {$arrival eq ""} continue
-    lappend ::planned_sinks [list $branch $target $iterm [expr {$arrival + $offset}]]
+    set planned [expr {$arrival + $offset}]
+    if {$planned < $target - $::sink_pad_limit && [[$iterm getMTerm] getName] eq "CLK"} {
+      set pads [expr {int(floor(($target - $planned) / $::pad_delay))}]
+      if {$pads > 0} {
+        lappend ::sink_pad_plan [list $iterm $pads]
+        set planned [expr {$planned + $pads * $::pad_delay}]
+      }
+    }
+    lappend ::planned_sinks [list $branch $target $iterm $planned]
   }
   foreach child [clock_children $inst] { plan_pads $child $target $tolerance $offset $hoist $branch }
 }
@@ -255,6 +272,10 @@ foreach item $::pad_plan {
   set net [[clock_input [lindex $item 0]] getNet]
   if {![dict exists $wire_loads [$net getName]]} { dict set wire_loads [$net getName] [wire_load $net] }
 }
+foreach item $::sink_pad_plan {
+  set net [[lindex $item 0] getNet]
+  if {![dict exists $wire_loads [$net getName]]} { dict set wire_loads [$net getName] [wire_load $net] }
+}
 dict for {name driver} $::split_nets {
   if {![dict exists $wire_loads $name]} { dict set wire_loads $name [wire_load [[ord::get_db_block] findNet $name]] }
 }
@@ -278,7 +299,22 @@ foreach item $::pad_plan {
   lassign $item inst count
   for {set i 0} {$i < $count} {incr i} { pad_input $inst }
 }
-puts "ECO clock pads inserted: $::balance_count"
+set sink_pads 0
+foreach item $::sink_pad_plan {
+  lassign $item iterm count
+  set inst [$iterm getInst]
+  lassign [inst_center $inst] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    incr ::balance_count
+    insert_buffer -buffer_cell $::delay_cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+      -location [list $x $y] -buffer_name ${::pad_prefix}_$::balance_count \
+      -net_name ${::pad_prefix}_net_$::balance_count
+    incr sink_pads
+  }
+  puts [format "ECO clock pads at %s: %d" [$inst getName] $count]
+}
+puts "ECO clock pads inserted: $::balance_count, $sink_pads of them at single clock pins"
 puts "ECO clock split buffers: [split_clock_fanout $::split_nets]"
 
 dict for {name load} $wire_loads {
