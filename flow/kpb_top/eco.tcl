@@ -111,7 +111,9 @@ foreach inst [$block getInsts] {
 }
 # A site of room on each side of every new or resized cell: a clock pad
 # legalized against its neighbours once had no pin access (DRT-1231).
-set changed_cells [get_cells [lmap inst $changed {$inst getName}]]
+# The timer's instances are found one by one: get_cells takes a list of
+# names as patterns, and missed the escaped brackets of flattened names.
+set changed_cells [lmap inst $changed {sta::find_instance [$inst getName]}]
 set_placement_padding -instances $changed_cells -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $changed_cells -left 0 -right 0
