@@ -245,23 +245,36 @@ then inserts the pads, each beside the clock cell whose input it delays:
 
 * the sample clock's branches, to the partitions' register insertion,
   within 0.08 ns, and each engine's gate to its own partition copy's,
-  since the engine's record registers face that copy;
+  since the engine's record registers face that copy. The insertion of the
+  partition's timing view, which is written without derates, is taken
+  with the top's late derate of 1.05, as the pin arrivals it is added to;
 * where a branch's latest sink is later than the target, the tree stage's
   pads straight above it are taken out and the cells below are padded back
   up, which brings the west spine's own registers to the target;
 * the fabric clock's branches, to its latest registers less 0.40 ns,
   within 0.10 ns;
+* a register that hangs beside clock cells or later registers, and stays
+  more than 0.30 ns below its target after its cell's pads, is padded at
+  its own clock pin, rounded down;
 * a leaf whose clock slew exceeds 120 ps at the slow corner is split into
   groups of at most four registers that stand together.
 
-The clock part then runs a second time on the extraction of its first
-result, since the plan's fixed pad delay does not hold for every branch.
+After its edits the clock part times every planned sink again and stops
+when one differs from its plan by more than its tolerance. It then runs a
+second time on the extraction of its first result, since the plan's fixed
+pad delay does not hold for every branch. The first pass is held to
+0.60 ns and the second to 0.30 ns, the boundary skew bar. The ECO reads the
+extraction before the SDC and again after it, so that the port delays
+refer to a register chosen on extracted clock arrivals, as in sign-off.
+
 The ECO's repair part then repairs design rules, setup and hold on the
-extraction of the clock part's result. It repairs setup by sizing alone,
-because a buffer, a clone or a pin swap changes a net's pins and the timer
-then drops that net's extracted wire. A setup miss that sizing leaves gets
-pads ahead of its capture register's clock pin, within the slack of the
-paths that the register launches.
+extraction of the clock part's result, with the standard cells timed by
+the PDK's Liberty 0.1.4, which is slower than the flow platform's 0.1.3
+that sign-off reads, so that the repair holds on both. It repairs setup by
+sizing alone, because a buffer, a clone or a pin swap changes a net's pins
+and the timer then drops that net's extracted wire. No delay is put ahead
+of a register's clock pin to meet setup. A miss that sizing leaves is
+listed in the ECO's log and stays for sign-off.
 
 The skew budget is as follows.
 
