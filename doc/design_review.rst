@@ -356,17 +356,24 @@ scripts were read against the requirements before the ECO was run on
      - Pad counts are planned with one fixed delay, and nothing compares
        the result with the plan
      - major
-     - The clock part runs a second time on the extraction of its first
-       result and corrects what the first missed. No check stops on a
-       difference after the second
-     - Sign-off clocks check, flat timing's boundary skew
+     - After its edits the clock part times every planned sink again, with
+       each edited net's extracted wire capacitance set back as a load, and
+       stops when a sink differs from its plan by more than 0.60 ns in the
+       first pass or 0.30 ns in the second, which corrects the first. On
+       the database of the engine change the first pass ended up to
+       0.57 ns early and the second within 0.15 ns
+     - ``make top-eco-selftest`` (a second pass planned on twice the pad
+       delay is stopped), the clock part's ``ECO plan`` lines, sign-off
+       clocks check, flat timing's boundary skew
    * - G3
      - The target mixes derated pin arrivals with the view's underated
        insertion, about 0.08 ns
      - medium
-     - Each engine's gate takes its own copy's insertion as its target.
-       The derate is still mixed
-     - Flat timing, insertion table
+     - The view's insertion is taken with the top's late cell derate of
+       1.05 (1.614 ns becomes 1.695 ns), so both sides carry the derate.
+       Each engine's gate takes its own copy's insertion as its target
+     - The clock part's ``ECO view insertion`` line, flat timing's
+       boundary skew
    * - G4
      - The fabric clock's target is set by its single latest register
      - medium
@@ -411,8 +418,12 @@ scripts were read against the requirements before the ECO was run on
      - The ECO reads the SDC before the parasitics, so its port delays
        refer to a register chosen on timing without wire
      - medium
-     - None yet
-     - Sign-off timing of the ports
+     - The ECO reads the extraction, then the SDC, then the extraction
+       again, as sign-off does. Its one session holds both corners, so its
+       reference register is the one nearest the mean at both, where
+       sign-off chooses one for each corner
+     - The ECO's ``ECO port delay reference`` lines, sign-off timing of
+       the ports
    * - G12
      - The tree stage's leaf grouping halves by count and can still group
        registers that stand far apart
