@@ -12,21 +12,23 @@ set kit_corners {
   slow {slow_1p08V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
-# The repair part times the standard cells with the PDK's own Liberty
-# (revision 0.1.4), which is slower than the flow platform's (0.1.3) that
-# sign-off reads, so that what it repairs holds on both. On the database of
-# the engine change, the platform's revision read +0.033 ns after the
-# repair and the PDK's -0.079 ns, at the addend enable of engine 1.
+# The repair part times the standard cells at the slow corner with the
+# PDK's own Liberty (revision 0.1.4), which is slower than the flow
+# platform's (0.1.3) that sign-off reads, so that the setup it repairs holds
+# on both. On the database of the engine change, the platform's revision
+# read +0.033 ns after the repair and the PDK's -0.079 ns, at the addend
+# enable of engine 1. The fast corner keeps the platform's revision: with
+# the PDK's there too, hold repair put a 0.75 ns delay cell behind the
+# hwdata[4] input, whose routed wire then cost its setup 0.11 ns.
+set cell_lib_dirs [dict create slow $::env(PLATFORM_DIR)/lib fast $::env(PLATFORM_DIR)/lib]
 if {$::env(KPB_ECO_PART) eq "repair"} {
-  set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-} else {
-  set cell_lib_dir $::env(PLATFORM_DIR)/lib
+  dict set cell_lib_dirs slow $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 }
 
 define_corners slow fast
 foreach corner {slow fast} {
   lassign [dict get $kit_corners $corner] cell_corner sram_corner
-  read_liberty -corner $corner $cell_lib_dir/sg13g2_stdcell_${cell_corner}.lib
+  read_liberty -corner $corner [dict get $cell_lib_dirs $corner]/sg13g2_stdcell_${cell_corner}.lib
   foreach name {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
                 RM_IHPSG13_1P_64x64_c2_bm_bist} {
     read_liberty -corner $corner \
