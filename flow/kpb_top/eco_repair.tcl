@@ -194,8 +194,13 @@ if {$skew_pads} { error "eco_repair.tcl: $skew_pads delay cells ahead of a clock
 
 # Hold is repaired with 0.10 ns of margin: the ECO's own route moves the
 # wires it touches, and in run top-route-10 an output port repaired to
-# +0.05 ns here read -0.073 ns in sign-off's extraction afterwards.
-repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
+# +0.05 ns here read -0.073 ns in sign-off's extraction afterwards. A hold
+# buffer must leave 0.25 ns of setup on the paths through it, because the
+# timer reads its new net without the route: on the database of the engine
+# change a 0.75 ns delay cell went behind the hwdata[5] input, for one
+# padded register, and sign-off read -0.098 ns of setup through it where
+# the ECO had read no miss.
+repair_timing -hold -hold_margin 0.10 -setup_margin 0.25
 # Rebuffer chains are not removed in the ECO: in run top-route-11 the
 # removal of 13 chain cells after this repair stopped the ECO twice with
 # GRT-0703 (no routed segment at a pin of a merged net), once with and once
