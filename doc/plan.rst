@@ -1066,3 +1066,23 @@ the flow's synthesis at commit 585f9f0. The outline is unchanged.
      - 3,916
    * - Cells in all, four partitions and the top
      - 108,450
+
+A third top change, at commit 1c098cc, registers the engine's addend ahead
+of its adder and merges the engines' host words at the bank fetch by an OR
+(section 5.3, sixth review). It was called for by flat timing of release
+1.1 with the PDK's standard-cell Liberty 0.1.4, which missed setup by
+0.156 ns in engine 0's adder and by 0.087 ns in the fetch's response
+register. The partition is unchanged. The top's sizes after it are given
+below, from the flow's synthesis of that commit. The outline is unchanged.
+
+.. list-table:: Top sizes after the engine and fetch change
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``kpb_top`` own cells without buffers, cell area
+     - 15,406, 312,364 µm²
+   * - ``kpb_top`` flops
+     - 4,176
+   * - Cells in all, four partitions and the top
+     - 109,494
