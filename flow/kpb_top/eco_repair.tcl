@@ -139,8 +139,16 @@ puts "ECO new buffers sized for their wire: $resized_buffers"
 # changes a net's pins, and the timer then no longer counts that net's
 # extracted wire: in run top-route-13 the repair read +0.059 ns in engine
 # 0's adder after seven pin swaps, where sign-off read -0.161 ns.
+#
+# The fabric clock's paths from the AHB inputs get 0.30 ns more, by a setup
+# uncertainty of 0.80 ns in place of the SDC's 0.50 ns for the sizing alone: the ECO's legalization and route
+# of the resized cells cost them that much after the repair, on the
+# database of the engine change, where the sizing had read +0.069 ns and
+# sign-off then read -0.098 ns from hwdata[5].
+set_clock_uncertainty -setup 0.80 [get_clocks hclk]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
+set_clock_uncertainty -setup 0.50 [get_clocks hclk]
 
 # ============================================================================
 # Setup left after sizing
