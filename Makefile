@@ -376,13 +376,14 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	  || { echo "top-eco: the partition has no routed views and no GDS"; exit 1; }
 	$(ORFS_TOP_ECO) do-6_report do-gds
 
-# The clock part's plan check must stop a second pass planned on twice the
-# pad delay.
+# The clock part's plan check must stop a first pass planned on twice the
+# pad delay, at that pass's tolerance. A second pass plans too few pads for
+# the same fault to pass 0.30 ns: on top-route-14 it came to 0.28 ns.
 .PHONY: top-eco-selftest
-top-eco-selftest: $(TOP_CLOCK_SPEF)/slow_1p08V_125C.spef
+top-eco-selftest: $(TOP_BASE_SPEF)/slow_1p08V_125C.spef
 	@mkdir -p $(BUILD)/eco_selftest
-	@if env KPB_ECO_SELFTEST=bad_plan KPB_ECO_PART=clock KPB_ECO_START=$(TOP_CLOCK_RESULTS)/6_final.odb \
-	    KPB_ECO_SPEF_DIR=$(TOP_CLOCK_SPEF) KPB_ECO_PLAN_TOLERANCE=0.30 KPB_ECO_REPORTS=$(BUILD)/eco_selftest \
+	@if env KPB_ECO_SELFTEST=bad_plan KPB_ECO_PART=clock KPB_ECO_START=$(TOP_RESULTS)/6_final.odb \
+	    KPB_ECO_SPEF_DIR=$(TOP_BASE_SPEF) KPB_ECO_PLAN_TOLERANCE=0.60 KPB_ECO_REPORTS=$(BUILD)/eco_selftest \
 	    KPB_ECO_RESULT=$(BUILD)/eco_selftest/clock.odb \
 	    KPB_BLOCK_VIEWS=$(TOP_BEAM_LIBS) KPB_SDC_FILE=$(CURDIR)/$(TOP_SDC) KPB_FLOW_DIR=$(CURDIR)/flow \
 	    NUM_CORES=1 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

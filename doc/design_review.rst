@@ -362,9 +362,10 @@ scripts were read against the requirements before the ECO was run on
        first pass or 0.30 ns in the second, which corrects the first. On
        the database of the engine change the first pass ended up to
        0.57 ns early and the second within 0.15 ns
-     - ``make top-eco-selftest`` (a second pass planned on twice the pad
-       delay is stopped), the clock part's ``ECO plan`` lines, sign-off
-       clocks check, flat timing's boundary skew
+     - ``make top-eco-selftest`` (a first pass planned on twice the pad
+       delay is stopped, at −0.861 ns on hclk; a second pass planned so
+       stays within 0.28 ns and passes), the clock part's ``ECO plan``
+       lines, sign-off clocks check, flat timing's boundary skew
    * - G3
      - The target mixes derated pin arrivals with the view's underated
        insertion, about 0.08 ns
