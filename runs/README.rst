@@ -267,6 +267,56 @@ and macros over the core, without fill.
      - 0
      - 0
      - die 3611 × 2257 µm, cells 538,780 µm²
+   * - ``top-place-14``
+     - ``kpb_top``, engine and fetch change (commit 1c098cc), partition LEF
+       with antenna figures
+     - detailed placement
+     - +0.08 (0.1.4, engine paths)
+     - not read
+     - not read
+     - not run
+     - not run
+     - placement identical to ``release-1.2``'s
+   * - ``top-grt-14``
+     - ``kpb_top``, the placement of ``top-place-14``, Metal4 adjustment
+       0.15, then 0.10
+     - global route
+     - −0.038 (0.1.3), −0.214 (0.1.4)
+     - −0.097 (0.1.3)
+     - not read
+     - 1, then 0
+     - not run
+     - die 3611 × 2257 µm
+   * - ``top-route-14f``
+     - ``kpb_top``, dev build of the release 1.2 commit's flow, ECO on
+       Liberty 0.1.4 at slow
+     - ECO, sign-off timing and clocks, flat timing
+     - −0.098
+     - −0.098
+     - +0.101 ns
+     - 0
+     - not run
+     - die 3611 × 2257 µm
+   * - ``top-route-14g``
+     - ``kpb_top``, ``top-route-14f`` with the fabric clock's sizing
+       margin (commit a367404)
+     - ECO, sign-off timing and clocks, flat timing
+     - +0.157
+     - 0
+     - +0.101 ns
+     - 0
+     - not run
+     - die 3611 × 2257 µm
+   * - ``release-1.2``
+     - both levels, ``make signoff`` of commit 49a5647 from a clean
+       checkout, release 1.2
+     - GDS, whole sign-off runs and ``--release`` at both levels
+     - −0.098
+     - −0.098
+     - +0.101 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 552,828 µm²
 
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
@@ -288,6 +338,10 @@ counts the kit's deck (main and extra rules).
   each corner, and the flow's IR drop set against sign-off's.
 * ``kpb_top_first_route.rst``: the top's clock tree and global routing,
   congestion over the banks, and the boundary clock skew.
+* ``kpb_top_route14.rst``: the engine and fetch change before and after
+  on both Liberty revisions, its stages judged before routing, and the ECO
+  variants that led to release 1.2 and to main's ECO.
+* ``release_1_2.rst``: release 1.2's clean build, what it met and missed.
 * ``kpb_top_route.rst``: the top's floorplan for routing on Metal2 to
   Metal5, its route to GDS, the ECO stage and its sign-off runs.
 * ``kpb_top_closure.rst``: each failing class of run ``top-route-9`` taken
