@@ -287,6 +287,52 @@ and macros over the core, without fill.
      - 1, then 0
      - not run
      - die 3611 × 2257 µm
+   * - ``top-route-14a``
+     - ``kpb_top``, the routed database of ``top-grt-14``, ECO plan check at 0.30 ns in both clock passes
+     - ECO stopped in the first clock pass (hclk −0.549 ns from plan)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - die 3611 × 2257 µm
+   * - ``top-route-14b``
+     - ``kpb_top``, the routed database of ``top-grt-14``, ECO plan check 0.60 / 0.30 ns, repair on Liberty 0.1.3
+     - ECO, whole sign-off run: clocks failed (hclk port skew 1.043 ns),
+       levels and record on the dev build's older partition run and records
+     - +0.033
+     - not read
+     - +0.101 ns
+     - 0
+     - not run
+     - die 3611 × 2257 µm
+   * - ``top-route-14c``
+     - ``kpb_top``, the routed database of ``top-grt-14``, ECO pads at a single register clock pin
+     - ECO stopped at legalization (STA-0341)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - die 3611 × 2257 µm
+   * - ``top-route-14d``
+     - ``kpb_top``, the routed database of ``top-grt-14``, ECO repair on Liberty 0.1.4 at both corners
+     - ECO, sign-off timing and clocks
+     - −0.114
+     - not read
+     - +0.101 ns
+     - 0
+     - not run
+     - die 3611 × 2257 µm
+   * - ``top-route-14e``
+     - ``kpb_top``, the routed database of ``top-grt-14``, ECO repair on Liberty 0.1.4 at the slow corner
+     - ECO, sign-off timing and clocks, flat timing
+     - −0.098
+     - not read
+     - +0.101 ns
+     - 0
+     - not run
+     - die 3611 × 2257 µm
    * - ``top-route-14f``
      - ``kpb_top``, dev build of the release 1.2 commit's flow, ECO on
        Liberty 0.1.4 at slow
