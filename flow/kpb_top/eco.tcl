@@ -17,9 +17,10 @@ set kit_corners {
 # platform's (0.1.3) that sign-off reads, so that the setup it repairs holds
 # on both. On the database of the engine change, the platform's revision
 # read +0.033 ns after the repair and the PDK's -0.079 ns, at the addend
-# enable of engine 1. The fast corner keeps the platform's revision: with
-# the PDK's there too, hold repair put a 0.75 ns delay cell behind the
-# hwdata[4] input, whose routed wire then cost its setup 0.11 ns.
+# enable of engine 1. The fast corner keeps the platform's revision, which
+# sign-off reads for hold: with the PDK's there too (run top-route-14d),
+# hold repair worked on 114 endpoints instead of 63, and the setup of the
+# AHB inputs read -0.114 ns instead of -0.098 ns.
 set cell_lib_dirs [dict create slow $::env(PLATFORM_DIR)/lib fast $::env(PLATFORM_DIR)/lib]
 if {$::env(KPB_ECO_PART) eq "repair"} {
   dict set cell_lib_dirs slow $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib

@@ -141,10 +141,11 @@ puts "ECO new buffers sized for their wire: $resized_buffers"
 # 0's adder after seven pin swaps, where sign-off read -0.161 ns.
 #
 # The fabric clock's paths from the AHB inputs get 0.30 ns more, by a setup
-# uncertainty of 0.80 ns in place of the SDC's 0.50 ns for the sizing alone: the ECO's legalization and route
-# of the resized cells cost them that much after the repair, on the
-# database of the engine change, where the sizing had read +0.069 ns and
-# sign-off then read -0.098 ns from hwdata[5].
+# uncertainty of 0.80 ns in place of the SDC's 0.50 ns for the sizing
+# alone: the ECO's legalization and route of the resized cells cost them
+# that much after the repair, on the database of the engine change, where
+# the sizing had read +0.069 ns and sign-off then read -0.098 ns from
+# hwdata[5].
 set_clock_uncertainty -setup 0.80 [get_clocks hclk]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
@@ -204,10 +205,10 @@ if {$skew_pads} { error "eco_repair.tcl: $skew_pads delay cells ahead of a clock
 # wires it touches, and in run top-route-10 an output port repaired to
 # +0.05 ns here read -0.073 ns in sign-off's extraction afterwards. A hold
 # buffer must leave 0.25 ns of setup on the paths through it, because the
-# timer reads its new net without the route: on the database of the engine
-# change a 0.75 ns delay cell went behind the hwdata[5] input, for one
-# padded register, and sign-off read -0.098 ns of setup through it where
-# the ECO had read no miss.
+# timer reads its new net without the route. The 0.77 ns delay cell behind
+# hwdata[5] on the database of the engine change is not the ECO's: the
+# clock tree stage put it there, and this margin left the miss through it
+# unchanged (run top-route-14f).
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.25
 # Rebuffer chains are not removed in the ECO: in run top-route-11 the
 # removal of 13 chain cells after this repair stopped the ECO twice with
