@@ -63,9 +63,13 @@ export KPB_UTILIZATION     = 0.53
 export KPB_CELL_GROWTH     = 1.35
 export KPB_CORE_MARGIN     = 10.08 11.34
 
-# Die of the top: west spine 60, east spine 100, bank 784.48, east region
-# 250 and margins 2 x 20.16 across; three row channels of 40 and margins
-# 2 x 18.90 down
+# Top die that the partition's outline is solved for (floorplan.tcl). The
+# width adds west spine 60, east spine 100, bank 784.48, an east region of
+# 250 and margins 2 x 20.16 to the partition's; the height adds three row
+# channels of 40 and margins 2 x 18.90 to four partitions. The top as laid
+# out has four row channels (197.8) and about 350 east of the banks, since
+# its die is set by the top's own floorplan. A re-solve for another lag
+# count starts from these constants.
 export KPB_TOP_ASPECT      = 1.6
 export KPB_TOP_WIDTH_ADD   = 1234.8
 export KPB_TOP_HEIGHT_ADD  = 157.8
