@@ -62,6 +62,7 @@ export PRE_FLOORPLAN_TCL   = $(KPB_FLOW)/kpb_beam/floorplan.tcl
 export KPB_UTILIZATION     = 0.53
 export KPB_CELL_GROWTH     = 1.35
 export KPB_CORE_MARGIN     = 10.08 11.34
+export KPB_CORE_SIZE       = 2256.00 491.40
 
 # Top die that the partition's outline is solved for (floorplan.tcl). The
 # width adds west spine 60, east spine 100, bank 784.48, an east region of

@@ -80,6 +80,13 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width  [expr {max($core_area / $core_height, $min_width)}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 
+# The outline solved at the RTL freeze is kept, because the top's die area
+# is held to its limit and any later growth of the partition's cells would
+# widen it.
+if {[info exists ::env(KPB_CORE_SIZE)] && $::env(KPB_CORE_SIZE) ne ""} {
+  lassign $::env(KPB_CORE_SIZE) core_width core_height
+}
+
 set die_width  [expr {$core_width  + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
