@@ -131,12 +131,12 @@ module kpb_beam #(
   // ==========================================================================
   // Start-up and configuration changes
   // ==========================================================================
-  // The first active cycle after reset loads the tracker seed and starts the
-  // refill of the delay line. A new D is seen in the cycle after win_start,
-  // when it has reached its register, and starts the refill at once. The
-  // guard queue is cleared one cycle later from a registered copy, which
-  // keeps the compare off the wide clear. The change that the reset copy
-  // would signal in the first active cycle is ignored.
+  // The second active cycle after reset starts the refill of the delay line
+  // with the loaded D. A new D is seen in the cycle after win_start, when it
+  // has reached its register, and starts the refill at once. The guard queue
+  // is cleared one cycle later from a registered copy, which keeps the
+  // compare off the wide clear. The change that the reset copy would signal
+  // in the first active cycles is ignored.
   logic [1:0] start_up;
   logic [7:0] delay_prev;
   logic       delay_change;
@@ -211,7 +211,6 @@ module kpb_beam #(
     .out_blank    (out_blank),
     .alpha        (alpha),
     .seed         (seed),
-    .seed_load    (first_active),
     .background   (background)
   );
 

@@ -14,7 +14,6 @@ module kpb_tracker (
 
   input  logic [3:0]        alpha,
   input  logic [15:0]       seed,
-  input  logic              seed_load,
 
   output logic [19:0]       background
 );
@@ -32,6 +31,8 @@ module kpb_tracker (
   logic [31:0] carry_second;
   logic [31:0] minus_background;
   logic [3:0]  shift;
+  logic [15:0] loaded_seed;
+  logic        seed_load;
   logic        reload;
   logic        take;
   logic [19:0] reload_base;
@@ -59,11 +60,15 @@ module kpb_tracker (
   end
 
   // ==========================================================================
-  // Alpha change
+  // Seed and alpha changes
   // ==========================================================================
   // The average keeps the shift it was built with until the reload, in the
-  // cycle after ALPHA changes, so that ACC and BG never mix two shifts.
-  assign reload = (alpha != shift);
+  // cycle after ALPHA changes, so that ACC and BG never mix two shifts. A
+  // SEED that differs from the one loaded last is loaded in the same cycle,
+  // shifted by the ALPHA then in force. The seed register leaves its reset
+  // value at the first edge, which gives the start-up load at the second.
+  assign seed_load = (seed != loaded_seed);
+  assign reload    = (alpha != shift);
 
   // ==========================================================================
   // Average
@@ -90,10 +95,12 @@ module kpb_tracker (
       accumulator <= '0;
       background  <= '0;
       shift       <= '0;
+      loaded_seed <= '0;
     end else if (seed_load || reload) begin
       accumulator <= reload_value;
       background  <= reload_base;
       shift       <= alpha;
+      loaded_seed <= seed;
     end else if (take) begin
       accumulator <= accumulator_next;
       background  <= 20'(accumulator_next >> shift);
