@@ -222,6 +222,7 @@ module kpb_beam #(
   logic out_gap;
   logic pause_event;
   logic blanked_event;
+  logic side_busy;
 
   kpb_delay_line u_delay_line (
     .clk          (smp_clk),
@@ -271,7 +272,8 @@ module kpb_beam #(
     .out_blank     (out_blank),
     .out_gap       (out_gap),
     .pause_event   (pause_event),
-    .blanked_event (blanked_event)
+    .blanked_event (blanked_event),
+    .side_busy     (side_busy)
   );
 
   // ==========================================================================
@@ -383,15 +385,17 @@ module kpb_beam #(
   // ==========================================================================
   // A falling busy marks the window in progress as incomplete, because the
   // root clock gate may stop the partition from the next cycle on. A change
-  // of D fails only the window that holds the refill.
+  // of D fails only the window that holds the refill. Busy resets high and
+  // the refill holds it, so that every partition finishes its start-up in
+  // the cycles right after reset, whatever its inputs.
   logic busy_next;
 
-  assign busy_next = line_busy || guard_busy || frame_busy || store_busy;
+  assign busy_next = line_busy || guard_busy || side_busy || frame_busy || store_busy;
   assign busy_fall = busy && !busy_next;
 
   always_ff @(posedge smp_clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      busy <= 1'b1;
     end else begin
       busy <= busy_next;
     end

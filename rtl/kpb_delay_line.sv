@@ -98,8 +98,9 @@ module kpb_delay_line (
   assign read_gap = delay_change || (refill_left != '0);
 
   // ==========================================================================
-  // Valid sample in the last 256 cycles
+  // Busy
   // ==========================================================================
+  // A valid sample in the last 256 cycles, or a refill under way
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_left <= '0;
@@ -110,6 +111,6 @@ module kpb_delay_line (
     end
   end
 
-  assign line_busy = stage_valid || (valid_left != '0);
+  assign line_busy = stage_valid || (valid_left != '0) || read_gap;
 
 endmodule

@@ -23,7 +23,8 @@ module kpb_read_side (
   output logic              out_gap,
 
   output logic              pause_event,
-  output logic              blanked_event
+  output logic              blanked_event,
+  output logic              side_busy
 );
 
   logic [11:0] blank_left;
@@ -78,5 +79,8 @@ module kpb_read_side (
       blanked_event <= blank && read_valid;
     end
   end
+
+  // Pause under way
+  assign side_busy = pausing;
 
 endmodule
