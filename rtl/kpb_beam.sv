@@ -131,12 +131,12 @@ module kpb_beam #(
   // ==========================================================================
   // Start-up and configuration changes
   // ==========================================================================
-  // The first active cycle after reset loads the tracker seed and starts the
-  // refill of the delay line. A new D is seen in the cycle after win_start,
-  // when it has reached its register, and starts the refill at once. The
-  // guard queue is cleared one cycle later from a registered copy, which
-  // keeps the compare off the wide clear. The change that the reset copy
-  // would signal in the first active cycle is ignored.
+  // The second active cycle after reset starts the refill of the delay line
+  // with the loaded D. A new D is seen in the cycle after win_start, when it
+  // has reached its register, and starts the refill at once. The guard queue
+  // is cleared one cycle later from a registered copy, which keeps the
+  // compare off the wide clear. The change that the reset copy would signal
+  // in the first active cycles is ignored.
   logic [1:0] start_up;
   logic [7:0] delay_prev;
   logic       delay_change;
@@ -211,7 +211,6 @@ module kpb_beam #(
     .out_blank    (out_blank),
     .alpha        (alpha),
     .seed         (seed),
-    .seed_load    (first_active),
     .background   (background)
   );
 
@@ -223,6 +222,7 @@ module kpb_beam #(
   logic out_gap;
   logic pause_event;
   logic blanked_event;
+  logic side_busy;
 
   kpb_delay_line u_delay_line (
     .clk          (smp_clk),
@@ -272,7 +272,8 @@ module kpb_beam #(
     .out_blank     (out_blank),
     .out_gap       (out_gap),
     .pause_event   (pause_event),
-    .blanked_event (blanked_event)
+    .blanked_event (blanked_event),
+    .side_busy     (side_busy)
   );
 
   // ==========================================================================
@@ -384,15 +385,17 @@ module kpb_beam #(
   // ==========================================================================
   // A falling busy marks the window in progress as incomplete, because the
   // root clock gate may stop the partition from the next cycle on. A change
-  // of D fails only the window that holds the refill.
+  // of D fails only the window that holds the refill. Busy resets high and
+  // the refill holds it, so that every partition finishes its start-up in
+  // the cycles right after reset, whatever its inputs.
   logic busy_next;
 
-  assign busy_next = line_busy || guard_busy || frame_busy || store_busy;
+  assign busy_next = line_busy || guard_busy || side_busy || frame_busy || store_busy;
   assign busy_fall = busy && !busy_next;
 
   always_ff @(posedge smp_clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      busy <= 1'b1;
     end else begin
       busy <= busy_next;
     end
