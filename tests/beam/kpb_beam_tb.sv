@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // kpb_beam_tb.sv
-// Smoke testbench driving the kpb_beam ports
+// Smoke and directed testbenches of kpb_beam
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -17,7 +17,7 @@ module kpb_beam_tb;
   localparam int    BLANK_MAX  = 100;
   localparam int    PAUSE      = 16;
   localparam int    WINDOW     = 256;
-  localparam int    NUM_LAGS   = 5;
+  localparam int    NUM_LAGS   = 3;
   localparam int    K_LO       = 8192;
   localparam int    K_HI       = 16384;
   localparam int    N_MIN      = 100;
@@ -92,7 +92,9 @@ module kpb_beam_tb;
 
   assign smp_clk = clk && gate_latch;
 
-  kpb_beam dut (
+  kpb_beam #(
+    .NUM_LAGS (NUM_LAGS)
+  ) dut (
     .smp_clk       (smp_clk),
     .rst_n         (rst_n),
     .in_v          (in_v),
@@ -671,6 +673,573 @@ module kpb_beam_tb;
   initial begin
     #(200us);
     $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
+
+// ============================================================================
+// Directed cases
+// ============================================================================
+// Each case is chosen with +case=<name>. Cycles are counted as in the plan's
+// reference cycle, so the partition leaves reset in cycle 1 and its first
+// active edge is edge 2. Sample s is the one that the input stage holds in
+// cycle s, taken from the west register of cycle s - 1.
+
+module kpb_beam_case_tb;
+
+  localparam int  CYCLES   = 8192;
+  localparam int  WINDOW   = 256;
+  localparam int  NUM_LAGS = 3;
+  localparam real HALF_NS  = 3.676;
+
+  // ==========================================================================
+  // Clock, root gate and ports
+  // ==========================================================================
+  logic clk = 1'b0;
+  logic gate_latch = 1'b0;
+  logic gate_open;
+  logic smp_clk;
+  logic rst_n = 1'b0;
+  bit   gated = 1'b0;
+  int   cycle = -4;
+
+  logic [9:0]  in_v = '0;
+  logic [9:0]  in_h = '0;
+  logic        in_valid = 1'b0;
+  logic        det_out;
+  logic        det_comb = 1'b0;
+  logic [9:0]  out_v;
+  logic [9:0]  out_h;
+  logic        out_valid;
+  logic        out_blank;
+  logic        rec_valid;
+  logic [1:0]  rec_tag;
+  logic [3:0]  rec_index;
+  logic [63:0] rec_data;
+  logic        win_start = 1'b0;
+  logic [1:0]  win_tag = '0;
+  logic        busy;
+  logic [15:0] sts_pauses;
+  logic [23:0] sts_blanked;
+  logic [15:0] sts_released;
+  logic [15:0] sts_dropped;
+  logic [1:0]  scan_out;
+
+  logic [7:0]  cfg_delay;
+  logic [7:0]  cfg_pre;
+  logic [7:0]  cfg_post;
+  logic [7:0]  cfg_thresh;
+  logic [3:0]  cfg_alpha;
+  logic [15:0] cfg_seed;
+  logic [11:0] cfg_blank_max;
+  logic [7:0]  cfg_pause;
+
+  always #(HALF_NS) clk = !clk;
+
+  // Stimulus by cycle
+  logic [9:0]  west_v       [CYCLES];
+  logic [9:0]  west_h       [CYCLES];
+  logic        west_valid   [CYCLES];
+  logic        comb_at      [CYCLES];
+  logic        applied_at   [CYCLES];
+  int          delay_at     [CYCLES];
+  int          pre_at       [CYCLES];
+  int          post_at      [CYCLES];
+  int          thresh_at    [CYCLES];
+  int          alpha_at     [CYCLES];
+  int          seed_at      [CYCLES];
+  int          blank_max_at [CYCLES];
+  int          pause_at     [CYCLES];
+
+  // The top's root gate as built: open in reset, for busy, for a valid west
+  // sample now or in the cycle before, for det_comb now or in the last four
+  // cycles, and in the three cycles after a window start that applies a new
+  // configuration
+  logic       valid_last = 1'b0;
+  logic [3:0] det_history = '0;
+  logic       apply_recent;
+
+  assign apply_recent = (cycle >= 3) && (applied_at[cycle - 1] || applied_at[cycle - 2] || applied_at[cycle - 3]);
+  assign gate_open    = !rst_n || busy || in_valid || valid_last || det_comb || (det_history != '0)
+                     || apply_recent;
+
+  always_latch begin
+    if (!clk) begin
+      gate_latch = gate_open;
+    end
+  end
+
+  assign smp_clk = gated ? (clk && gate_latch) : clk;
+
+  kpb_beam #(
+    .NUM_LAGS (NUM_LAGS)
+  ) dut (
+    .smp_clk       (smp_clk),
+    .rst_n         (rst_n),
+    .in_v          (in_v),
+    .in_h          (in_h),
+    .in_valid      (in_valid),
+    .det_out       (det_out),
+    .det_comb      (det_comb),
+    .out_v         (out_v),
+    .out_h         (out_h),
+    .out_valid     (out_valid),
+    .out_blank     (out_blank),
+    .rec_valid     (rec_valid),
+    .rec_tag       (rec_tag),
+    .rec_index     (rec_index),
+    .rec_data      (rec_data),
+    .win_start     (win_start),
+    .win_tag       (win_tag),
+    .cfg_delay     (cfg_delay),
+    .cfg_pre       (cfg_pre),
+    .cfg_post      (cfg_post),
+    .cfg_thresh    (cfg_thresh),
+    .cfg_alpha     (cfg_alpha),
+    .cfg_seed      (cfg_seed),
+    .cfg_blank_max (cfg_blank_max),
+    .cfg_pause     (cfg_pause),
+    .cfg_k_lo      (16'd8192),
+    .cfg_k_hi      (16'd16384),
+    .cfg_a_min     (16'd1),
+    .cfg_n_min     (9'd100),
+    .busy          (busy),
+    .sts_pauses    (sts_pauses),
+    .sts_blanked   (sts_blanked),
+    .sts_released  (sts_released),
+    .sts_dropped   (sts_dropped),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (2'b00),
+    .scan_out      (scan_out)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 12) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endtask
+
+  // ==========================================================================
+  // Case set-up helpers
+  // ==========================================================================
+  string name;
+  int    last_cycle;
+  int    check_from;
+  bit    in_interval [CYCLES];
+  int    det_from    [$];
+  int    det_to      [$];
+  int    det_seed    [$];
+
+  function automatic int window_start(input int number);
+    return 2 + number * WINDOW;
+  endfunction
+
+  function automatic logic [9:0] noise(input int s);
+    int value;
+    value = int'($urandom_range(160)) - 80;
+    return 10'(value);
+  endfunction
+
+  // Valid samples first to last
+  task automatic stream(input int first, input int last);
+    for (int s = first; s <= last; s++) begin
+      west_valid[s - 1] = 1'b1;
+      west_v[s - 1]     = noise(s);
+      west_h[s - 1]     = noise(s);
+    end
+  endtask
+
+  task automatic burst(input int first, input int length, input int level);
+    for (int s = first; s < first + length; s++) begin
+      west_valid[s - 1] = 1'b1;
+      west_v[s - 1]     = 10'(level);
+      west_h[s - 1]     = 10'(level);
+    end
+  endtask
+
+  task automatic combined(input int first, input int last);
+    for (int c = first; c <= last; c++) comb_at[c] = 1'b1;
+  endtask
+
+  task automatic blank_samples(input int first, input int last);
+    for (int s = first; s <= last; s++) in_interval[s] = 1'b1;
+  endtask
+
+  // A configuration applied at window start w holds from that cycle on
+  task automatic apply(input int w, input string field, input int value);
+    if ((w - 2) % WINDOW != 0) $fatal(1, "apply off a window start");
+    applied_at[w] = 1'b1;
+    for (int c = w; c < CYCLES; c++) begin
+      case (field)
+        "delay":     delay_at[c]     = value;
+        "pre":       pre_at[c]       = value;
+        "post":      post_at[c]      = value;
+        "thresh":    thresh_at[c]    = value;
+        "alpha":     alpha_at[c]     = value;
+        "seed":      seed_at[c]      = value;
+        "blank_max": blank_max_at[c] = value;
+        "pause":     pause_at[c]     = value;
+        default:     $fatal(1, "unknown field %s", field);
+      endcase
+    end
+  endtask
+
+  // Reset values of the configuration registers
+  task automatic defaults();
+    for (int c = 0; c < CYCLES; c++) begin
+      west_v[c]       = '0;
+      west_h[c]       = '0;
+      west_valid[c]   = 1'b0;
+      comb_at[c]      = 1'b0;
+      applied_at[c]   = 1'b0;
+      in_interval[c]  = 1'b0;
+      delay_at[c]     = 250;
+      pre_at[c]       = 64;
+      post_at[c]      = 128;
+      thresh_at[c]    = 64;
+      alpha_at[c]     = 6;
+      seed_at[c]      = 1024;
+      blank_max_at[c] = 1024;
+      pause_at[c]     = 64;
+    end
+  endtask
+
+  task automatic from_reset(input string field, input int value);
+    for (int c = 0; c < CYCLES; c++) begin
+      case (field)
+        "delay":     delay_at[c]     = value;
+        "pre":       pre_at[c]       = value;
+        "post":      post_at[c]      = value;
+        "blank_max": blank_max_at[c] = value;
+        "pause":     pause_at[c]     = value;
+        default:     $fatal(1, "unknown field %s", field);
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+  task automatic set_up();
+    defaults();
+    check_from = 400;
+    case (name)
+
+      // A run that reaches back over the head of the queue
+      "reach_back": begin
+        from_reset("delay", 250);
+        from_reset("pre", 0);
+        from_reset("post", 0);
+        from_reset("blank_max", 0);
+        stream(2, 1400);
+        combined(800, 1000);
+        combined(1010, 1012);
+        apply(window_start(4), "pre", 113);
+        combined(1040, 1040);
+        blank_samples(796, 1036);
+        last_cycle = 1700;
+      end
+
+      // A partition stopped from its reset on, woken by a short det_comb
+      "gated_start_one", "gated_start_two": begin
+        gated = 1'b1;
+        combined(1500, (name == "gated_start_one") ? 1500 : 1501);
+        stream(1531, 1830);
+        blank_samples(1496 - 64, ((name == "gated_start_one") ? 1496 : 1497) + 128);
+        check_from = 2;
+        last_cycle = 2200;
+      end
+
+      // A run held across a change of D that lowers POST
+      "post_lowered": begin
+        from_reset("delay", 16);
+        from_reset("pre", 39);
+        from_reset("post", 219);
+        from_reset("blank_max", 0);
+        stream(2, 1300);
+        combined(740, 773);
+        apply(window_start(3), "delay", 255);
+        apply(window_start(3), "post", 43);
+        blank_samples(736 - 8, 769 + 43);
+        check_from = 600;
+        last_cycle = 1400;
+      end
+
+      "post_lowered_short": begin
+        from_reset("delay", 100);
+        from_reset("pre", 39);
+        from_reset("post", 100);
+        from_reset("blank_max", 0);
+        stream(2, 1300);
+        combined(740, 773);
+        apply(window_start(3), "delay", 99);
+        apply(window_start(3), "post", 10);
+        blank_samples(736 - 39, 769 + 10);
+        check_from = 600;
+        last_cycle = 1400;
+      end
+
+      // A blank-limit pause across a clock-gated standby
+      "pause_standby": begin
+        gated = 1'b1;
+        from_reset("delay", 100);
+        from_reset("pre", 0);
+        from_reset("post", 0);
+        from_reset("blank_max", 50);
+        from_reset("pause", 200);
+        stream(2, 1000);
+        combined(1400, 1449);
+        blank_samples(1396, 1445);
+        stream(5001, 5300);
+        combined(5000, 5299);
+        blank_samples(4996, 5295);
+        check_from = 200;
+        last_cycle = 5800;
+      end
+
+      // An applied SEED loads the tracker on a running partition. No valid
+      // sample reaches the tracker between an apply and the burst after it,
+      // so BG is then the seed. The first burst runs on the reset seed.
+      "seed_running": begin
+        burst(201, 16, 60);
+        det_from.push_back(201);
+        det_to.push_back(216);
+        det_seed.push_back(1024);
+        apply(window_start(2), "seed", 16);
+        burst(701, 16, 20);
+        det_from.push_back(701);
+        det_to.push_back(716);
+        det_seed.push_back(16);
+        apply(window_start(4), "seed", 1024);
+        burst(1201, 16, 60);
+        det_from.push_back(1201);
+        det_to.push_back(1216);
+        det_seed.push_back(1024);
+        apply(window_start(6), "seed", 8);
+        apply(window_start(6), "alpha", 4);
+        burst(1701, 16, 10);
+        det_from.push_back(1701);
+        det_to.push_back(1716);
+        det_seed.push_back(8);
+        check_from = CYCLES;
+        last_cycle = 2100;
+      end
+
+      // The same on a partition whose clock is stopped at the apply. A short
+      // det_comb wakes it once before, with no valid sample to move BG.
+      "seed_stopped": begin
+        gated = 1'b1;
+        combined(100, 100);
+        apply(window_start(5), "seed", 16);
+        burst(1501, 16, 20);
+        det_from.push_back(1501);
+        det_to.push_back(1516);
+        det_seed.push_back(16);
+        check_from = CYCLES;
+        last_cycle = 1900;
+      end
+
+      default: $fatal(1, "unknown case %s", name);
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Expected read side on a clock that never stops
+  // ==========================================================================
+  // The out register of cycle t holds sample t - D - 1. A new D reaches its
+  // register one cycle after the window start W that applies it, and the
+  // out register then shows a gap of D cycles from cycle W + 2 on. The gap
+  // after reset lasts D + 1 cycles, from cycle 2.
+  logic [9:0] expect_v       [CYCLES];
+  logic [9:0] expect_h       [CYCLES];
+  logic       expect_valid   [CYCLES];
+  logic       expect_blank   [CYCLES];
+  logic       expect_pausing [CYCLES];
+  int         expect_sample  [CYCLES];
+
+  task automatic expect_outputs();
+    int delay;
+    int gap_to;
+    int blank_left;
+    int pause_left;
+    int s;
+    logic blank;
+    delay      = delay_at[0];
+    gap_to     = delay + 2;
+    blank_left = blank_max_at[0];
+    pause_left = 0;
+    for (int t = 0; t < CYCLES; t++) begin
+      expect_v[t]       = '0;
+      expect_h[t]       = '0;
+      expect_valid[t]   = 1'b0;
+      expect_blank[t]   = 1'b0;
+      expect_pausing[t] = 1'b0;
+      expect_sample[t]  = -1;
+    end
+    for (int t = 2; t < CYCLES; t++) begin
+      // Decision of cycle t - 1 for the out register of cycle t
+      if ((t >= 4) && applied_at[t - 2] && (delay_at[t - 2] != delay)) begin
+        delay  = delay_at[t - 2];
+        gap_to = t + delay - 1;
+      end
+      expect_pausing[t - 1] = (pause_left != 0);
+      if (t <= gap_to) begin
+        blank = 1'b0;
+      end else begin
+        s     = t - delay - 1;
+        blank = in_interval[s] && (pause_left == 0);
+        expect_sample[t] = s;
+        expect_valid[t]  = west_valid[s - 1];
+        expect_v[t]      = blank ? 10'd0 : west_v[s - 1];
+        expect_h[t]      = blank ? 10'd0 : west_h[s - 1];
+        expect_blank[t]  = blank;
+      end
+      if (blank && (blank_max_at[t - 1] != 0) && (blank_left == 1)) begin
+        blank_left = blank_max_at[t - 1];
+        pause_left = pause_at[t - 1];
+      end else begin
+        blank_left = blank ? blank_left - 1 : blank_max_at[t - 1];
+        if (pause_left != 0) pause_left--;
+      end
+    end
+  endtask
+
+  // det_out of cycle c compares the sum of the 16 powers up to sample c - 3
+  // with THRESH times BG
+  function automatic logic expect_detection(input int c, input int seed);
+    longint sum = 0;
+    for (int s = c - 18; s <= c - 3; s++) begin
+      if ((s >= 1) && west_valid[s - 1]) begin
+        sum += longint'($signed(west_v[s - 1])) ** 2 + longint'($signed(west_h[s - 1])) ** 2;
+      end
+    end
+    return sum > longint'(thresh_at[c]) * longint'(seed);
+  endfunction
+
+  // ==========================================================================
+  // Drive and check
+  // ==========================================================================
+  bit clocked [CYCLES];
+  int stopped_due = 0;
+  int busy_misses = 0;
+  int det_seen = 0;
+  int valid_unblanked = 0;
+  int first_miss = -1;
+  int last_miss = -1;
+
+  always @(posedge clk) begin
+    int now;
+    int next;
+    now  = cycle;
+    next = cycle + 1;
+    cycle <= next;
+
+    // Partition edge of this posedge, and the gate terms
+    if (next >= 0) clocked[next] = gated ? gate_latch : 1'b1;
+    valid_last  <= rst_n && in_valid;
+    det_history <= {det_history[2:0], det_comb};
+
+    // West register, det_comb, time base and configuration of the next cycle
+    if (next >= 0 && next < CYCLES) begin
+      in_valid      <= west_valid[next];
+      in_v          <= west_v[next];
+      in_h          <= west_h[next];
+      det_comb      <= comb_at[next];
+      win_start     <= (next >= 2) && ((next - 2) % WINDOW == 0);
+      win_tag       <= 2'((next - 2) / WINDOW);
+      cfg_delay     <= 8'(delay_at[next]);
+      cfg_pre       <= 8'(pre_at[next]);
+      cfg_post      <= 8'(post_at[next]);
+      cfg_thresh    <= 8'(thresh_at[next]);
+      cfg_alpha     <= 4'(alpha_at[next]);
+      cfg_seed      <= 16'(seed_at[next]);
+      cfg_blank_max <= 12'(blank_max_at[next]);
+      cfg_pause     <= 8'(pause_at[next]);
+    end
+
+    // Read side ports of the cycle that ends here
+    if ((now >= check_from) && (now <= last_cycle)) begin
+      if (!clocked[now]) begin
+        if (expect_valid[now] || expect_blank[now]) begin
+          stopped_due++;
+          fail($sformatf("partition stopped with sample %0d due (valid %0b, blank %0b)",
+                         expect_sample[now], expect_valid[now], expect_blank[now]));
+        end
+      end else begin
+        if ((out_valid !== expect_valid[now]) || (out_blank !== expect_blank[now])
+         || (out_v !== expect_v[now]) || (out_h !== expect_h[now])) begin
+          if (first_miss < 0) first_miss = expect_sample[now];
+          last_miss = expect_sample[now];
+          if (expect_valid[now] && expect_blank[now] && !out_blank) valid_unblanked++;
+          fail($sformatf("sample %0d: out_valid %0b out_blank %0b out_v %0d out_h %0d, expected %0b %0b %0d %0d",
+                         expect_sample[now], out_valid, out_blank, $signed(out_v), $signed(out_h),
+                         expect_valid[now], expect_blank[now],
+                         $signed(expect_v[now]), $signed(expect_h[now])));
+        end
+        if ((now >= 1) && expect_pausing[now - 1] && (busy !== 1'b1)) begin
+          busy_misses++;
+          fail("busy low while a blank-limit pause is under way");
+        end
+      end
+    end
+
+    // det_out around each burst
+    foreach (det_from[i]) begin
+      if ((now >= det_from[i] - 4) && (now <= det_to[i] + 24) && clocked[now]) begin
+        logic expected;
+        expected = expect_detection(now, det_seed[i]);
+        if (det_out) det_seen++;
+        if (det_out !== expected) begin
+          fail($sformatf("det_out %0b, expected %0b against BG %0d", det_out, expected, det_seed[i]));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("case=%s", name)) $fatal(1, "no +case given");
+    set_up();
+    expect_outputs();
+    cfg_delay     = 8'(delay_at[0]);
+    cfg_pre       = 8'(pre_at[0]);
+    cfg_post      = 8'(post_at[0]);
+    cfg_thresh    = 8'(thresh_at[0]);
+    cfg_alpha     = 4'(alpha_at[0]);
+    cfg_seed      = 16'(seed_at[0]);
+    cfg_blank_max = 12'(blank_max_at[0]);
+    cfg_pause     = 8'(pause_at[0]);
+
+    // The release copy of the sample reset rises in cycle 1
+    wait (cycle == 1);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    wait (cycle == last_cycle + 2);
+    begin
+      int edges = 0;
+      for (int c = 0; c <= last_cycle; c++) edges += int'(clocked[c]);
+      $display("case %s: %0d partition edges in %0d cycles, %0d det_out cycles seen",
+               name, edges, last_cycle + 1, det_seen);
+      $display("case %s: samples %0d to %0d differ, %0d valid samples left unblanked, %0d stopped with a sample due, busy low in %0d pause cycles",
+               name, first_miss, last_miss, valid_unblanked, stopped_due, busy_misses);
+      foreach (applied_at[c]) begin
+        if (applied_at[c] && (c > 2)) $display("apply at cycle %0d, partition clocked at edge %0d: %0b",
+                                                 c, c + 1, clocked[c + 1]);
+      end
+    end
+    if (errors == 0) begin
+      $display("CASE %s PASS", name);
+    end else begin
+      $display("CASE %s FAIL (%0d errors)", name, errors);
+    end
     $finish;
   end
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
 # run.sh
-# Lint and smoke simulation of kpb_beam
+# Lint, smoke and directed simulation of kpb_beam
 # ----------------------------------------------------------------------------
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -46,8 +46,32 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   --top-module kpb_beam_tb --Mdir "$BUILD/obj" -o kpb_beam_tb -y rtl \
   "${MACROS[@]}" rtl/kpb_kurtosis.sv rtl/kpb_window_sums.sv "${FILES[@]}" tests/beam/kpb_beam_tb.sv \
   > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; echo "FAIL: bench build"; exit 1; }
+FAILED=()
 "$BUILD/obj/kpb_beam_tb" +check_correlation | tee "$BUILD/sim.log"
 if ! grep -q "^BENCH PASS$" "$BUILD/sim.log" || grep -q "BENCH FAIL" "$BUILD/sim.log"; then
-  echo "FAIL: bench"
+  FAILED+=(smoke)
+fi
+
+# Directed cases
+CASES=(reach_back gated_start_one gated_start_two post_lowered post_lowered_short
+       pause_standby seed_running seed_stopped)
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+  --top-module kpb_beam_case_tb --Mdir "$BUILD/case_obj" -o kpb_beam_case_tb -y rtl \
+  "${MACROS[@]}" rtl/kpb_kurtosis.sv rtl/kpb_window_sums.sv "${FILES[@]}" tests/beam/kpb_beam_tb.sv \
+  > "$BUILD/case_build.log" 2>&1 || { tail -30 "$BUILD/case_build.log"; echo "FAIL: case bench build"; exit 1; }
+for name in "${CASES[@]}"; do
+  "$BUILD/case_obj/kpb_beam_case_tb" "+case=$name" > "$BUILD/case_$name.log" 2>&1 || true
+  grep -E "^(ERROR|case |apply )" "$BUILD/case_$name.log" | head -14 || true
+  if grep -q "^CASE $name PASS$" "$BUILD/case_$name.log"; then
+    echo "CASE $name PASS"
+  else
+    echo "CASE $name FAIL"
+    FAILED+=("$name")
+  fi
+done
+
+if [ ${#FAILED[@]} -ne 0 ]; then
+  echo "FAIL: bench (${FAILED[*]})"
   exit 1
 fi
+echo "BENCH PASS (smoke and ${#CASES[@]} cases)"
