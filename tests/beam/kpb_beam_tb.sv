@@ -830,6 +830,7 @@ module kpb_beam_case_tb;
   string name;
   int    last_cycle;
   int    check_from;
+  int    stopped_at [$];
   bit    in_interval [CYCLES];
   int    det_from    [$];
   int    det_to      [$];
@@ -950,6 +951,7 @@ module kpb_beam_case_tb;
         gated = 1'b1;
         combined(1500, (name == "gated_start_one") ? 1500 : 1501);
         stream(1531, 1830);
+        stopped_at.push_back(1400);
         blank_samples(1496 - 64, ((name == "gated_start_one") ? 1496 : 1497) + 128);
         check_from = 2;
         last_cycle = 2200;
@@ -995,6 +997,7 @@ module kpb_beam_case_tb;
         stream(2, 1000);
         combined(1400, 1449);
         blank_samples(1396, 1445);
+        stopped_at.push_back(4000);
         stream(5001, 5300);
         combined(5000, 5299);
         blank_samples(4996, 5295);
@@ -1036,6 +1039,7 @@ module kpb_beam_case_tb;
         gated = 1'b1;
         combined(100, 100);
         apply(window_start(5), "seed", 16);
+        stopped_at.push_back(window_start(5) + 1);
         burst(1501, 16, 20);
         det_from.push_back(1501);
         det_to.push_back(1516);
@@ -1234,6 +1238,10 @@ module kpb_beam_case_tb;
         if (applied_at[c] && (c > 2)) $display("apply at cycle %0d, partition clocked at edge %0d: %0b",
                                                  c, c + 1, clocked[c + 1]);
       end
+    end
+    // The gated cases mean nothing if the partition never stopped
+    foreach (stopped_at[i]) begin
+      if (clocked[stopped_at[i]]) fail($sformatf("partition not stopped at edge %0d", stopped_at[i]));
     end
     if (errors == 0) begin
       $display("CASE %s PASS", name);
