@@ -160,7 +160,10 @@ The slave follows AHB-Lite. A transfer is taken in its address phase when
 ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get
 a zero-wait OKAY and have no effect. Burst beats are taken as single
 transfers, and ``hburst`` and ``hprot`` are ignored. A read of a register
-takes one wait state, and a write takes one.
+takes one wait state, and so does a write. A write of ``APPLY`` or
+``SNAPSHOT`` with bit 0 set waits (``hreadyout`` low) until the sample domain
+has acknowledged it, and a bank read that fetches waits until the word has
+crossed (section 4).
 
 The rules for sizes and responses are given in the table below.
 
@@ -185,8 +188,14 @@ The rules for sizes and responses are given in the table below.
      - ERROR, no effect
 
 An ERROR takes two cycles, ``hresp`` high in both and ``hreadyout`` low in
-the first. An access that needs the sample domain inserts wait states until
-the crossing completes.
+the first. An ERROR decided in the address phase starts in the first
+data-phase cycle. These are an unmapped address, a write of 8 or 16 bits, a
+write to a read-only register or a bank window, and a bank read while the
+sample domain is in reset. An ERROR that depends on the write data follows
+one wait state. These are a value out of range, and ``APPLY`` or
+``SNAPSHOT`` with bit 0 set while the sample domain is in reset. A sample
+reset that meets a waiting crossing ends the transfer with ERROR after its
+wait states.
 
 Reset
    While the fabric domain is in reset, and until the cycle after its
@@ -221,7 +230,7 @@ an apply, at the next window start.
      - RO
      - 0
      - [0] readout bank, [1] apply in flight, [2] sample domain in reset,
-       [3] snapshot in flight
+       [3] snapshot in flight, see Status below
    * - 0x0008
      - ``APPLY``
      - WO, reads 0
@@ -341,6 +350,16 @@ an apply, at the next window start.
 The counters of beam b wrap, and count from the sample reset. Their registers
 show the values of the last snapshot.
 
+Status
+   ``STATUS[0]`` is the sample domain's readout bank (see *KPB kurtosis and
+   pulse-blanking detector*, section 5.2), taken through a two-flop
+   synchronizer on ``hclk``. It follows a swap within 3 ``hclk`` cycles, no
+   later than ``INT_STATUS.SWAP`` is set, and reads 0 from 3 ``hclk`` cycles
+   after ``smp_rst_n`` falls. After ``hresetn`` rises it is right within 5
+   ``hclk`` cycles. ``STATUS[1]`` and ``STATUS[3]`` are never read as 1,
+   because a write of ``APPLY`` or ``SNAPSHOT`` holds the bus until the
+   sample domain has acknowledged it (section 3).
+
 Bank window
    Address bits [12:11] select the beam, [10:3] the word (slot · 16 + index)
    and [2] the half: 0 for bits 31 to 0, 1 for bits 63 to 32. A read of the
@@ -358,18 +377,15 @@ Interrupt
 ====================
 
 Where two requests can meet on one address or resource, the outcome is given
-below.
+below. A shadow write or a second apply never meets an apply in flight,
+because the write of ``APPLY`` holds the bus until the apply is acknowledged
+(section 3).
 
 .. list-table:: Outcomes
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Shadow write while an apply is in flight
-     - The write waits (``hreadyout`` low) until the sample domain has
-       acknowledged the copy, then completes; the copy holds the old value
-   * - Apply while an apply is in flight
-     - Waits until the first completes, then starts a second
    * - Status counter read while the counter moves
      - Returns the value of the last snapshot; the counter itself is never
        read across the crossing
@@ -386,9 +402,14 @@ below.
        released, up to 5 hclk cycles after the release; until then ERROR
    * - First access after ``hresetn`` is released
      - See Reset in section 3
-   * - Apply, snapshot or bank read in flight at ``hresetn``
-     - Abandoned; the sample domain returns its side to idle and keeps the
-       applied configuration
+   * - Apply in flight at ``hresetn``
+     - Abandoned. The sample domain returns its side to idle and keeps the
+       applied configuration. A copy that it had taken and held for three
+       cycles before the reset reached it takes effect at the next window
+       start. A copy still within those three cycles is discarded, together
+       with any earlier copy still waiting for its window start
+   * - Snapshot or bank read in flight at ``hresetn``
+     - Abandoned. The sample domain returns its side to idle
    * - Apply in flight at ``smp_rst_n``
      - The transfer ends with ERROR; the shadows are kept
 

@@ -151,7 +151,8 @@ A reset of one domain alone clears that domain only.
   domain with an ERROR response.
 * While the fabric domain is in reset, the sample domain keeps its applied
   configuration and keeps processing. An apply, snapshot, bank read or event
-  that was in flight returns to idle and is lost.
+  that was in flight is abandoned, and the sample domain returns its side to
+  idle (*KPB interface* section 5).
 
 The minimum low time of each reset is 4 cycles of the slower clock, which is
 80 ns in mode ``func``. A far copy stays asserted for the port's low time plus
@@ -502,24 +503,57 @@ applied configuration, which changes only in the cycle of ``win_start``.
      - 2 each
      - Scan chains
 
+A configuration applied at a window start is at the ``cfg_*`` inputs from the
+cycle W of its ``win_start``. The table below gives the first cycle, edge or
+window in which each field acts on a partition whose clock runs. A partition
+whose clock is stopped takes the new values as section 5.5 describes.
+
+.. list-table:: First action of an applied field
+   :header-rows: 1
+
+   * - Field
+     - Acts from
+   * - D
+     - Read register masked for D cycles from cycle W + 1 (section 4.6),
+       guard queue cleared with the ``det_comb`` of cycle W + 1 (section 4.5)
+   * - PRE, POST
+     - ``det_comb`` of cycle W + 2
+   * - THRESH
+     - ``det_out`` of cycle W + 3
+   * - ALPHA, SEED
+     - ACC loaded at edge W + 2 in place of that edge's update, so the
+       sample output in cycle W + 1 is not taken (section 4.8)
+   * - BLANK_MAX, PAUSE
+     - Cycle W + 1 at the read side (section 4.7)
+   * - K_LO, K_HI, A_MIN, N_MIN
+     - Test of the window that starts at W, since a window is tested with
+       the bounds applied at its start
+   * - SLOT_WINDOWS
+     - Whether the slot ends with the window that starts at W (section 5.1)
+   * - COMBINE
+     - ``det_comb`` of cycle W + 1, formed from the ``det_out`` of cycle W
+       (section 4.4)
+
 4.2 Sample numbering
 --------------------
 
 Each partition counts the cycles at its input stage with a 16-bit sample
 index. An invalid sample (``in_valid`` low) is written into the delay line as
 zero with its valid bit clear, is output as zero with ``out_valid`` low, and
-is left out of every count. Guards count samples as cycles, valid or not.
+is left out of N, N_valid and ``BLANKED``. Guards and the blank limit count
+samples as cycles, valid or not.
 
 4.3 Pulse detector
 ------------------
 
-The power p = V² + H² (19 bits) is summed over the last 16 cycles (23 bits).
+The power p = V² + H² (20 bits, since p reaches 2^19 at V = H = −512) is
+summed over the last 16 cycles (24 bits).
 The compare sets ``det_out`` when
 
     S16 > THRESH · BG
 
 where THRESH is the 8-bit threshold register (a ratio of THRESH / 16 between
-the running sum and its expected value 16·BG) and BG is the 19-bit integer
+the running sum and its expected value 16·BG) and BG is the 20-bit integer
 part of the background tracker, taken one cycle late so that the product is
 registered. Detection runs from the first cycle after reset. It is not
 inhibited after a configuration change or a wake-up.
@@ -537,11 +571,19 @@ when the count is at least max(``COMBINE.MIN``, 1).
 A run of cycles with ``det_comb`` set, for samples s1 to s2, gives the blank
 interval from s1 − PRE_eff to s2 + POST, in sample indices, where
 PRE_eff = min(PRE, D − 8). ``det_comb`` at the partition port in cycle c refers
-to the sample that the input stage held in cycle c − 4. Intervals are kept in a queue of four. A new run
-whose interval starts at or before the end of the last queued interval plus
-one extends that interval. When the queue is full, the new interval is merged
-into the last one, which then ends at the new end, so that blanking is only
-ever extended, never lost. The queue is cleared by reset and by a change of D.
+to the sample that the input stage held in cycle c − 4. A run's interval
+ends at the largest s + POST reached during the run, and its end never moves
+back, also when POST changes during the run.
+
+Intervals are kept in a queue of four. A new run whose interval starts at or
+before the end of the last queued interval plus one extends that interval.
+When the queue is full, the new interval is merged into the last one, which
+then ends at the new end, so that blanking is only ever extended, never lost.
+
+The queue is cleared by the reset and by a change of D. For a D applied at
+the window start of cycle W, the queue is cleared together with the
+``det_comb`` of cycle W + 1, which refers to a sample from before the change.
+A run of ``det_comb`` that goes on starts a new interval from cycle W + 2.
 
 4.6 Delay line
 --------------
@@ -561,14 +603,26 @@ window that holds one of these cycles fails.
 
 The read side drives ``out_v``, ``out_h``, ``out_valid`` and ``out_blank``.
 A sample is blanked when its index lies in the interval at the head of the
-queue; its V and H are then output as 0 and ``out_blank`` is set.
+queue. Its V and H are then output as 0 and ``out_blank`` is set, while
 ``out_valid`` stays as written. The head is removed once the read index passes
-its end.
+its end. Its entry is free from the edge at which the read side outputs the
+head's last sample. A new run whose first ``det_comb`` is taken at the
+partition port at the edge at which that sample enters the read register, or
+later, is therefore queued in the freed entry, and an earlier one that finds
+the queue full is merged (section 4.5).
 
-The read side counts consecutive blanked cycles. When the count reaches
-BLANK_MAX (a value of 0 disables the limit), the next PAUSE samples are passed
-unblanked, ``out_blank`` low, so that the tracker can follow a changed
-background. The pause is counted in ``PAUSES`` and the count restarts after it.
+The read side counts consecutive blanked cycles, valid or not. When the count
+reaches BLANK_MAX (a value of 0 disables the limit), the next PAUSE samples
+are passed unblanked, ``out_blank`` low, so that the tracker can follow a
+changed background. The pause is counted in ``PAUSES`` and the count restarts
+after it.
+
+The count is loaded with BLANK_MAX in every cycle that is not blanked, so a
+new value applies from the next blank. A value of 0 disables the limit at
+once, and a blank that began under 0 pauses after 4096 blanked cycles, or
+after the next multiple of 4096, once a value other than 0 applies. A refill
+cycle of the delay line (section 4.6) is not blanked and restarts the count.
+A pause under way goes on counting through the refill.
 
 4.8 Background tracker
 ----------------------
@@ -578,11 +632,13 @@ samples at the read side:
 
     ACC ← ACC + p − (ACC >> ALPHA),    BG = ACC >> ALPHA
 
-with ACC of 31 bits and ALPHA from 1 to 12. The tracker takes the sample in
-the cycle after it leaves the read side, together with that sample's own
-``out_blank`` and ``out_valid``, so that a blanked sample is never taken. At
-reset ACC is loaded with SEED << ALPHA. A change of ALPHA reloads ACC with
-BG << ALPHA. The tracker keeps its value across a clock-gated standby.
+with ACC of 32 bits and ALPHA from 1 to 12. At V = H = −512 in every sample
+(p = 2^19) and ALPHA 12, ACC settles at 2^31, so it needs the 32 bits, and BG
+needs 20. The tracker takes the sample in the cycle after it leaves the read
+side, together with that sample's own ``out_blank`` and ``out_valid``, so that
+a blanked sample is never taken. At reset ACC is loaded with SEED << ALPHA.
+A change of ALPHA reloads ACC with BG << ALPHA. The tracker keeps its value
+across a clock-gated standby.
 
 4.9 Windows
 -----------
@@ -679,14 +735,23 @@ both polarizations within 160 cycles of the window's end.
 
 The record store is an ``RM_IHPSG13_1P_64x64_c2_bm_bist`` behind a wrapper,
 with four slots of 16 words, slot = window tag. A window is complete unless it
-began before the partition's last resynchronization (reset, change of D,
-wake-up) or holds a cycle of the delay line's refill (section 4.6).
+began before the partition's last resynchronization, which is the reset or a
+wake-up (section 4.14), or holds a cycle of the delay line's refill (section
+4.6). A change of D therefore fails only the windows that hold refill cycles.
 
 The record of window w is released when windows w − 1, w and w + 1 all passed,
-and dropped otherwise. The decision is taken when the test of w + 1 ends, and
-the release ends within cycle 200 of window w + 2. The released record is sent
-on the record bus as 16 words, one every two cycles at most, each with the
-window's tag and its index. ``RELEASED`` and ``DROPPED`` count the decisions.
+and dropped otherwise. Every window gets one decision, counted in
+``RELEASED`` or ``DROPPED``. A window that fails its own test is dropped when
+that test ends, and one that closes incomplete is dropped when it closes. Only
+a window that passes waits, until the test of w + 1 ends or w + 1 closes
+incomplete. The release ends within cycle 200 of window w + 2. The released
+record is sent on the record bus as 16 words, one every two cycles at most,
+each with the window's tag and its index.
+
+When ``busy`` falls, every window before the one in progress has been
+decided, because ``busy`` stays high while a window waits for its test, its
+decision or its release. The window in progress closes incomplete at the next
+window start that the partition takes, and is counted in ``DROPPED`` then.
 
 4.14 Busy and resynchronization
 -------------------------------
@@ -710,6 +775,10 @@ tag ``win_tag`` is the window number modulo 4. For each tag the top keeps the
 bank (the integration's parity) and the slot of that window, so that a record
 released later still lands in its own bank and slot.
 
+A slot ends when its window count reaches the SLOT_WINDOWS in force during
+the window that is ending, so a new value counts from the next window
+boundary, and a lower value ends the slot there.
+
 5.2 Bank swap and strobe
 ------------------------
 
@@ -720,6 +789,8 @@ At the window start two windows after the last window of an integration ends
 integration becomes the readout bank of every beam, the other bank becomes
 active and its written bits are cleared, and ``int_strobe`` is high for that
 one cycle. Every release of window w has landed by then (section 4.13).
+After a sample reset, bank 0 is the readout bank until the first swap, and
+integration 0 writes it too.
 
 5.3 Read-modify-write engine
 ----------------------------
@@ -827,12 +898,23 @@ Each partition's clock passes a root clock gate at the top, an
 ``sg13g2_slgcp_1`` behind a wrapper with ``test_mode`` on its test enable. The
 gate is open in a cycle when the sample reset is asserted, the partition's
 ``busy`` is high, its west input register holds a valid sample or held one
-in the cycle before, ``det_comb`` is high, or ``det_comb`` was high in one of
-the last 4 cycles. The term for the cycle before lets the partition write a
-lone valid sample into the delay line before its ``busy`` has risen, and the
-last term keeps the gate open until a short ``det_comb`` has raised ``busy``.
-A first valid sample after standby is captured by the input stage at the same
-edge as in steady state, because the gate opens on the west input register.
+in the cycle before, ``det_comb`` is high or was high in one of the last 4
+cycles, or the cycle is one of W + 1 to W + 3 after a window start W at which
+an applied configuration takes effect. The term for the cycle before lets the
+partition write a lone valid sample into the delay line before its ``busy``
+has risen, and the ``det_comb`` terms keep the gate open until a short
+``det_comb`` has raised ``busy``. A first valid sample after standby is
+captured by the input stage at the same edge as in steady state, because the
+gate opens on the west input register.
+
+A configuration applied while a partition's clock is stopped reaches it in
+cycles W + 1 to W + 3. The partition loads it one edge later than a running
+partition does (section 4.1), and forms its guard offsets and run candidate
+from it. A change of D takes effect there, with its refill, the clear of the
+guard queue and the restart of the blank count, and the refill holds
+``busy`` until it ends (section 4.14). A change of ALPHA or SEED loads ACC
+there (section 4.8). Cycle W itself is not opened, so a stopped partition
+does not take that window start.
 
 The engines of the banks and the AHB register file have gates of their own.
 The time base and the AHB address phase keep running.
