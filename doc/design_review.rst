@@ -136,8 +136,12 @@ RTL was written.
      - The root clock gate closes before a sleeping partition has acted on a
        one-cycle ``det_comb``, so a stale blank appears at wake-up
      - major
-     - The gate stays open for 4 cycles after ``det_comb`` falls
-     - ``test=standby``
+     - The gate stays open for 4 cycles after ``det_comb`` falls. ``busy`` is
+       high from the reset until the partition's start-up has ended, and the
+       gate is also open in the three cycles after a window start that
+       applies a configuration, so a partition's start-up and the values it
+       takes never depend on when its first edges come
+     - ``test=standby``, ``test=startup``
 
 3 Third review
 ==============

@@ -355,18 +355,24 @@ Status
    pulse-blanking detector*, section 5.2), taken through a two-flop
    synchronizer on ``hclk``. It follows a swap within 3 ``hclk`` cycles, no
    later than ``INT_STATUS.SWAP`` is set, and reads 0 from 3 ``hclk`` cycles
-   after ``smp_rst_n`` falls. After ``hresetn`` rises it is right within 5
-   ``hclk`` cycles. ``STATUS[1]`` and ``STATUS[3]`` are never read as 1,
-   because a write of ``APPLY`` or ``SNAPSHOT`` holds the bus until the
-   sample domain has acknowledged it (section 3).
+   after ``smp_rst_n`` falls. After ``hresetn`` rises, it is right in a read
+   whose address phase is at edge 4 or later (section 3, Reset), as
+   ``STATUS[2]`` is, and a read at edge 3 returns 0. ``STATUS[1]`` and
+   ``STATUS[3]`` are never read as 1, because a write of ``APPLY`` or
+   ``SNAPSHOT`` holds the bus until the sample domain has acknowledged it
+   (section 3).
 
 Bank window
    Address bits [12:11] select the beam, [10:3] the word (slot · 16 + index)
-   and [2] the half: 0 for bits 31 to 0, 1 for bits 63 to 32. A read of the
-   low half fetches the whole word from the readout bank and keeps its high
-   half. A read of the high half returns the kept half if the previous bank
-   fetch was of the same beam and word, and otherwise fetches the word. A slot
-   whose written bit is clear reads as 0.
+   and [2] the half: 0 for bits 31 to 0, 1 for bits 63 to 32. A fetch reads
+   the even and odd words of a pair from the readout bank together, so a read
+   of the low half of an even word fetches both. The fetch keeps the high
+   half of the word read, and both halves of the odd word when the word read
+   is even. A read of a kept half is answered without a wait state until the
+   next fetch, a swap or a sample reset reaches the fabric, and any other
+   read fetches. A fetch that a swap reaches while it is in flight answers
+   its own transfer but keeps nothing. A slot whose written bit is clear reads
+   as 0.
 
 Interrupt
    ``irq`` is high while ``INT_STATUS & INT_ENABLE`` is not 0. SWAP is set by

@@ -575,15 +575,20 @@ to the sample that the input stage held in cycle c − 4. A run's interval
 ends at the largest s + POST reached during the run, and its end never moves
 back, also when POST changes during the run.
 
-Intervals are kept in a queue of four. A new run whose interval starts at or
-before the end of the last queued interval plus one extends that interval.
-When the queue is full, the new interval is merged into the last one, which
-then ends at the new end, so that blanking is only ever extended, never lost.
+Intervals are kept in a queue of four, in order and disjoint. A new run
+joins every queued interval that ends at or after its own start less one.
+The run's interval and those it joins become one interval, their union, held
+in the entry of the first of them, and the entries behind it are freed.
+When the queue is full and the run joins none, the run is merged into the
+last interval, which then ends at the run's end. Blanking is thus only ever
+extended, never lost. While the run goes on, it extends the end of its own
+interval, never its start.
 
 The queue is cleared by the reset and by a change of D. For a D applied at
 the window start of cycle W, the queue is cleared together with the
 ``det_comb`` of cycle W + 1, which refers to a sample from before the change.
-A run of ``det_comb`` that goes on starts a new interval from cycle W + 2.
+A run of ``det_comb`` that goes on starts a new interval from cycle W + 2,
+which ends at the largest s + POST that the run reaches from then on.
 
 4.6 Delay line
 --------------
@@ -622,7 +627,9 @@ new value applies from the next blank. A value of 0 disables the limit at
 once, and a blank that began under 0 pauses after 4096 blanked cycles, or
 after the next multiple of 4096, once a value other than 0 applies. A refill
 cycle of the delay line (section 4.6) is not blanked and restarts the count.
-A pause under way goes on counting through the refill.
+A pause under way goes on counting through the refill. It also holds
+``busy`` (section 4.14), so the partition is never stopped in the middle of
+a pause.
 
 4.8 Background tracker
 ----------------------
@@ -636,9 +643,14 @@ with ACC of 32 bits and ALPHA from 1 to 12. At V = H = −512 in every sample
 (p = 2^19) and ALPHA 12, ACC settles at 2^31, so it needs the 32 bits, and BG
 needs 20. The tracker takes the sample in the cycle after it leaves the read
 side, together with that sample's own ``out_blank`` and ``out_valid``, so that
-a blanked sample is never taken. At reset ACC is loaded with SEED << ALPHA.
-A change of ALPHA reloads ACC with BG << ALPHA. The tracker keeps its value
-across a clock-gated standby.
+a blanked sample is never taken.
+
+ACC is loaded with SEED << ALPHA in the start-up after the reset (section
+4.14), and by an apply that changes SEED, at edge W + 2 after the window
+start W that applies it, in place of that edge's update. An apply that
+changes ALPHA alone reloads ACC with BG << ALPHA at the same edge, and SEED
+applied together with a new ALPHA loads SEED shifted by the new ALPHA. The
+tracker keeps its value across a clock-gated standby.
 
 4.9 Windows
 -----------
@@ -758,7 +770,16 @@ window start that the partition takes, and is counted in ``DROPPED`` then.
 
 ``busy`` is high while the partition holds work: a valid sample written in
 the last 256 cycles, a queued blank interval, ``det_comb`` in the last 8
-cycles, a window record not yet decided or released, or a test in progress.
+cycles, a window record not yet decided or released, a test in progress, a
+blank-limit pause under way, or a refill of the delay line in progress.
+
+``busy`` is also high from the reset until the start-up has ended, so that
+every partition runs its start-up in the cycles right after the release of
+the reset, as on a clock that never stops. The configuration registers load
+the ``cfg_*`` inputs, the guard forms its offsets and run candidate from
+them, the tracker loads SEED << ALPHA, and the delay line refills (section
+4.6).
+
 When ``busy`` falls, the partition marks the window in progress as
 incomplete and takes its window phase and tag from the next ``win_start``.
 
@@ -905,7 +926,10 @@ partition write a lone valid sample into the delay line before its ``busy``
 has risen, and the ``det_comb`` terms keep the gate open until a short
 ``det_comb`` has raised ``busy``. A first valid sample after standby is
 captured by the input stage at the same edge as in steady state, because the
-gate opens on the west input register.
+gate opens on the west input register. Every partition runs its start-up
+right after the reset, because its ``busy`` is high until the start-up has
+ended (section 4.14), so the start-up never depends on when the partition's
+first edges come.
 
 A configuration applied while a partition's clock is stopped reaches it in
 cycles W + 1 to W + 3. The partition loads it one edge later than a running
