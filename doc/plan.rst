@@ -1107,7 +1107,8 @@ of 18.9), its width is 1.6 times that, and the east region beyond the banks
 takes what the partition (2,276.16), the spines (60 and 100), a bank
 (784.48) and two margins of 20.16 leave, about 350 µm. The resulting
 outlines are given below. They are estimates until a routed run measures the
-final utilization.
+final utilization. The partition keeps this outline when its cells change
+after the RTL freeze, because the top's die is at its area limit.
 
 .. list-table:: Outlines
    :header-rows: 1
