@@ -75,24 +75,24 @@ module kpb_bank_fetch (
     end
   end
 
-  // The word after a fetched even word is served from the pair until the
-  // next swap, so that a sequential readout needs one fetch for two words.
+  // The word after a fetched even word is served from the pair, so that a
+  // sequential readout needs one fetch for two words. A swap drops the kept
+  // word and the pair, and a fetch that meets a swap on its way answers its
+  // own transfer but is not kept, because it may have read either bank.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       kept_valid  <= 1'b0;
       ahead_valid <= 1'b0;
       swap_seen   <= 1'b0;
     end else begin
-      if (!far_smp_rst_n || fetch_start) begin
+      if (!far_smp_rst_n || fetch_start || swap_event) begin
         kept_valid <= 1'b0;
       end else if (fetch_done) begin
-        kept_valid <= 1'b1;
+        kept_valid <= !swap_seen;
       end
 
       if (fetch_done) begin
-        ahead_valid <= !fetch_word[0] && !swap_seen && !swap_event;
-      end else if (swap_event) begin
-        ahead_valid <= 1'b0;
+        ahead_valid <= !fetch_word[0];
       end
 
       if (fetch_start) begin
