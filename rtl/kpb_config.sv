@@ -22,6 +22,7 @@ module kpb_config (
   input  logic        smp_rst_n,
   input  logic        far_hrst_n,
   input  logic        win_start_next,
+  output logic        cfg_update,
   output logic [7:0]  cfg_delay,
   output logic [7:0]  cfg_pre,
   output logic [7:0]  cfg_post,
@@ -217,12 +218,16 @@ module kpb_config (
     end
   end
 
-  // Loaded at the edge that raises win_start
+  // Loaded at the edge that raises win_start. cfg_update marks that cycle.
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      applied <= DEFAULTS;
-    end else if (win_start_next && staged) begin
-      applied <= pending;
+      applied    <= DEFAULTS;
+      cfg_update <= 1'b0;
+    end else begin
+      cfg_update <= win_start_next && staged;
+      if (win_start_next && staged) begin
+        applied <= pending;
+      end
     end
   end
 

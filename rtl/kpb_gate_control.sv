@@ -11,6 +11,7 @@ module kpb_gate_control (
   input  logic [3:0] busy,
   input  logic [3:0] in_valid,
   input  logic       det_comb,
+  input  logic       cfg_update,
   output logic [3:0] beam_clk,
   /* verilator lint_off MULTIDRIVEN */
   output logic [3:0] beam_edge
@@ -19,6 +20,7 @@ module kpb_gate_control (
 
   logic [3:0] det_history;
   logic       det_recent;
+  logic [2:0] update_history;
   logic [3:0] enable;
 
   // Each bit is cleared by its own beam's reset copy
@@ -32,6 +34,18 @@ module kpb_gate_control (
       det_history <= 4'd0;
     end else begin
       det_history <= {det_history[2:0], det_comb};
+    end
+  end
+
+  // Opens every gate in the three cycles after the window start at which an
+  // applied configuration reaches the cfg inputs, so that a stopped partition
+  // loads it as a running one does. The window start itself stays closed,
+  // because a stopped partition must not take it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_history <= 3'd0;
+    end else begin
+      update_history <= {update_history[1:0], cfg_update};
     end
   end
 
@@ -53,7 +67,7 @@ module kpb_gate_control (
   // sees clock edges while its reset is asserted. The term takes each beam's
   // release flop ahead of its test bypass, because in test_mode the gates
   // are open anyway and the raw port must not reach the gate enables.
-  assign enable     = busy | in_valid | valid_last | {4{det_recent}} | ~sync_n;
+  assign enable     = busy | in_valid | valid_last | {4{det_recent || (update_history != 3'd0)}} | ~sync_n;
 
   // Marks the cycles that follow an edge at the partition, so that a record
   // word held by a stopped partition is taken once.

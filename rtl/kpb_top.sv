@@ -140,6 +140,7 @@ module kpb_top (
   logic [8:0]  cfg_n_min;
   logic [7:0]  slot_windows;
   logic [6:0]  combine;
+  logic        cfg_update;
 
   // Bank reads
   logic [3:0]       host_valid;
@@ -285,6 +286,7 @@ module kpb_top (
     .busy       (busy),
     .in_valid   (in_valid),
     .det_comb   (det_comb),
+    .cfg_update (cfg_update),
     .beam_clk   (beam_clk),
     .beam_edge  (beam_edge)
   );
@@ -624,6 +626,7 @@ module kpb_top (
     .smp_rst_n      (east_rst_n),
     .far_hrst_n     (far_hrst_n),
     .win_start_next (win_start_next),
+    .cfg_update     (cfg_update),
     .cfg_delay      (cfg_delay),
     .cfg_pre        (cfg_pre),
     .cfg_post       (cfg_post),
