@@ -129,9 +129,14 @@ RTL was written.
      - The first AHB access after ``hresetn`` rises is lost but answered
        OKAY
      - major
-     - ``hreadyout`` low until the synchronized reset is released, and the
-       fabric keeps ``hready`` low until then
-     - ``test=resets`` with ``hready`` driven apart from ``hreadyout``
+     - ``hreadyout`` high in reset. An address phase at the two edges in
+       which the synchronizer still holds the slave is caught by two flops
+       without reset and refused with the two-cycle ERROR and no effect.
+       The slave takes address phases on the bus's ``hready`` and asks
+       nothing of the fabric
+     - ``test=resets``, first transfer at the first edge that samples
+       ``hresetn`` high, with ``hready`` high outside this slave's data
+       phases
    * - S4
      - The root clock gate closes before a sleeping partition has acted on a
        one-cycle ``det_comb``, so a stale blank appears at wake-up

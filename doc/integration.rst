@@ -103,10 +103,11 @@ domain is in reset, the sample domain keeps its applied configuration and
 keeps processing. An apply, snapshot, bank read or swap event in flight is
 lost.
 
-While the fabric domain is in reset, and until the cycle after its
-synchronized reset is released, ``hreadyout`` is low. The fabric must hold
-``hready`` low to this slave from reset until ``hreadyout`` has first been
-high, because an address phase taken earlier is lost.
+``hreadyout`` is high while ``hresetn`` is low, and the bus needs no
+special handling at the release. A transfer whose address phase falls at
+one of the first two ``hclk`` edges that sample ``hresetn`` high is refused
+with an ERROR response and has no effect. Later transfers are taken
+normally (*KPB interface*, section 3).
 
 3 Floorplan and abutment
 ========================

@@ -189,11 +189,39 @@ the first. An access that needs the sample domain inserts wait states until
 the crossing completes.
 
 Reset
-   While the fabric domain is in reset, and until the cycle after its
-   synchronized reset is released, ``hreadyout`` is low. The fabric must keep
-   ``hready`` low to this slave from reset until ``hreadyout`` has first been
-   high, because an address phase taken earlier is lost. The first address
-   phase after that is taken normally.
+   ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low, given
+   that the master drives IDLE then. After power-up this holds from the
+   second ``hclk`` edge of the reset, because two flops of the response have
+   no reset. The slave itself leaves reset two edges after the port, through
+   the fabric domain's synchronizer. An address phase taken at either of
+   those edges therefore meets the slave in reset and is refused with an
+   ERROR response and no effect. Every later address phase is taken normally.
+   The response to the first transfer is given in the table below, where edge
+   1 is the first ``hclk`` edge that samples ``hresetn`` high.
+
+   .. list-table:: First transfer after hresetn
+      :header-rows: 1
+
+      * - Address phase
+        - Response
+        - Earliest next address phase
+      * - Edge 1
+        - ERROR, ``hreadyout`` low in the cycle after edge 1 and high in the
+          cycle after edge 2
+        - Edge 3
+      * - Edge 2
+        - ERROR, ``hreadyout`` low in the cycle after edge 2 and high in the
+          cycle after edge 3
+        - Edge 4
+      * - Edge 3 or later
+        - As for any transfer
+        -
+
+   The synchronizers that bring the state of the sample domain into the
+   fabric domain restart with the fabric reset, and the slave acts on them
+   again from edge 5. A register read with its address phase at edge 3
+   therefore takes a second wait state, and an access that needs the sample
+   domain starts its crossing at edge 5 at the earliest.
 
 4 Registers
 ===========

@@ -6,6 +6,7 @@ module kpb_ahb_slave (
   input  logic        hclk,
   input  logic        regs_clk,
   input  logic        hrst_n,
+  input  logic        release_n,
   input  logic        hsel,
   // Byte lanes, the sequential bit and the upper data bits carry no meaning here
   /* verilator lint_off UNUSEDSIGNAL */
@@ -91,6 +92,13 @@ module kpb_ahb_slave (
   logic [10:0] dp_addr;
   logic [13:0] word_addr;
   logic        accept;
+  logic        ready;
+  logic        error;
+  logic        refused;
+  logic        refused_last;
+  logic [1:0]  settle;
+  logic        settled;
+  logic        smp_in_reset;
   logic [31:0] read_value;
   logic [2:0]  int_status;
   logic [2:0]  int_enable;
@@ -108,7 +116,7 @@ module kpb_ahb_slave (
   // ==========================================================================
 
   assign word_addr  = haddr[15:2];
-  assign accept     = hsel && hready && htrans[1] && hreadyout;
+  assign accept     = hsel && hready && htrans[1];
   assign is_config  = (word_addr >= W_CONFIG) && (word_addr <= W_CONFIG_END);
   assign is_counter = (word_addr[13:4] == 10'h004);
   assign is_bank    = (word_addr[13:11] == 3'b001);
@@ -179,6 +187,21 @@ module kpb_ahb_slave (
   assign fetch_word      = dp_addr[8:1];
   assign fetch_half      = dp_addr[0];
 
+  // The synchronizers from the sample domain restart with the fabric reset
+  // and are read again only from the third edge after its release. Until
+  // then a read waits, and an access that needs the sample domain waits
+  // rather than end with ERROR.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign settled      = settle[1];
+  assign smp_in_reset = settled && !far_smp_rst_n;
+
   assign cfg_write      = (state == S_WRITE) && (dp_target == T_CONFIG);
   assign apply_start    = (state == S_APPLY) && apply_idle && far_smp_rst_n;
   assign snapshot_start = (state == S_SNAPSHOT) && snapshot_idle && far_smp_rst_n;
@@ -187,12 +210,13 @@ module kpb_ahb_slave (
 
   // An ERROR is two cycles with hresp high, hreadyout low in the first.
   // Writes always take one wait state so that hwdata can be checked before
-  // the response is driven from a register.
+  // the response is driven from a register. The response registers reset to
+  // a ready OKAY, as AHB-Lite asks of a slave in reset.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       state      <= S_IDLE;
-      hreadyout  <= 1'b0;
-      hresp      <= 1'b0;
+      ready      <= 1'b1;
+      error      <= 1'b0;
       hrdata     <= 32'd0;
       dp_target  <= T_READ;
       dp_addr    <= 11'd0;
@@ -201,98 +225,119 @@ module kpb_ahb_slave (
     end else begin
       case (state)
         S_IDLE: begin
-          hreadyout <= 1'b1;
-          hresp     <= 1'b0;
+          ready <= 1'b1;
+          error <= 1'b0;
           if (accept) begin
             dp_target  <= target;
             dp_addr    <= word_addr[10:0];
             dp_config  <= is_config;
             dp_counter <= is_counter;
             if (target == T_ERROR) begin
-              hreadyout <= 1'b0;
-              hresp     <= 1'b1;
-              state     <= S_ERROR;
+              ready <= 1'b0;
+              error <= 1'b1;
+              state <= S_ERROR;
             end else if (target == T_BANK) begin
-              if (!far_smp_rst_n) begin
-                hreadyout <= 1'b0;
-                hresp     <= 1'b1;
-                state     <= S_ERROR;
+              if (smp_in_reset) begin
+                ready <= 1'b0;
+                error <= 1'b1;
+                state <= S_ERROR;
               end else if (lookup_hit) begin
                 hrdata <= lookup_data;
               end else begin
-                hreadyout <= 1'b0;
-                state     <= S_FETCH;
+                ready <= 1'b0;
+                state <= S_FETCH;
               end
             end else if (hwrite) begin
-              hreadyout <= 1'b0;
-              state     <= S_WRITE;
+              ready <= 1'b0;
+              state <= S_WRITE;
             end else begin
-              hreadyout <= 1'b0;
-              state     <= S_READ;
+              ready <= 1'b0;
+              state <= S_READ;
             end
           end
         end
 
         S_READ: begin
-          hrdata    <= read_value;
-          hreadyout <= 1'b1;
-          state     <= S_IDLE;
+          if (settled) begin
+            hrdata <= read_value;
+            ready  <= 1'b1;
+            state  <= S_IDLE;
+          end
         end
 
         S_WRITE: begin
           if (((dp_target == T_CONFIG) && !cfg_legal) ||
-              (((dp_target == T_APPLY) || (dp_target == T_SNAPSHOT)) && hwdata[0] && !far_smp_rst_n)) begin
-            hresp <= 1'b1;
+              (((dp_target == T_APPLY) || (dp_target == T_SNAPSHOT)) && hwdata[0] && smp_in_reset)) begin
+            error <= 1'b1;
             state <= S_ERROR;
           end else if ((dp_target == T_APPLY) && hwdata[0]) begin
             state <= S_APPLY;
           end else if ((dp_target == T_SNAPSHOT) && hwdata[0]) begin
             state <= S_SNAPSHOT;
           end else begin
-            hreadyout <= 1'b1;
-            state     <= S_IDLE;
+            ready <= 1'b1;
+            state <= S_IDLE;
           end
         end
 
         S_APPLY: begin
-          if (!far_smp_rst_n) begin
-            hresp <= 1'b1;
+          if (smp_in_reset) begin
+            error <= 1'b1;
             state <= S_ERROR;
           end else if (apply_done) begin
-            hreadyout <= 1'b1;
-            state     <= S_IDLE;
+            ready <= 1'b1;
+            state <= S_IDLE;
           end
         end
 
         S_SNAPSHOT: begin
-          if (!far_smp_rst_n) begin
-            hresp <= 1'b1;
+          if (smp_in_reset) begin
+            error <= 1'b1;
             state <= S_ERROR;
           end else if (snapshot_done) begin
-            hreadyout <= 1'b1;
-            state     <= S_IDLE;
+            ready <= 1'b1;
+            state <= S_IDLE;
           end
         end
 
         S_FETCH: begin
-          if (!far_smp_rst_n) begin
-            hresp <= 1'b1;
+          if (smp_in_reset) begin
+            error <= 1'b1;
             state <= S_ERROR;
           end else if (fetch_done) begin
-            hrdata    <= fetch_data;
-            hreadyout <= 1'b1;
-            state     <= S_IDLE;
+            hrdata <= fetch_data;
+            ready  <= 1'b1;
+            state  <= S_IDLE;
           end
         end
 
         default: begin
-          hreadyout <= 1'b1;
-          hresp     <= 1'b1;
-          state     <= S_IDLE;
+          ready <= 1'b1;
+          error <= 1'b1;
+          state <= S_IDLE;
         end
       endcase
     end
   end
+
+  // ==========================================================================
+  // Address phases in reset
+  // ==========================================================================
+
+  // A master may start a transfer at the first edge that samples hresetn
+  // high, while the synchronizer still holds this slave in reset for two
+  // edges. Such an address phase is answered with an ERROR and has no effect.
+  // These two flops have no reset, because they must act at those edges. Each
+  // loads a defined value at every edge, since a master in reset drives IDLE.
+  // The release is taken ahead of the test bypass, as the raw port must not
+  // reach them in test_mode.
+  always_ff @(posedge hclk) begin
+    refused      <= accept && !release_n;
+    refused_last <= refused;
+  end
+
+  assign hreadyout = ready && !refused;
+  assign hresp     = error || refused || refused_last;
 
   // ==========================================================================
   // Interrupts

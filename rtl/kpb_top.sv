@@ -77,6 +77,7 @@ module kpb_top (
   logic       combiner_rst_n;
   logic       smp_far_copy_n;
 
+  logic hrst_release_n;
   logic hrst_sync_n;
   logic hrst_far_copy_n;
   logic far_hrst_n;
@@ -208,9 +209,7 @@ module kpb_top (
     .clk        (hclk),
     .rst_n      (hresetn),
     .test_mode  (test_mode),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .release_n  (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .release_n  (hrst_release_n),
     .rst_sync_n (hrst_sync_n),
     .far_copy_n (hrst_far_copy_n)
   );
@@ -225,10 +224,10 @@ module kpb_top (
     .q     (far_hrst_n)
   );
 
-  // Resets to released: hreadyout stays low for the first cycle after the
-  // fabric reset, and every use before the copy has settled is masked by it.
+  // Resets to asserted, so that no crossing starts from the fabric side
+  // until the copy has passed both flops after a fabric reset.
   kpb_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_far_smp_sync (
     .clk   (hclk),
     .rst_n (hrst_sync_n),
@@ -726,6 +725,7 @@ module kpb_top (
     .hclk             (hclk),
     .regs_clk         (regs_clk),
     .hrst_n           (hrst_sync_n),
+    .release_n        (hrst_release_n),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
