@@ -70,7 +70,7 @@ reason = "asynchronous resets, released through two-flop synchronizers"
 [[crossing]]
 scheme = "reset"
 from   = ["u_hclk_reset.far_copy_n", "u_smp_reset.far_copy_n"]
-reason = "each domain's synchronized reset, taken into the other domain through a two-flop synchronizer that it clears asynchronously"
+reason = "each domain's synchronized reset, the data input of a two-flop synchronizer in the other domain, which that domain's own reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
