@@ -77,7 +77,11 @@
       "tests/cases/resets.hex",
       "tests/cases/standby.hex",
       "tests/cases/testmode.hex",
-      "tests/cases/workload.hex"
+      "tests/cases/workload.hex",
+      "tests/cases/startup.hex",
+      "tests/cases/firstaccess.hex",
+      "tests/cases/bankswap.hex",
+      "tests/cases/seed.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -88,7 +92,11 @@
       "+test=ahb",
       "+test=standby",
       "+test=delay",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=startup",
+      "+test=firstaccess",
+      "+test=bankswap",
+      "+test=seed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -77,6 +77,7 @@ OP_STORM = 9
 OP_CHECK_IRQ = 10
 OP_WAIT_RESETS = 11
 OP_END = 12
+OP_FIRST_ACCESS = 13
 
 KIND_READ = 0
 KIND_WRITE = 1
@@ -90,6 +91,7 @@ RESP_ANY = 3
 
 CHECK_MASK = 0
 CHECK_RANGE = 1
+CHECK_FETCH = 2
 
 TRANS_IDLE = 0
 TRANS_BUSY = 1
@@ -215,6 +217,8 @@ class Run:
             return payload[0][1] * (CROSSING_HCLK + 4)
         if code == OP_H_RESET and not flags & 1:
             return arg0 + 2
+        if code == OP_FIRST_ACCESS:
+            return arg0 + 16
         if code in (OP_WAIT_HCLK, OP_STORM):
             return arg0 + 2
         return 1
@@ -399,6 +403,16 @@ class Run:
     def h_reset(self, hclk_cycles=4, delay_ps=0, background=False):
         self.op(OP_H_RESET, hclk_cycles, 1 if background else 0, payload=[delay_ps])
         self.shadow = Config()
+
+    def first_access(self, addr, data, reset_value=0, hclk_cycles=5, release_ps=1000):
+        """hresetn, then a write whose address phase is at the first edge after it."""
+        if hclk_cycles * 20.0 - 1.0 + release_ps / 1000.0 < 80.0:
+            raise ModelError("hresetn shorter than 80 ns")
+        if not 0 < release_ps < 20000:
+            raise ModelError("hresetn must be released between hclk edges")
+        self.shadow = Config()
+        self.op(OP_FIRST_ACCESS, hclk_cycles,
+                payload=[release_ps, (addr << 32) | (data & 0xFFFFFFFF), reset_value])
 
     def wait_resets(self):
         self.op(OP_WAIT_RESETS)

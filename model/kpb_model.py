@@ -22,6 +22,7 @@ EAST_NO_CHECK = 4
 AWAKE_VALID_SPAN = 250
 AWAKE_DET_SPAN = 8
 ASLEEP_IDLE_SPAN = 5 * WINDOW
+# The start-up refill at the reset value of D ends by cycle 252
 ASLEEP_AFTER_RESET = 300
 
 # Decision and test timing bounds after a window start
@@ -208,11 +209,14 @@ class EpochModel:
             read_delay[t] = d_now
             if t - d_now - 1 < 3:
                 gap[t] = True
+        refill = [False] * length
         for c, _, d_new in d_changes:
             for t in range(c + 2, min(c + 2 + d_new, length)):
                 gap[t] = True
+                refill[t] = True
         self.read_delay = read_delay
         self.gap = gap
+        self.refill = refill
         clear_cycles = set(c + 1 for c, _, _ in d_changes)
 
         # prefix sums of power for S16
@@ -239,6 +243,7 @@ class EpochModel:
         det_comb = [0] * (length + 1)
         queue_busy = [[0] * length for _ in range(BEAMS)]
         dc_zone = [[0] * length for _ in range(BEAMS)]
+        paused = [[0] * length for _ in range(BEAMS)]
 
         acc = [Config().seed << Config().alpha] * BEAMS
         acc_alpha = [Config().alpha] * BEAMS
@@ -253,11 +258,14 @@ class EpochModel:
         dc_until = [-1] * BEAMS
 
         alpha_changes = {}
+        seed_changes = {}
         for k in range(1, len(self.schedule)):
             c, cfg = self.schedule[k]
             old = self.schedule[k - 1][1]
             if cfg.alpha != old.alpha:
                 alpha_changes[c] = (old.alpha, cfg.alpha)
+            if cfg.seed != old.seed:
+                seed_changes[c] = cfg.seed
 
         # awake bound needs valid history: prefix counts of west valid
         wv_prefix = []
@@ -320,11 +328,21 @@ class EpochModel:
                 out_blank[beam][t] = oblank
                 if q:
                     queue_busy[beam][t] = 1
+                if pause_left[beam] > 0:
+                    paused[beam][t] = 1
 
                 # tracker takes this output at the next edge
                 take = ovalid and not oblank
                 power = ov * ov + oh * oh
-                if t in alpha_changes:
+                if t in seed_changes:
+                    # A new SEED loads ACC in place of the edge's update,
+                    # with the ALPHA that is applied with it.
+                    a_new = cfg.alpha
+                    a = seed_changes[t] << a_new
+                    if self.alpha_variant == 2 and take:
+                        a = a + power - (a >> a_new)
+                    acc_alpha[beam] = a_new
+                elif t in alpha_changes:
                     a_old, a_new = alpha_changes[t]
                     variant = self.alpha_variant
                     if variant == 0:
@@ -391,14 +409,19 @@ class EpochModel:
                     # sample count, so its blank flags are not judged.
                     if not self.awake_at(beam, t):
                         dc_until[beam] = max(dc_until[beam], end + read_delay[t] + 1 + 12)
+                    # A continuing run extends its own interval, also the one
+                    # pushed after a clear, and an end never moves back.
                     if prev_comb and q:
                         q[-1][1] = max(q[-1][1], end)
                         continue
-                    if q and start <= q[-1][1] + 1:
-                        q[-1][0] = min(q[-1][0], start)
-                        q[-1][1] = max(q[-1][1], end)
+
+                    # A new run and every interval that ends at or after its
+                    # start - 1 become one interval, their union.
+                    joined = [k for k, (_, e) in enumerate(q) if e >= start - 1]
+                    if joined:
+                        first = joined[0]
+                        q[first:] = [[min(q[first][0], start), max(q[-1][1], end)]]
                     elif len(q) >= 4:
-                        q[-1][0] = min(q[-1][0], start)
                         q[-1][1] = end
                         merges[beam].append(t)
                     else:
@@ -424,6 +447,7 @@ class EpochModel:
         self.det_comb_arr = det_comb
         self.queue_busy = queue_busy
         self.dc_zone = dc_zone
+        self.paused = paused
         self.blank_events = blank_events
         self.pause_events = pause_events
         self.queue_peak = queue_peak
@@ -450,9 +474,12 @@ class EpochModel:
             awake = [False] * length
             asleep = [False] * length
             last = None
+            paused = self.paused[beam]
+            refill = self.refill
             for x in range(length):
+                # busy holds the partition through a pause and a refill
                 active = (self.west_valid[beam][x] or comb[x] or self.queue_busy[beam][x]
-                          or self.out_blank[beam][x])
+                          or self.out_blank[beam][x] or paused[x] or refill[x])
                 if active:
                     last = x
                 if self.awake_at(beam, x):
@@ -460,6 +487,8 @@ class EpochModel:
                 else:
                     lo = max(x - AWAKE_DET_SPAN, 0)
                     if any(comb[lo:x + 1]) or self.queue_busy[beam][x]:
+                        awake[x] = True
+                    elif x >= 2 and (all(paused[x - 2:x + 1]) or all(refill[x - 2:x + 1])):
                         awake[x] = True
                 if last is None:
                     asleep[x] = x >= ASLEEP_AFTER_RESET
@@ -679,15 +708,15 @@ def counter_range(result, beam, name, t_first, t_last):
 
 
 def simulate(west, e0, e_end, changes, num_lags=7, bg_lags=(1, 2, 3, 4)):
-    """Run the nominal model, and the tracker variants where ALPHA changes."""
+    """Run the nominal model, and the tracker variants where ALPHA or SEED changes."""
     nominal = EpochModel(west, e0, e_end, changes, num_lags, bg_lags=bg_lags).run()
-    alphas = set()
+    reloads = set()
     cfg_prev = Config()
     for m in sorted(changes):
-        if changes[m].alpha != cfg_prev.alpha:
-            alphas.add(m)
+        if changes[m].alpha != cfg_prev.alpha or changes[m].seed != cfg_prev.seed:
+            reloads.add(m)
         cfg_prev = changes[m]
-    if alphas:
+    if reloads:
         for variant in (1, 2):
             other = EpochModel(west, e0, e_end, changes, num_lags, alpha_variant=variant,
                                bg_lags=bg_lags).run()

@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from kpb_case import (OP_STORM, BURST_INCR, BURST_INCR4, BURST_WRAP4,  # noqa: E402
-                      COUNTERS, ID_VALUE, INT_APPLIED, INT_OVERRUN, INT_SWAP,
+                      CHECK_FETCH, COUNTERS, ID_VALUE, INT_APPLIED, INT_OVERRUN, INT_SWAP,
                       KIND_BUSY, KIND_IDLE, KIND_READ, KIND_WRITE, REG,
                       RESP_ANY, RESP_EITHER, RESP_ERROR, RESP_OKAY, Run,
                       SHADOW, STATUS_APPLY, STATUS_READOUT, STATUS_SMP_RESET,
@@ -570,10 +570,11 @@ UNMAPPED = (0x0018, 0x001C, 0x0058, 0x00FC, 0x0140, 0x01FC, 0x0200, 0x1000, 0x1F
 READ_ONLY = (REG["ID"], REG["STATUS"], 0x0100, 0x0114, 0x0128, 0x013C, 0x2000, 0x2804, 0x3FFC)
 
 
-def rd(addr, expect=None, mask=0xFFFFFFFF, resp=RESP_OKAY, size=2, burst=0, trans=TRANS_NONSEQ, gap=0):
+def rd(addr, expect=None, mask=0xFFFFFFFF, resp=RESP_OKAY, size=2, burst=0, trans=TRANS_NONSEQ, gap=0,
+       check=0):
     if expect is None:
         expect, mask = 0, 0
-    return Transfer(KIND_READ, addr, expect, mask, resp, size, burst, trans, gap)
+    return Transfer(KIND_READ, addr, expect, mask, resp, size, burst, trans, gap, check)
 
 
 def wr(addr, data, resp=RESP_OKAY, size=2, burst=0, trans=TRANS_NONSEQ, gap=0):
@@ -980,6 +981,142 @@ def testmode():
     return run
 
 
+# ----------------------------------------------------------------------------
+# Beams stopped since the sample reset, blanked by a short det_comb
+# ----------------------------------------------------------------------------
+def startup():
+    run = Run("startup", [0x8F1BBCDC, 0xCA62C1D6, 0x5A827999, 0x6ED9EBA1], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(20)
+    e0 = run.epoch.e0
+    w = run.abs_win_start
+    stim.set_noise(0, ALL, 20)
+    stim.set_valid(e0 + 2, 0x3, MODE_VALID)
+    run.configure(thresh=150, combine=0x23)
+    run.apply(run.soon(60))
+
+    # Spikes 14 cycles apart on beams 0 and 1 overlap in det_out for two
+    # cycles. Beams 2 and 3 have had no valid sample since the reset, and
+    # start inside the post-guard.
+    spike = w(3) + 60
+    stim.add_pulse(spike, 1, 0x1, 400)
+    stim.add_pulse(spike + 14, 1, 0x2, 400)
+    stim.set_valid(spike + 22, 0xC, MODE_VALID)
+    runs = comb_runs(run, spike, spike + 200)
+    require(len(runs) == 1 and runs[0][1] == 2, "one det_comb of two cycles")
+    run.simulate(w(6))
+
+    result = run.epochs[0].result
+    blanked = set(result.blank_events[2]) & set(result.blank_events[3])
+    require(len(blanked) > 100, "valid samples of beams 2 and 3 blanked in the post-guard")
+    return run
+
+
+# ----------------------------------------------------------------------------
+# First transfer after the fabric reset
+# ----------------------------------------------------------------------------
+def firstaccess():
+    run = Run("firstaccess", [0x3C6EF372, 0x14292967, 0x27B70A85, 0x2E1B2138], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(20)
+    e0 = run.epoch.e0
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    run.read(REG["ID"], ID_VALUE)
+
+    # hresetn released at several points between two hclk edges
+    for data, release_ps in ((INT_APPLIED, 1000), (INT_OVERRUN, 7000), (INT_SWAP, 13000),
+                             (INT_APPLIED, 19000)):
+        run.wait_hclk(3)
+        run.first_access(REG["INT_ENABLE"], data, release_ps=release_ps)
+        run.read(REG["ID"], ID_VALUE)
+        expect_int(run, 0)
+        run.check_irq(0)
+    run.wait_smp(int(run.clock) + 100)
+    run.simulate(int(run.clock) + 120)
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Bank read of one word before and after a swap
+# ----------------------------------------------------------------------------
+def bankswap():
+    run = Run("bankswap", [0x71374491, 0xB5C0FBCF, 0xE9B5DBA5, 0x3956C25B], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(20)
+    e0 = run.epoch.e0
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    run.write(REG["INT_ENABLE"], INT_SWAP)
+    run.configure(thresh=160)
+    run.apply(run.soon(60))
+
+    # noise raised in steps that the tracker follows
+    amp = 40
+    step_at = drive_range(run, 3)[0]
+    while amp < 160:
+        amp = min(int(amp * 1.4), 160)
+        step_at += WINDOW
+        stim.set_noise(step_at, ALL, amp)
+
+    # weaker noise in integration 1, so that word 40 differs between banks
+    stim.set_noise(drive_range(run, 128)[0], ALL, 100)
+
+    # The high half of beam 2 word 40 is fetched and kept after the first
+    # swap, and read first again after the second.
+    bw = run.bank_word
+    swap1 = run.swap_cycle(0)
+    run.wait_strobe(swap1, 40000)
+    run.poll(REG["INT_STATUS"], INT_SWAP, INT_SWAP, timeout=80)
+    run.write(REG["INT_STATUS"], INT_SWAP)
+    run.seq([rd(bank_addr(2, 40, 1), bw(2, 0, 40, 1), check=CHECK_FETCH)])
+    swap2 = run.swap_cycle(1)
+    run.wait_strobe(swap2, 40000)
+    run.poll(REG["INT_STATUS"], INT_SWAP, INT_SWAP, timeout=80)
+    run.write(REG["INT_STATUS"], INT_SWAP)
+    run.seq([rd(bank_addr(2, 40, 1), bw(2, 1, 40, 1), check=CHECK_FETCH),
+             rd(bank_addr(2, 40, 0), bw(2, 1, 40, 0)),
+             rd(bank_addr(2, 40, 1), bw(2, 1, 40, 1))])
+    run.simulate(swap2 + 400)
+
+    result = run.epochs[0].result
+    old = result.banks[(2, 0)][2][8] >> 32
+    new = result.banks[(2, 1)][2][8] >> 32
+    require(old != new and new != 0, "high half of beam 2 word 40 differs between integrations")
+    return run
+
+
+# ----------------------------------------------------------------------------
+# SEED applied on beams clocked since the sample reset
+# ----------------------------------------------------------------------------
+def seed():
+    run = Run("seed", [0x923F82A4, 0xAB1C5ED5, 0xD807AA98, 0x12835B01], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(20)
+    e0 = run.epoch.e0
+    w = run.abs_win_start
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+
+    # A large SEED hides a pulse that the settled background would show,
+    # alone and applied with a new ALPHA
+    checks = []
+    for m, fields, amp in ((2, dict(seed=0xFFFF), 200), (12, dict(seed=0x4000, alpha=9), 150)):
+        run.configure(**fields)
+        change = run.apply(w(m - 1) + 40)
+        stim.add_pulse(change + 20, 16, ALL, amp)
+        stim.add_pulse(change + 2000, 16, ALL, amp)
+        checks.append(change)
+    run.simulate(w(22))
+
+    result = run.epochs[0].result
+    comb = [t + run.epochs[0].e0 for t in result.det_comb]
+    for change in checks:
+        require(not any(change <= c < change + 200 for c in comb), "pulse hidden by the seed")
+        require(any(change + 2000 <= c < change + 2040 for c in comb), "pulse seen once settled")
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "guards": guards,
@@ -989,6 +1126,10 @@ SCENARIOS = {
     "standby": standby,
     "delay": delay,
     "testmode": testmode,
+    "startup": startup,
+    "firstaccess": firstaccess,
+    "bankswap": bankswap,
+    "seed": seed,
 }
 
 
