@@ -17,6 +17,7 @@ EAST_PASS = 1
 EAST_BLANK = 2
 EAST_DONT_CARE_BLANK = 3
 EAST_NO_CHECK = 4
+EAST_ZERO_BLANK = 5
 
 # Partition wake and sleep bounds, in cycles
 AWAKE_VALID_SPAN = 250
@@ -207,7 +208,7 @@ class EpochModel:
                 d_now = d_changes[di][2]
                 di += 1
             read_delay[t] = d_now
-            if t - d_now - 1 < 3:
+            if t - d_now - 1 < 2:
                 gap[t] = True
         refill = [False] * length
         for c, _, d_new in d_changes:
@@ -644,6 +645,10 @@ class EpochModel:
                 t = e - 1
                 if t < 0 or self.gap[t]:
                     mode, d = EAST_ZERO, 0
+                elif t - self.read_delay[t] - 1 < 3:
+                    # The input stage held no sample yet, so only the
+                    # interval's blank flag shows.
+                    mode, d = (EAST_ZERO_BLANK if self.out_blank[beam][t] else EAST_ZERO), 0
                 else:
                     d = self.read_delay[t]
                     if self.dc_zone[beam][t] and not self.in_valid[beam][t - d - 1]:

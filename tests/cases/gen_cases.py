@@ -992,6 +992,7 @@ def startup():
     w = run.abs_win_start
     stim.set_noise(0, ALL, 20)
     stim.set_valid(e0 + 2, 0x3, MODE_VALID)
+    run.read(REG["ID"], ID_VALUE)
     run.configure(thresh=150, combine=0x23)
     run.apply(run.soon(60))
 
@@ -1047,6 +1048,7 @@ def bankswap():
     e0 = run.epoch.e0
     stim.set_noise(0, ALL, 40)
     stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    run.read(REG["ID"], ID_VALUE)
     run.write(REG["INT_ENABLE"], INT_SWAP)
     run.configure(thresh=160)
     run.apply(run.soon(60))
@@ -1097,6 +1099,7 @@ def seed():
     w = run.abs_win_start
     stim.set_noise(0, ALL, 40)
     stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    run.read(REG["ID"], ID_VALUE)
 
     # A large SEED hides a pulse that the settled background would show,
     # alone and applied with a new ALPHA
