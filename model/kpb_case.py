@@ -115,6 +115,11 @@ CROSSING_HCLK = 12
 # First smp cycle whose outputs are judged, after the reset at 50 ns
 FIRST_CHECKED = 8
 
+# The slave refuses an address phase at the first two hclk edges after
+# hresetn rises, while its reset synchronizer still holds it. Scripts wait
+# them out, and the first-access run puts transfers on them.
+FABRIC_SETTLE_HCLK = 2
+
 
 @dataclass
 class Transfer:
@@ -378,6 +383,7 @@ class Run:
             raise ModelError("first sample reset shorter than 80 ns")
         self.op(OP_SMP_RESET, 0, 1, payload=[0, release_cycle])
         self.op(OP_H_RESET, hclk_cycles, 0, payload=[0])
+        self.wait_hclk(FABRIC_SETTLE_HCLK)
         self.clock = float(release_cycle)
         self.epochs.append(Epoch(e0=self.epoch_start(release_cycle)))
 
@@ -402,20 +408,24 @@ class Run:
 
     def h_reset(self, hclk_cycles=4, delay_ps=0, background=False):
         self.op(OP_H_RESET, hclk_cycles, 1 if background else 0, payload=[delay_ps])
+        if not background:
+            self.wait_hclk(FABRIC_SETTLE_HCLK)
         self.shadow = Config()
 
-    def first_access(self, addr, data, reset_value=0, hclk_cycles=5, release_ps=1000):
-        """hresetn, then a write whose address phase is at the first edge after it."""
+    def first_access(self, addr, data, reset_value=0, hclk_cycles=5, release_ps=1000, idle_hclk=0):
+        """hresetn, then a write whose address phase is at edge idle_hclk + 1 after it."""
         if hclk_cycles * 20.0 - 1.0 + release_ps / 1000.0 < 80.0:
             raise ModelError("hresetn shorter than 80 ns")
         if not 0 < release_ps < 20000:
             raise ModelError("hresetn must be released between hclk edges")
         self.shadow = Config()
         self.op(OP_FIRST_ACCESS, hclk_cycles,
-                payload=[release_ps, (addr << 32) | (data & 0xFFFFFFFF), reset_value])
+                payload=[release_ps, (idle_hclk << 48) | (addr << 32) | (data & 0xFFFFFFFF),
+                         reset_value])
 
     def wait_resets(self):
         self.op(OP_WAIT_RESETS)
+        self.wait_hclk(FABRIC_SETTLE_HCLK)
         self.clock = max(self.clock + 12 * HCLK, getattr(self, "pending_release", 0) + 3.0)
 
     # ------------------------------------------------------------------------

@@ -458,8 +458,9 @@ def resets():
     e0 = run.epoch.e0
     stim.set_noise(0, ALL, 40)
     stim.set_valid(e0 + 1, ALL, MODE_VALID)
-    for k in range(40):
-        stim.add_pulse(e0 + 900 + 997 * k, 20 + 7 * (k % 5), [ALL, 0x1, 0x6, 0x8][k % 4], 400)
+    pulses = [e0 + 900 + 997 * k for k in range(40)]
+    for k, start in enumerate(pulses):
+        stim.add_pulse(start, 20 + 7 * (k % 5), [ALL, 0x1, 0x6, 0x8][k % 4], 400)
     unwritten = bank_addr(2, 255, 0)
 
     # hresetn alone, with a shadow write that was never applied
@@ -554,8 +555,13 @@ def resets():
 
     # hresetn cuts an apply of a new configuration. The sample domain must
     # keep the old one or take the whole new one.
+    # The change of D must find no interval queued, so the apply goes to a
+    # window that starts well clear of the pulses.
     run.configure(delay=200, pre=100, post=30, thresh=48, blank_max=250, pause=10)
-    change = run.torn_apply(run.soon(40), delay_ps=41000)
+    at = run.soon(40)
+    while any(at + WINDOW - 40 - 600 < p < at + WINDOW for p in pulses):
+        at += WINDOW
+    change = run.torn_apply(at, delay_ps=41000)
     for k in range(3):
         stim.add_pulse(change + 500 + 300 * k, 60, ALL, 300)
     run.wait_smp(change + 1500)
@@ -1025,11 +1031,12 @@ def firstaccess():
     stim.set_valid(e0 + 2, ALL, MODE_VALID)
     run.read(REG["ID"], ID_VALUE)
 
-    # hresetn released at several points between two hclk edges
-    for data, release_ps in ((INT_APPLIED, 1000), (INT_OVERRUN, 7000), (INT_SWAP, 13000),
-                             (INT_APPLIED, 19000)):
+    # hresetn released at several points between two hclk edges, the write
+    # at the first edge after it and at the next two
+    for data, release_ps, idle in ((INT_APPLIED, 1000, 0), (INT_OVERRUN, 7000, 0), (INT_SWAP, 13000, 0),
+                                   (INT_APPLIED, 19000, 0), (INT_SWAP, 5000, 1), (INT_OVERRUN, 11000, 2)):
         run.wait_hclk(3)
-        run.first_access(REG["INT_ENABLE"], data, release_ps=release_ps)
+        run.first_access(REG["INT_ENABLE"], data, release_ps=release_ps, idle_hclk=idle)
         run.read(REG["ID"], ID_VALUE)
         expect_int(run, 0)
         run.check_irq(0)
