@@ -7,6 +7,7 @@ module kpb_ahb_slave (
   input  logic        regs_clk,
   input  logic        hrst_n,
   input  logic        release_n,
+  input  logic        test_mode,
   input  logic        hsel,
   // Byte lanes, the sequential bit and the upper data bits carry no meaning here
   /* verilator lint_off UNUSEDSIGNAL */
@@ -330,9 +331,10 @@ module kpb_ahb_slave (
   // These two flops have no reset, because they must act at those edges. Each
   // loads a defined value at every edge, since a master in reset drives IDLE.
   // The release is taken ahead of the test bypass, as the raw port must not
-  // reach them in test_mode.
+  // reach them. In test_mode the slave's own reset follows the port, so it
+  // takes those address phases itself and nothing is refused.
   always_ff @(posedge hclk) begin
-    refused      <= accept && !release_n;
+    refused      <= accept && !release_n && !test_mode;
     refused_last <= refused;
   end
 

@@ -726,6 +726,7 @@ module kpb_top (
     .regs_clk         (regs_clk),
     .hrst_n           (hrst_sync_n),
     .release_n        (hrst_release_n),
+    .test_mode        (test_mode),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
