@@ -101,13 +101,18 @@ after the sample reset is released the east outputs are invalid, with
 valid, blank, V and H all 0 (*KPB interface*, section 2). While the fabric
 domain is in reset, the sample domain keeps its applied configuration and
 keeps processing. An apply, snapshot, bank read or swap event in flight is
-lost.
+abandoned, and the sample domain returns its side to idle (*KPB interface*,
+section 5).
 
-``hreadyout`` is high while ``hresetn`` is low, and the bus needs no
-special handling at the release. A transfer whose address phase falls at
+The slave takes an address phase on the bus's ``hready``, as AHB-Lite
+asks, and the bus needs no special handling at the release. ``hreadyout``
+is high while ``hresetn`` is low, provided that the master drives IDLE
+then, as a master in reset does. A transfer whose address phase falls at
 one of the first two ``hclk`` edges that sample ``hresetn`` high is refused
-with an ERROR response and has no effect. Later transfers are taken
-normally (*KPB interface*, section 3).
+with the two-cycle ERROR response and has no effect. Later transfers are
+taken normally, except that a register read at the third edge takes a
+second wait state and an access that needs the sample domain starts its
+crossing at the fifth edge at the earliest (*KPB interface*, section 3).
 
 3 Floorplan and abutment
 ========================

@@ -124,20 +124,24 @@ placed by name. A partition receives its own copy as the timed input
        bank fetch, time base, east output registers, synchronizer of the
        fabric reset's far copy
    * - ``release_n[9]``
-     - Combiner and the detection history of the gate control, at
-       mid-height in the west spine
+     - Combiner and the detection and configuration histories of the gate
+       control, at mid-height in the west spine
    * - ``far_copy_n``
      - Synchronizer of the far copy in the fabric domain
 
 The fabric reset has no release stage. Its second synchronizer flop is both
-the domain's reset and its far copy.
+the domain's reset and its far copy. The same flop, taken ahead of the test
+bypass, tells the AHB slave's two refusal flops that the slave is still in
+reset. Those flops have no reset of their own (section 5.4).
 
 Each domain also receives a copy of the other domain's reset, synchronized on
 both edges by a two-flop synchronizer. The far copy of the sample reset is
 taken from its own flop in the release stage, so it is released at the same
-edge as the sample domain itself. While the far copy is asserted, the
-domain holds its side of every handshake at 0 and masks every capture from the
-other domain. Data captured from the other domain is used only if the far copy
+edge as the sample domain itself. Each synchronizer is cleared to asserted by
+the reset of the domain that receives it, so a domain that leaves its own
+reset treats the other as in reset until the copy has passed both flops.
+While the far copy is asserted, the domain holds its side of every handshake
+at 0 and masks every capture from the other domain. Data captured from the other domain is used only if the far copy
 is still deasserted three cycles after the capture. Otherwise the capture is
 discarded, because a reset that falls during the capture can tear the data.
 The release stage is cleared together with the synchronizer, so a far copy is
@@ -168,6 +172,9 @@ The release of the sample reset reaches the fabric domain through the far
 copy and its synchronizer, at most 3 sample cycles and 3 fabric cycles after
 ``smp_rst_n`` rises (82.1 ns). An access that needs the sample domain is
 therefore served normally from the fifth ``hclk`` cycle after the release.
+After a fabric reset, the fabric's copy reads asserted until the fourth
+``hclk`` edge that samples ``hresetn`` high, and the AHB slave acts on it
+from the fifth (section 5.4).
 
 2.4 Clock distribution
 ----------------------
@@ -885,12 +892,39 @@ of the same bank in the cycle after the grant replaces it only afterwards.
 --------------------------------
 
 The slave on ``hclk`` holds the shadow configuration, the interrupt status and
-enable, and the windows onto the four readout banks. A register read or write
+enable, and the windows onto the four readout banks. It takes an address
+phase when ``hsel``, ``htrans[1]`` and the bus's ``hready`` are high, as
+AHB-Lite asks, whatever its own ``hreadyout``. A register read or write
 takes one wait state. The read data is selected from the registered address,
 because the port budget leaves half the ``hclk`` period after the address
 phase and the readable registers lie along the whole east side of the die. A
-bank window read that hits the kept word is answered without a wait state.
-The crossings are listed below. Each is a four-phase request and acknowledge that rests at 0.
+bank window read that hits the kept high half, or the odd word after a fetch
+of an even word, is answered without a wait state. A new fetch, a swap or a
+sample reset that reaches the fabric drops both, and a fetch that a swap
+reaches on its way answers its own transfer but is not kept, because it may
+have read either bank.
+
+The response registers reset to a ready OKAY, so ``hreadyout`` is high and
+``hresp`` low while ``hresetn`` is low, given that the master drives IDLE.
+The slave leaves reset two edges after the port, through the fabric reset's
+synchronizer. Edge 1 below is the first ``hclk`` edge that samples
+``hresetn`` high. An address phase at edge 1 or 2 is caught by two flops
+without reset, ``refused`` and ``refused_last``, which read the
+synchronizer's second flop ahead of the test bypass. ``refused`` drives ``hreadyout`` low and ``hresp``
+high in the next cycle, and ``refused_last`` holds ``hresp`` high in the
+cycle after, which gives the two-cycle ERROR with no effect. The flops need
+no reset, because each loads a defined value at every edge.
+
+The synchronizers that bring the sample domain's state into the fabric
+domain restart with the fabric reset and hold their true value from edge 4
+on. A two-flop count, ``settle``, cleared by the fabric reset, keeps the
+slave off them until edge 5. A register read taken at edge 3 therefore
+takes a second wait state, and an access that needs the sample domain starts
+its crossing, or ends with ERROR when that domain is in reset, from edge 5
+at the earliest.
+
+The crossings are listed below. Each is a four-phase request and acknowledge
+that rests at 0.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -1193,3 +1227,13 @@ below, from the flow's synthesis of that commit. The outline is unchanged.
      - 4,176
    * - Cells in all, four partitions and the top
      - 109,494
+
+Both levels then changed to mend faults of blanking, start-up, SEED, the bank
+fetch and the AHB slave's reset, each with a test that fails without the
+change (*KPB verification*, section 1). In the partition these are the guard
+queue (section 4.5), ``busy`` (sections 4.7 and 4.14) and the tracker's seed
+load (section 4.8). At the top they are the slave's reset and address
+phases (section 5.4), the bank fetch's kept word (section 5.4), the root
+gates' apply term and the far copy's synchronizer (sections 5.5 and 2.3). The
+partition keeps its outline (section 8). The sizes after these changes are
+not yet taken from the flow's synthesis.

@@ -11,8 +11,11 @@ stimulus parameters, and the expected blank intervals, decisions, bank words
 and counters. The testbench regenerates the west samples bit for bit from the
 same generator, and checks every east sample and flag in every cycle, every
 bank word that it reads back, every counter snapshot and every AHB response.
+The bus drives ``hready`` from a default slave while no transfer of this
+slave is in its data phase, as a standard AHB-Lite interconnect does, and
+every run checks that ``hreadyout`` is high while ``hresetn`` is low.
 
-The runs are listed below. All of them pass on the RTL.
+The runs are listed below.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -53,6 +56,29 @@ The runs are listed below. All of them pass on the RTL.
        minimum, a pulse right after each change
    * - ``testmode``
      - ``test_mode`` high: gates open, synchronizers bypassed
+   * - ``startup``
+     - ``THRESH`` 150 and ``COMBINE`` 0x23 on reset values. Beams 2 and 3
+       have no valid sample from the reset on, so their clocks stay
+       stopped. Spikes on beams 0 and 1, 14 cycles apart, give a
+       two-cycle ``det_comb``, and beams 2 and 3 turn valid 22 cycles
+       after the first spike, inside the post-guard. Every valid sample of
+       the interval must be blanked on every beam
+   * - ``firstaccess``
+     - ``hresetn`` low for 100 ns and released 1, 7, 13 and 19 ns after an
+       ``hclk`` edge, each followed by a 32-bit write of ``INT_ENABLE``
+       whose address phase is at the first edge that samples ``hresetn``
+       high. The write must complete with effect or end in the two-cycle
+       ERROR without one, which a read back tells apart
+   * - ``bankswap``
+     - The high half of beam 2 word 40 is fetched after one swap and read
+       first again after the next. The second read must wait for a fetch
+       and return the new readout bank's half, which differs from the
+       previous integration's
+   * - ``seed``
+     - ``SEED`` 0xFFFF, then ``SEED`` 0x4000 with ``ALPHA`` 9, applied on
+       running beams. A pulse 20 cycles after the window start that applies
+       each must stay below the threshold, and the same pulse 2000 cycles
+       later must be detected
 
 The bench takes its throughput and latency figures from beam 0 alone. The
 gate-level latency check wraps it and measures every beam (section 4).
@@ -77,6 +103,70 @@ bank, which no record reaches once it is the readout bank. Records into one
 slot a few cycles apart are written rather than added, because the written
 bit is read with the first word, and the plan spaces the records of one beam
 at least one window apart.
+
+The partition has a testbench of its own (``tests/beam/kpb_beam_tb.sv``, run
+by ``tests/beam/run.sh``), which lints ``kpb_beam`` and drives it at its
+ports. Its smoke run, at three lags, streams noise with pulses and a window
+of kurtosis 1, idles until ``busy`` falls and checks that the clock stops,
+then wakes the partition and changes D, ``ALPHA`` and ``THRESH``. It checks
+``det_out`` against S16, ``THRESH`` and BG, every read-side sample and flag,
+the refill gaps, every record word and its release, and the status counters.
+
+The directed cases drive the partition behind a model of the top's root
+clock gate with all of its terms, or on a free clock, and compare every
+read-side sample in every cycle with the output expected on a clock that
+never stops. A case also fails when the partition is stopped with a sample
+due, when ``busy`` is low during a blank-limit pause, and, for a gated case,
+when the partition was not stopped at the cycle that the case needs. The
+cases are listed below with the fault that each is seen to fail on. The
+smoke run and every case pass on the RTL.
+
+.. list-table:: Partition directed cases
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Seen to fail on
+   * - ``reach_back``
+     - D 250, ``PRE`` and ``POST`` 0, no blank limit. Two intervals are
+       queued, ``PRE`` 113 is applied, and a third detection gives an
+       interval that reaches back over the head. Samples 796 to 1036 must be
+       blanked
+     - A merge that gives a later interval the run's earlier start: samples
+       997 to 1036 unblanked, 40 in all
+   * - ``gated_start_one``, ``gated_start_two``
+     - Reset values, clock stopped from the reset on, a ``det_comb`` of one
+       or two cycles, valid samples from 30 cycles later. The interval from
+       the detection less ``PRE`` to its end plus ``POST`` must be blanked
+     - A start-up that waits for the first edges after the reset: 94 and
+       95 valid samples unblanked
+   * - ``post_lowered``
+     - D 16 to 255 and ``POST`` 219 to 43 at one window start, under a run
+       of ``det_comb`` that goes on across it. Samples up to 812 (769 + 43)
+       must be blanked
+     - A queue clear that keeps the last interval's end: sample 812
+       unblanked
+   * - ``post_lowered_short``
+     - As ``post_lowered`` with D 100 to 99 and ``POST`` 100 to 10
+     - The same: sample 779 unblanked
+   * - ``pause_standby``
+     - ``BLANK_MAX`` 50, ``PAUSE`` 200. An interval on idle samples reaches
+       the limit at its last sample, so a pause starts, and the clock stops.
+       Valid samples then resume with 300 cycles of ``det_comb``. The whole
+       pulse must be blanked
+     - ``busy`` without a pause term: 152 errors, ``busy`` low in pause
+       cycles and the pulse partly unblanked
+   * - ``seed_running``
+     - ``SEED`` 16, 1024 and 8 with ``ALPHA`` 4 applied on a running
+       partition, each followed by a burst with no valid sample between.
+       ``det_out`` is checked around each burst against BG equal to the
+       applied ``SEED``
+     - A seed loaded only at reset: ``det_out`` differs after each applied
+       ``SEED``
+   * - ``seed_stopped``
+     - ``SEED`` 16 applied while the clock is stopped, then a burst, checked
+       as in ``seed_running``
+     - The same
 
 2 Mutants
 =========
@@ -137,7 +227,9 @@ and none was run.
 The mutation check of ``kpb_beam`` draws its mutants from the partition RTL
 and runs them as ``dut.u_beam0`` in the same testbench. It catches 26 of the
 30 mutants drawn over all modules and 19 of the 20 drawn in control logic,
-and proves two more equivalent. The counts before and after the directed
+and proves two more equivalent. These figures are from the partition RTL
+before its guard queue, ``busy`` and tracker changed (plan section 9), so
+they must be taken again. The counts before and after the directed
 cases of ``guards`` and ``kurtosis`` were added are given below.
 
 .. list-table:: Partition mutants caught
