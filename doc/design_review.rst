@@ -134,7 +134,7 @@ RTL was written.
        without reset and refused with the two-cycle ERROR and no effect.
        The slave takes address phases on the bus's ``hready`` and asks
        nothing of the fabric
-     - ``test=resets``, first transfer at the first edge that samples
+     - ``test=firstaccess``, first transfer at the first edge that samples
        ``hresetn`` high, with ``hready`` high outside this slave's data
        phases
    * - S4

@@ -205,6 +205,8 @@ Reset
    the fabric domain's synchronizer. An address phase taken at either of
    those edges therefore meets the slave in reset and is refused with an
    ERROR response and no effect. Every later address phase is taken normally.
+   In ``test_mode`` the slave's reset follows ``hresetn`` itself, so nothing
+   is refused and the first transfer is taken normally.
    The response to the first transfer is given in the table below, where edge
    1 is the first ``hclk`` edge that samples ``hresetn`` high.
 
@@ -383,9 +385,9 @@ Status
    pulse-blanking detector*, section 5.2), taken through a two-flop
    synchronizer on ``hclk``. It follows a swap within 3 ``hclk`` cycles, no
    later than ``INT_STATUS.SWAP`` is set, and reads 0 from 3 ``hclk`` cycles
-   after ``smp_rst_n`` falls. After ``hresetn`` rises, it is right in a read
-   whose address phase is at edge 4 or later (section 3, Reset), as
-   ``STATUS[2]`` is, and a read at edge 3 returns 0. ``STATUS[1]`` and
+   after ``smp_rst_n`` falls. After ``hresetn`` rises, a read of it, as of
+   ``STATUS[2]``, is right from edge 3 on (section 3, Reset), because a read
+   at edge 3 waits until edge 5. ``STATUS[1]`` and
    ``STATUS[3]`` are never read as 1, because a write of ``APPLY`` or
    ``SNAPSHOT`` holds the bus until the sample domain has acknowledged it
    (section 3).

@@ -910,8 +910,9 @@ The slave leaves reset two edges after the port, through the fabric reset's
 synchronizer. Edge 1 below is the first ``hclk`` edge that samples
 ``hresetn`` high. An address phase at edge 1 or 2 is caught by two flops
 without reset, ``refused`` and ``refused_last``, which read the
-synchronizer's second flop ahead of the test bypass. ``refused`` drives ``hreadyout`` low and ``hresp``
-high in the next cycle, and ``refused_last`` holds ``hresp`` high in the
+synchronizer's second flop ahead of the test bypass and refuse nothing in
+``test_mode``, where the slave's own reset follows the port. ``refused``
+drives ``hreadyout`` low and ``hresp`` high in the next cycle, and ``refused_last`` holds ``hresp`` high in the
 cycle after, which gives the two-cycle ERROR with no effect. The flops need
 no reset, because each loads a defined value at every edge.
 
