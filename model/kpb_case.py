@@ -115,9 +115,9 @@ CROSSING_HCLK = 12
 # First smp cycle whose outputs are judged, after the reset at 50 ns
 FIRST_CHECKED = 8
 
-# The slave refuses an address phase at the first two hclk edges after
-# hresetn rises, while its reset synchronizer still holds it. Scripts wait
-# them out, and the first-access run puts transfers on them.
+# Outside test_mode the slave refuses an address phase at the first two hclk
+# edges after hresetn rises, while its reset synchronizer still holds it.
+# Scripts wait them out, and the first-access runs put transfers on them.
 FABRIC_SETTLE_HCLK = 2
 
 
@@ -412,14 +412,17 @@ class Run:
             self.wait_hclk(FABRIC_SETTLE_HCLK)
         self.shadow = Config()
 
-    def first_access(self, addr, data, reset_value=0, hclk_cycles=5, release_ps=1000, idle_hclk=0):
+    def first_access(self, addr, data, reset_value=0, hclk_cycles=5, release_ps=1000, idle_hclk=0,
+                     resp=RESP_EITHER):
         """hresetn, then a write whose address phase is at edge idle_hclk + 1 after it."""
         if hclk_cycles * 20.0 - 1.0 + release_ps / 1000.0 < 80.0:
             raise ModelError("hresetn shorter than 80 ns")
         if not 0 < release_ps < 20000:
             raise ModelError("hresetn must be released between hclk edges")
+        if resp not in (RESP_OKAY, RESP_ERROR, RESP_EITHER):
+            raise ModelError("first access response must be OKAY, ERROR or either")
         self.shadow = Config()
-        self.op(OP_FIRST_ACCESS, hclk_cycles,
+        self.op(OP_FIRST_ACCESS, hclk_cycles, resp,
                 payload=[release_ps, (idle_hclk << 48) | (addr << 32) | (data & 0xFFFFFFFF),
                          reset_value])
 

@@ -983,7 +983,19 @@ def testmode():
     run.wait_resets()
     stim.add_pulse(run.abs_win_start(4) + 50, 30, ALL, 420)
     run.snapshot(run.abs_win_start(6) + 180)
-    run.simulate(run.abs_win_start(7))
+
+    # The slave's reset follows hresetn here, so a write at the first or
+    # second edge after it must be taken with OKAY and not also refused.
+    for data, release_ps, idle in ((INT_SWAP | INT_APPLIED, 1000, 0), (INT_OVERRUN, 13000, 0),
+                                   (INT_SWAP | INT_OVERRUN, 7000, 1), (INT_APPLIED, 19000, 1)):
+        run.wait_hclk(3)
+        run.first_access(REG["INT_ENABLE"], data, release_ps=release_ps, idle_hclk=idle,
+                         resp=RESP_OKAY)
+        run.read(REG["ID"], ID_VALUE)
+        expect_int(run, 0)
+        run.check_irq(0)
+    run.wait_smp(max(int(run.clock) + 100, run.abs_win_start(7) - 20))
+    run.simulate(max(int(run.clock) + 120, run.abs_win_start(7)))
     return run
 
 
