@@ -397,12 +397,14 @@ class EpochModel:
             comb = 1 if count >= least else 0
             det_comb[t] = comb
 
-            # guard logic for sample t - 4
+            # guard logic for sample t - 4, with the guard offsets that a
+            # change at W forms for the det_comb of W + 2 on
             if comb:
                 sample = t - 4
-                pre_eff = min(cfg.pre, cfg.delay - 8)
+                guard_cfg = self.cfg_at(t - 2)
+                pre_eff = min(guard_cfg.pre, guard_cfg.delay - 8)
                 start = sample - pre_eff
-                end = sample + cfg.post
+                end = sample + guard_cfg.post
                 read_now = t - read_delay[t] - 1
                 for beam in range(BEAMS):
                     q = queues[beam]
@@ -506,7 +508,10 @@ class EpochModel:
             old = self.schedule[k - 1][1]
             lo = max(c - 8, 0)
             hi = min(c + 8, length - 1)
-            if any(comb[lo:hi + 1]):
+            # PRE and POST act from an exact cycle, so only other fields keep
+            # det_comb away from the change
+            guards_only = cfg.copy(pre=old.pre, post=old.post) == old
+            if any(comb[lo:hi + 1]) and not guards_only:
                 self.issue("det_comb within 8 cycles of a configuration change at %d" % c)
             if cfg.delay != old.delay:
                 lo = max(c - old.post - cfg.post - 40, 0)

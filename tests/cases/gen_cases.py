@@ -262,12 +262,27 @@ def guards():
         run.configure(post=post - (gap - 1))
         run.apply(w(m - 1) + 40)
         singles.append(single)
-    run.simulate(w(36))
+
+    # POST lowered by more than the length of a run that starts at W + 1, the
+    # last cycle of the old POST. The run is pushed and then extended with a
+    # lower candidate end, and its interval must keep the end of its first
+    # detection.
+    run.configure(post=200)
+    run.apply(w(35) + 40)
+    run.configure(post=40)
+    lowered = run.apply(w(37) + 40)
+    lowered_run = comb_at(run, lowered + 1, 0x3, 400, 6)
+    run.simulate(w(40))
 
     later = run.epoch.result
     require(all(later.det_comb.count(c - run.epoch.e0) == 1 for c in singles), "single-cycle runs")
     pushed = [t + run.epoch.e0 for t in later.det_comb if w(21) <= t + run.epoch.e0 < w(28)]
     require(pushed == singles[:4], "four single-cycle runs with no other run between them")
+
+    require(lowered_run[1] < 200 - 40, "run shorter than the drop of POST")
+    first_end = lowered_run[0] - run.epoch.e0 - 4 + 200
+    require(any(t == first_end + run.epoch.applied.delay + 1 for t in later.blank_events[0]),
+            "last sample of the first detection's interval blanked")
 
     result = run.epochs[0].result
     require(all(len(result.merges[b]) >= 4 for b in range(4)), "full-queue merges")
@@ -767,6 +782,21 @@ def single_cycle_comb(run, start, epoch=None):
     return runs[0][0]
 
 
+def comb_at(run, cycle, mask, amp, length):
+    """A pulse placed so that its det_comb run starts exactly at cycle."""
+    start = cycle - 20
+    for _ in range(6):
+        run.stim.add_pulse(start, length, mask, amp)
+        runs = comb_runs(run, cycle - 60, cycle + 300, run.epoch)
+        if len(runs) == 1 and runs[0][0] == cycle and runs[0][1] > 1:
+            return runs[0]
+        run.stim.pulses.pop()
+        if not runs:
+            break
+        start += cycle - runs[0][0]
+    raise ModelError("no det_comb run found at %d" % cycle)
+
+
 def isolated_samples(run, beam, cycles, dc_v, dc_h):
     """Valid samples in the given west cycles of one sleeping beam, probed at the east port."""
     stim = run.stim
@@ -1129,13 +1159,36 @@ def seed():
         stim.add_pulse(change + 20, 16, ALL, amp)
         stim.add_pulse(change + 2000, 16, ALL, amp)
         checks.append(change)
-    run.simulate(w(22))
+
+    # D, POST and COMBINE applied while beam 3 is stopped. A single-cycle
+    # det_comb wakes it later, and its samples that return inside the raised
+    # post-guard must be blanked as on a beam that never stopped.
+    stim.set_valid(drive_range(run, 21)[0] + 40, 0x8, MODE_IDLE)
+    run.configure(delay=60, post=250, combine=0x2F)
+    stopped = run.apply(w(28) + 40)
+    single = single_cycle_comb(run, stopped + 400)
+    stim.set_valid(single + 20, 0x8, MODE_VALID)
+
+    # Beam 2 stopped over window 38 and back 8 cycles into it. The window is
+    # incomplete, so the next one must not be released.
+    stim.set_valid(drive_range(run, 29)[0] + 40, 0x4, MODE_IDLE)
+    stim.set_valid(w(38) + 8, 0x4, MODE_VALID)
+    run.snapshot(w(42) + 180)
+    run.simulate(w(43))
 
     result = run.epochs[0].result
     comb = [t + run.epochs[0].e0 for t in result.det_comb]
     for change in checks:
         require(not any(change <= c < change + 200 for c in comb), "pulse hidden by the seed")
         require(any(change + 2000 <= c < change + 2040 for c in comb), "pulse seen once settled")
+    valid = run.west[3][2]
+    require(not any(valid[stopped - ASLEEP_IDLE_SPAN:single + 20]), "beam 3 stopped at the apply")
+    late = [t for t in result.blank_events[3] if t + run.epochs[0].e0 > single + 128 + 60]
+    require(len(late) > 100, "beam 3 blanked beyond the old POST")
+    windows = result.windows[2]
+    require(windows[38].data_pass and windows[38].complete == "no", "window 38 of beam 2 incomplete")
+    require(all(windows[m].passed for m in (39, 40)) and windows[40].released and not windows[39].released,
+            "release after the wake-up")
     return run
 
 
