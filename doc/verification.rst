@@ -31,7 +31,9 @@ The runs are listed below.
        queue overflow, blank limit and pause, background driven to 0,
        standby then a stronger background, four single-cycle runs in a
        row, a single-cycle run that ends one sample past the queued end
-       after POST drops
+       after POST drops, a run of ``det_comb`` that starts at W + 1 while
+       POST falls from 200 to 40 at W, whose interval must keep the end of
+       its first detection
    * - ``kurtosis``
      - Constant, saturated, sparse and spiky windows, narrow bounds,
        ``A_MIN`` and ``N_MIN`` limits, beam mask, carries of every
@@ -78,7 +80,12 @@ The runs are listed below.
      - ``SEED`` 0xFFFF, then ``SEED`` 0x4000 with ``ALPHA`` 9, applied on
        running beams. A pulse 20 cycles after the window start that applies
        each must stay below the threshold, and the same pulse 2000 cycles
-       later must be detected
+       later must be detected. D 60, ``POST`` 250 and ``COMBINE`` 0x2F are
+       then applied while beam 3 is stopped, and a single-cycle ``det_comb``
+       400 cycles later wakes it. Its samples return 20 cycles after the
+       detection and must be blanked up to the new post-guard. Beam 2 is
+       stopped over the start of window 38 and valid again 8 cycles later,
+       so window 38 is incomplete and window 39 must not be released
 
 The bench takes its throughput and latency figures from beam 0 alone. The
 gate-level latency check wraps it and measures every beam (section 4).
@@ -174,20 +181,41 @@ smoke run and every case pass on the RTL.
 2.1 Top level
 -------------
 
-The sign-off tool's mutation check catches 29 of the 30 mutants drawn over
+The sign-off tool's mutation check catches 28 of the 30 mutants drawn over
 all modules, and proves one more equivalent, and 17 of the 20 drawn in
-control logic. These figures are from the RTL of commit 1c098cc, the engine
-and fetch change of plan section 5.3. The top's draw depends on its RTL, so
-they must be taken again whenever ``kpb_top.sv`` or another module of the top
-changes. The draw of commit 9e65ae9 had 30 of 30 and 18 of 20.
+control logic, with one more proved equivalent. These figures are from the
+RTL of commit 098798b with the testbench of section 1. The top's draw
+depends on its RTL, so they must be taken again whenever ``kpb_top.sv`` or
+another module of the top changes. On the same RTL the testbench without
+the two cases below was reported at 27 of 30 and 16 of 20.
 
-Two survivors lie in the engine and two in partition modules. The sign-off
-testbench is held unchanged for the release that brought the engine change,
-so the engine's unit testbench takes the better tests: it fails on copies of
-the engine with each engine mutant (section 1). The reasons given for the
-partition survivors were not checked with a formal tool. Each proof would
-need the whole partition under the window-start assumption of section 2.3,
-and none was run.
+The cases that catch the new mutants are listed below. Each fails on a copy
+of the RTL with its mutant and passes on the RTL.
+
+.. list-table:: Top mutants caught by new cases
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+   * - Configuration: ``staged`` stuck at 0 in ``cfg_update``, so the root
+       gates do not open in cycles W + 1 to W + 3 after an apply
+     - ``seed``, D, ``POST`` and ``COMBINE`` applied on stopped beam 3. The
+       beam takes them only when a later ``det_comb`` wakes it, and its
+       returning samples are left unblanked (40 east errors)
+   * - ``u_beam3`` guard queue: ``push`` stuck at 0 as the condition of the
+       ``last_end`` load
+     - ``guards``, a run that starts at W + 1 as POST falls from 200 to 40.
+       Its first extend takes the stale end of an earlier interval, and the
+       interval ends with the new POST (40 east errors)
+
+Two survivors lie in the engine, one in the gate control and two in
+partition modules. The engine's unit testbench takes the better tests for
+the engine mutants: it fails on copies of the engine with each of them
+(section 1). The gate control survivor is proved equivalent under the reset
+rule (section 2.3), a proof that the mutation check does not read. The
+reasons given for the partition survivors were not checked with a formal
+tool. Each proof would need the whole partition under the window-start
+assumption of section 2.3, and none was run.
 
 .. list-table:: Surviving top mutants
    :header-rows: 1
@@ -206,13 +234,22 @@ and none was run.
        stale write reach a word that it reads back. A reset with a word in
        the low-add stage lets a stale write reach the bank after the reset.
        The engine unit test resets in every stage and catches it
-   * - ``u_beam2``, record store: ``load && closed_ok`` stuck at 1, so the
-       write tag follows the closed window's tag every cycle
+   * - ``u_gate_control``: ``update_history`` never reset
+     - Proved equivalent (proof ``gate_control_history_reset``). The
+       history is loaded from ``cfg_update``, which is 0 in reset, at every
+       edge of a reset, and the release flops hold every gate open until
+       the reset ends.
+   * - ``u_beam2``, record store: ``load && closed_ok`` stuck at 1 in the
+       load of ``write_tag``, so the write tag follows the closed window's
+       tag every cycle
      - Alive, not proved. The two tags differ only after an incomplete
        window closes, and then the pending record is cleared in the same
        cycle, so nothing is released with the wrong tag. The next complete
        window's test reloads both tags, and a tag changes only at a window
-       start, which never overlaps a test or a record write.
+       start, which never overlaps a test or a record write. The wake-up
+       over window 38 of ``seed`` fails on a copy with the whole process
+       under that condition stuck at 1, which also holds ``busy`` high, but
+       not on this mutant.
    * - ``u_beam1``, kurtosis engine: multiplier valid stuck at 1
      - Alive, not proved. The valid bit is low only for the idle
        instruction, which clears the accumulator and emits no result, and
@@ -305,15 +342,15 @@ reading the RTL, and no formal tool has confirmed them.
        proof ``beam_n_min_bit`` was written for it and did not finish.
    * - ``run_valid`` stuck at 1 in ``!run_valid`` of the guard queue's
        ``run_later``
-     - Alive, not testable. The term matters only when the candidate end
-       falls from one cycle to the next, which needs a run of two or more
-       cycles that starts in exactly the cycle in which a lowered POST
-       reaches the guards, a few cycles after a window start. The mutant
-       then ends the interval at the second detection's end with the new
-       POST, which is the interval that the original gives when the guards
-       take the new POST one cycle earlier. The model rejects any
-       ``det_comb`` within 8 cycles of a configuration change, because that
-       cycle is not specified.
+     - Alive. The term matters only when the candidate end falls from one
+       cycle to the next, which needs a run that starts in exactly the
+       cycle in which a lowered POST reaches the guards, a few cycles after
+       a window start. The model takes PRE and POST from the ``det_comb`` of
+       cycle W + 2 on, as plan section 4.1 gives, and accepts ``det_comb``
+       next to a change of those two fields alone, so a case can reach this
+       cycle. The ``guards`` run whose detection starts at W + 1 passes on a
+       copy of the RTL with this mutant, and no case aimed at it has been
+       written.
    * - Window frame: ``closed`` stuck at 0 in ``frame_busy``
      - Alive, not testable against the model. The term holds ``busy`` for
        the cycle after a complete window closes, and it matters only when
@@ -339,7 +376,9 @@ it. Both sides start from zeros, except the register that loses its reset,
 which starts from any value. The SRAM macros are cut out, so that both sides
 read the same free data, and the miter also compares every pin that each
 side drives into a macro. The miter is proved with SBY, engine ``abc pdr``,
-with z3 for the traces. A harness around the miter holds the assumptions,
+with z3 for the traces. The root clock gate cells are cut out in the same
+way, so the miter compares the enable that each side drives into them. A
+harness around the miter holds the assumptions,
 and they apply to both sides. A proof of the whole partition for the
 detector mutant was stopped after 30 minutes without a result, so the reset
 proofs take the module alone and assume at its inputs what the partition
@@ -365,6 +404,15 @@ results are listed below.
      - Proved, in about 9 minutes
      - Fails in 2 s: with no edge in reset, the start value of the square
        reaches ``det_out`` four steps after the start
+   * - ``gate_control_history_reset``
+     - Every reset spans at least 11 clock edges, and the trace starts in
+       reset. The beam reset copies fall with the gate control's own copy,
+       and the release flops (``sync_n``) and ``cfg_update`` are 0 while it
+       is asserted, because they leave the same synchronizer or are
+       cleared by one of its copies
+     - Proved, in a few seconds
+     - Fails in 1 s: a trace that starts out of reset takes the start
+       value of the history into a gate enable
    * - ``record_store_start_reset``
      - Every reset spans at least 11 clock edges, and the trace starts in
        reset. ``load`` and ``closed_ok`` are 0 while the reset is asserted,
@@ -380,7 +428,7 @@ results are listed below.
      - Undecided after 25 minutes, stopped
      - Not run
 
-The two reset proofs run with SBY's ``multiclock`` option, so that a reset
+The reset proofs run with SBY's ``multiclock`` option, so that a reset
 can rise and fall between two clock edges. The window-start proof uses one
 clock, in which the asynchronous resets act at the next edge. The two
 undecided proofs are kept in the script and run only when named, for

@@ -44,6 +44,22 @@ PROOFS = {
              "  always_ff @(posedge clk) v_square <= square(stage_v);\n\n  assign power ="),
         ],
     },
+    "gate_control_history_reset": {
+        "mutant": "rtl/kpb_gate_control.sv:44: u_gate_control.update_history is never reset",
+        "top": "kpb_gate_control",
+        "files": ["rtl/kpb_gate_control.sv", "rtl/kpb_clock_gate.sv"],
+        "cells": ["tb/models/sg13g2_slgcp_1.v"],
+        "harness": "tests/formal/gate_control_env.v",
+        "multiclock": True,
+        "no_init": ["update_history"],
+        "edits": [
+            ("rtl/kpb_gate_control.sv",
+             "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n"
+             "      update_history <= 3'd0;\n    end else begin\n"
+             "      update_history <= {update_history[1:0], cfg_update};\n    end\n  end\n",
+             "  always_ff @(posedge clk) update_history <= {update_history[1:0], cfg_update};\n"),
+        ],
+    },
     "record_store_start_reset": {
         "mutant": "rtl/kpb_record_store.sv:81: u_record_store.test_start is never reset",
         "top": "kpb_record_store",
@@ -125,8 +141,9 @@ def make_gate(proof, work):
 def side_script(proof, side, files):
     top = proof["top"]
     macros = " ".join(os.path.join(SRAM, m) for m in MACROS)
+    cells = " ".join(os.path.join(ROOT, c) for c in proof.get("cells", []))
     lines = [
-        "read_verilog -lib -DFUNCTIONAL " + macros,
+        "read_verilog -lib -DFUNCTIONAL %s %s" % (macros, cells),
         "read_slang --top %s --ignore-timing --ignore-assertions %s" % (top, " ".join(files)),
         "hierarchy -top " + top,
         "proc",
@@ -139,10 +156,10 @@ def side_script(proof, side, files):
     if side == "gate":
         for name in proof.get("no_init", []):
             lines.append("setattr -unset init w:%s" % name)
-    # SRAM pins become ports, so that both sides read the same word and
-    # the miter compares what each side drives into the macro.
+    # SRAM and clock gate pins become ports, so that both sides read the
+    # same word and the miter compares what each side drives into the cell.
     lines += [
-        "expose -evert t:RM_IHPSG13_*",
+        "expose -evert t:RM_IHPSG13_* t:sg13g2_*",
         "rename %s %s" % (top, side),
         "write_rtlil %s.il" % side,
     ]
