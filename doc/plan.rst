@@ -1237,4 +1237,20 @@ load (section 4.8). At the top they are the slave's reset and address
 phases (section 5.4), the bank fetch's kept word (section 5.4), the root
 gates' apply term and the far copy's synchronizer (sections 5.5 and 2.3). The
 partition keeps its outline (section 8). The sizes after these changes are
-not yet taken from the flow's synthesis.
+given below, from the flow's synthesis in run ``release-1.3``.
+
+.. list-table:: Sizes after the blanking, start-up and reset changes
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``kpb_beam`` cells without buffers, cell area
+     - 23,824, 331,224 µm²
+   * - ``kpb_beam`` flops
+     - 2,809
+   * - ``kpb_top`` own cells without buffers, cell area
+     - 15,044, 312,278 µm²
+   * - ``kpb_top`` flops
+     - 4,184
+   * - Cells in all, four partitions and the top
+     - 110,340
