@@ -33,7 +33,9 @@ The runs are listed below.
        row, a single-cycle run that ends one sample past the queued end
        after POST drops, a run of ``det_comb`` that starts at W + 1 while
        POST falls from 200 to 40 at W, whose interval must keep the end of
-       its first detection
+       its first detection, and a single-cycle run at W + 2 as POST falls
+       from 60 to 20, which reaches back into a queued interval with
+       ``PRE`` 100 and must extend it to its own end
    * - ``kurtosis``
      - Constant, saturated, sparse and spiky windows, narrow bounds,
        ``A_MIN`` and ``N_MIN`` limits, beam mask, carries of every
@@ -184,10 +186,11 @@ smoke run and every case pass on the RTL.
 The sign-off tool's mutation check catches 28 of the 30 mutants drawn over
 all modules, and proves one more equivalent, and 17 of the 20 drawn in
 control logic, with one more proved equivalent. These figures are from the
-RTL of commit 098798b with the testbench of section 1. The top's draw
+RTL of commit 4d267e6 with the testbench of section 1. The top's draw
 depends on its RTL, so they must be taken again whenever ``kpb_top.sv`` or
-another module of the top changes. On the same RTL the testbench without
-the two cases below was reported at 27 of 30 and 16 of 20.
+another module of the top changes. On the RTL of commit 098798b the
+testbench without the two cases below was reported at 27 of 30 and 16 of
+20.
 
 The cases that catch the new mutants are listed below. Each fails on a copy
 of the RTL with its mutant and passes on the RTL.
@@ -211,11 +214,10 @@ of the RTL with its mutant and passes on the RTL.
 Two survivors lie in the engine, one in the gate control and two in
 partition modules. The engine's unit testbench takes the better tests for
 the engine mutants: it fails on copies of the engine with each of them
-(section 1). The gate control survivor is proved equivalent under the reset
-rule (section 2.3), a proof that the mutation check does not read. The
-reasons given for the partition survivors were not checked with a formal
-tool. Each proof would need the whole partition under the window-start
-assumption of section 2.3, and none was run.
+(section 1). The kurtosis unit testbench (``tests/unit/kurtosis_tb.sv``)
+does the same for the kurtosis mutant. The gate control survivor and the
+record store survivor are proved equivalent (section 2.3), proofs that the
+mutation check does not read.
 
 .. list-table:: Surviving top mutants
    :header-rows: 1
@@ -242,50 +244,51 @@ assumption of section 2.3, and none was run.
    * - ``u_beam2``, record store: ``load && closed_ok`` stuck at 1 in the
        load of ``write_tag``, so the write tag follows the closed window's
        tag every cycle
-     - Alive, not proved. The two tags differ only after an incomplete
-       window closes, and then the pending record is cleared in the same
-       cycle, so nothing is released with the wrong tag. The next complete
-       window's test reloads both tags, and a tag changes only at a window
-       start, which never overlaps a test or a record write. The wake-up
-       over window 38 of ``seed`` fails on a copy with the whole process
-       under that condition stuck at 1, which also holds ``busy`` high, but
-       not on this mutant.
+     - Proved equivalent (proof ``record_store_write_tag``). The closed
+       window's tag changes only with ``closed``, one cycle after a window
+       start. The next start comes at least 249 cycles after the load of a
+       complete window, and ``busy`` keeps the clock running from the
+       closing start to the end of the test. The tag is read only by the 16 record writes
+       after that load and by the test result at most 151 cycles later, so
+       it always equals the tag taken at the load. A tag that differs after
+       an incomplete window reaches only a pending record that is cleared in
+       the same cycle.
    * - ``u_beam1``, kurtosis engine: multiplier valid stuck at 1
-     - Alive, not proved. The valid bit is low only for the idle
-       instruction, which clears the accumulator and emits no result, and
-       the first instruction of every test clears the accumulator again.
-       Tests start at least 256 cycles apart, and the pipeline is flushed
-       while the gate is open in reset. A restart within a running test
-       would emit a limb of the old test into the new one.
+     - Alive in the sign-off testbench, in which tests start at least 256
+       cycles apart. A restart within a running test emits a limb of the old
+       test into the new one. The kurtosis unit test restarts one test in
+       50 after 0 to 60 cycles and fails on a copy of the engine with the
+       mutant (1 to 3 wrong results in 8000 vectors on each of five seeds),
+       and passes on it with the restarts taken out.
 
 2.2 Partition
 -------------
 
 The mutation check of ``kpb_beam`` draws its mutants from the partition RTL
-and runs them as ``dut.u_beam0`` in the same testbench. It catches 26 of the
-30 mutants drawn over all modules and 19 of the 20 drawn in control logic,
-and proves two more equivalent. These figures are from the partition RTL
-before its guard queue, ``busy`` and tracker changed (plan section 9), so
-they must be taken again. The counts before and after the directed
-cases of ``guards`` and ``kurtosis`` were added are given below.
+and runs them as ``dut.u_beam0`` in the same testbench. It catches 27 of the
+30 mutants drawn over all modules and 18 of the 20 drawn in control logic,
+and proves two more equivalent. These figures are from the RTL of commit
+4d267e6 with the testbench of section 1. The counts without and with the
+single-cycle run at W + 2 of ``guards`` are given below.
 
 .. list-table:: Partition mutants caught
    :header-rows: 1
 
    * - Draw
-     - Before
-     - After
+     - Without
+     - With
      - Required
    * - All modules
-     - 24 of 30
      - 26 of 30
+     - 27 of 30
      - 26
    * - Control logic
-     - 14 of 20
-     - 19 of 20
+     - 18 of 20
+     - 18 of 20
      - 14
 
-The cases that catch the six new mutants are listed in the next table.
+The cases that catch mutants of earlier draws and of this one are listed
+in the next table.
 
 .. list-table:: Partition mutants caught by directed cases
    :header-rows: 1
@@ -309,13 +312,21 @@ The cases that catch the six new mutants are listed in the next table.
        taken
      - ``kurtosis``, noiseless windows of +16 and −16 in turn, whose C of
        2^34 has only its middle limbs set
+   * - Guard queue: ``run_valid`` stuck at 1 in ``!run_valid`` of
+       ``run_later``, so a new run takes its own end only when the
+       candidate end rose from the cycle before
+     - ``guards``, a single-cycle run at W + 2, the first cycle of a POST
+       lowered from 60 to 20, whose interval reaches back into a queued one
+       and ends 38 samples past it. The merged interval keeps the queued end
+       (40 east errors)
 
 The five survivors are listed below with their status. One is proved
 equivalent by the proofs of section 2.3, under the reset rule of the
-specification. Two more are thought to change no output, and the last two
-change an output only in a way that the reference model leaves open, so no
-case can give an expected value for them. These four reasons come from
-reading the RTL, and no formal tool has confirmed them.
+specification. Two more are thought to change no output, a reason that
+comes from reading the RTL and that no formal tool has confirmed. One is
+caught by a directed case of the partition testbench, and the last changes
+an output only in a way that the reference model leaves open, so no case
+can give an expected value for it.
 
 .. list-table:: Surviving partition mutants
    :header-rows: 1
@@ -340,17 +351,12 @@ reading the RTL, and no formal tool has confirmed them.
        that span because a pending record or a running test holds ``busy``,
        so the bit is always back at its loaded value when it is read. The
        proof ``beam_n_min_bit`` was written for it and did not finish.
-   * - ``run_valid`` stuck at 1 in ``!run_valid`` of the guard queue's
-       ``run_later``
-     - Alive. The term matters only when the candidate end falls from one
-       cycle to the next, which needs a run that starts in exactly the
-       cycle in which a lowered POST reaches the guards, a few cycles after
-       a window start. The model takes PRE and POST from the ``det_comb`` of
-       cycle W + 2 on, as plan section 4.1 gives, and accepts ``det_comb``
-       next to a change of those two fields alone, so a case can reach this
-       cycle. The ``guards`` run whose detection starts at W + 1 passes on a
-       copy of the RTL with this mutant, and no case aimed at it has been
-       written.
+   * - ``side_busy`` stuck at 0 in ``busy_next``, so a blank-limit pause
+       does not hold ``busy``
+     - Alive in the sign-off testbench, in which no pause runs on idle
+       samples with the rest of the partition idle. The partition case
+       ``pause_standby`` fails on a copy of the RTL with the mutant (95
+       valid samples unblanked, ``busy`` low in 2 pause cycles).
    * - Window frame: ``closed`` stuck at 0 in ``frame_busy``
      - Alive, not testable against the model. The term holds ``busy`` for
        the cycle after a complete window closes, and it matters only when
@@ -379,7 +385,9 @@ side drives into a macro. The miter is proved with SBY, engine ``abc pdr``,
 with z3 for the traces. The root clock gate cells are cut out in the same
 way, so the miter compares the enable that each side drives into them. A
 harness around the miter holds the assumptions,
-and they apply to both sides. A proof of the whole partition for the
+and they apply to both sides. The write tag proof cuts out the kurtosis
+engine in the same way, so that both sides read the same free ``done`` and
+``pass``, and the harness bounds when ``done`` can come. A proof of the whole partition for the
 detector mutant was stopped after 30 minutes without a result, so the reset
 proofs take the module alone and assume at its inputs what the partition
 guarantees there. The mutation check does not read these proofs, and its
@@ -420,6 +428,16 @@ results are listed below.
        the same reset
      - Undecided after 25 minutes, stopped
      - Not run
+   * - ``record_store_write_tag``
+     - The trace starts in reset, and ``closed``, ``closed_ok``,
+       ``closed_tag``, ``load`` and the engine outputs are 0 while it is
+       asserted. ``closed_tag`` changes only with ``closed``. ``done`` comes
+       at most once after a test start and at most 150 cycles after it, as
+       the kurtosis unit test checks. ``closed`` comes no sooner than 170
+       cycles after a load of a complete window
+     - Proved, in 46 s
+     - Fails in 1 s, with a trace of four steps in which ``closed``
+       follows a load of a complete window
    * - ``beam_n_min_bit``
      - Proof of the whole partition. A window start that follows the last
        one without a cycle of low ``busy`` comes exactly 256 edges later,
@@ -429,8 +447,8 @@ results are listed below.
      - Not run
 
 The reset proofs run with SBY's ``multiclock`` option, so that a reset
-can rise and fall between two clock edges. The window-start proof uses one
-clock, in which the asynchronous resets act at the next edge. The two
+can rise and fall between two clock edges. The window-start and write tag
+proofs use one clock, in which the asynchronous resets act at the next edge. The two
 undecided proofs are kept in the script and run only when named, for
 example ``tests/formal/mutant_proofs.py build/formal beam_n_min_bit``. The
 targets list them as not run. A proof that times out or ends without a

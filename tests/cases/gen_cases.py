@@ -272,7 +272,22 @@ def guards():
     run.configure(post=40)
     lowered = run.apply(w(37) + 40)
     lowered_run = comb_at(run, lowered + 1, 0x3, 400, 6)
-    run.simulate(w(40))
+
+    # A single-cycle run at W + 2, the first cycle of a lowered POST, that
+    # reaches back into a queued interval and ends past it. Its end must be
+    # taken even though the candidate end fell in the cycle before the run.
+    run.configure(pre=100, post=60)
+    run.apply(w(40) + 40)
+    queued = single_cycle_comb(run, w(42) + 150, run.epoch)
+    run.configure(post=20)
+    reduced = run.apply(w(42) + 40)
+    # A trial placement gives the detection latency, and its pulses are
+    # then moved so that the run falls at W + 2.
+    probe = single_cycle_comb(run, reduced - 40, run.epoch)
+    run.stim.pulses[-2:] = []
+    reach = single_cycle_comb(run, reduced - 40 + (reduced + 2 - probe), run.epoch)
+    require(reach == reduced + 2, "single-cycle run at W + 2")
+    run.simulate(w(46))
 
     later = run.epoch.result
     require(all(later.det_comb.count(c - run.epoch.e0) == 1 for c in singles), "single-cycle runs")
@@ -283,6 +298,11 @@ def guards():
     first_end = lowered_run[0] - run.epoch.e0 - 4 + 200
     require(any(t == first_end + run.epoch.applied.delay + 1 for t in later.blank_events[0]),
             "last sample of the first detection's interval blanked")
+
+    require(reach - 100 < queued + 60 < reach + 20, "run at W + 2 merges and ends past the queued end")
+    reach_end = reach - run.epoch.e0 - 4 + 20
+    require(any(t == reach_end + run.epoch.applied.delay + 1 for t in later.blank_events[0]),
+            "last sample of the interval of the run at W + 2 blanked")
 
     result = run.epochs[0].result
     require(all(len(result.merges[b]) >= 4 for b in range(4)), "full-queue merges")

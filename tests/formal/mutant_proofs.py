@@ -78,6 +78,19 @@ PROOFS = {
              "  // ==========================================================================\n  // Kurtosis test\n"),
         ],
     },
+    "record_store_write_tag": {
+        "mutant": "rtl/kpb_record_store.sv:90: 'load && closed_ok' stuck at 1 in the logic of write_tag",
+        "top": "kpb_record_store",
+        "files": ["rtl/kpb_record_store.sv", "rtl/kpb_sram_1p_64x64.sv"],
+        "cells": ["tests/formal/kurtosis_box.v"],
+        "harness": "tests/formal/record_store_tag_env.v",
+        "multiclock": False,
+        "edits": [
+            ("rtl/kpb_record_store.sv", "        write_tag   <= closed_tag;\n", ""),
+            ("rtl/kpb_record_store.sv", "      test_start <= load && closed_ok;\n",
+             "      test_start <= load && closed_ok;\n      write_tag  <= closed_tag;\n"),
+        ],
+    },
     "beam_n_min_bit": {
         "mutant": "rtl/kpb_beam.sv:123: bit 2 of the next value of test_n_min inverted",
         "top": "kpb_beam",
@@ -159,7 +172,7 @@ def side_script(proof, side, files):
     # SRAM and clock gate pins become ports, so that both sides read the
     # same word and the miter compares what each side drives into the cell.
     lines += [
-        "expose -evert t:RM_IHPSG13_* t:sg13g2_*",
+        "expose -evert t:RM_IHPSG13_* t:sg13g2_* t:kpb_kurtosis",
         "rename %s %s" % (top, side),
         "write_rtlil %s.il" % side,
     ]
