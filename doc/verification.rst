@@ -59,7 +59,10 @@ The runs are listed below.
      - D changed up and down while running, ``ALPHA`` changes, combiner
        minimum, a pulse right after each change
    * - ``testmode``
-     - ``test_mode`` high: gates open, synchronizers bypassed
+     - ``test_mode`` high: gates open, synchronizers bypassed. Writes of
+       ``INT_ENABLE`` with their address phase at the first and the second
+       ``hclk`` edge after ``hresetn`` rises must end OKAY and take effect,
+       since the slave refuses nothing in ``test_mode``
    * - ``startup``
      - ``THRESH`` 150 and ``COMBINE`` 0x23 on reset values. Beams 2 and 3
        have no valid sample from the reset on, so their clocks stay
