@@ -145,11 +145,16 @@ puts "ECO new buffers sized for their wire: $resized_buffers"
 # alone: the ECO's legalization and route of the resized cells cost them
 # that much after the repair, on the database of the engine change, where
 # the sizing had read +0.069 ns and sign-off then read -0.098 ns from
-# hwdata[5].
+# hwdata[5]. The sample clock's paths get 0.10 ns more in the same way,
+# 0.30 ns in place of 0.20 ns: after a repair at 0.05 ns of margin, the path
+# from u_engine0.rec_q_valid into a bank macro read -0.004 ns in flat timing
+# with the PDK's Liberty in run top-route-15.
 set_clock_uncertainty -setup 0.80 [get_clocks hclk]
+set_clock_uncertainty -setup 0.30 [get_clocks smp_clk]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
 set_clock_uncertainty -setup 0.50 [get_clocks hclk]
+set_clock_uncertainty -setup 0.20 [get_clocks smp_clk]
 
 # ============================================================================
 # Setup left after sizing
