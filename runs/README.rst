@@ -364,6 +364,27 @@ and macros over the core, without fill.
      - 0
      - die 3611 × 2257 µm, cells 552,828 µm²
 
+   * - ``top-route-15``
+     - both levels, clean clone, the blanking, start-up and reset changes
+       (partition at bdc6bf2, top at 163ec4f)
+     - GDS, ECO, whole sign-off runs with ``--record``, flat timing
+     - +0.112
+     - 0
+     - +0.100 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 562,370 µm²
+   * - ``top-route-15b``
+     - ``kpb_top``, ``top-route-15`` with the sample clock's sizing margin
+       (commit 206aeb2)
+     - ECO repair part, sign-off parasitics and slack, flat timing
+     - +0.225
+     - 0
+     - +0.100 ns
+     - 0
+     - not run
+     - die 3611 × 2257 µm
+RELEASE13_ROW
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
 counts the kit's deck (main and extra rules).
@@ -388,6 +409,10 @@ counts the kit's deck (main and extra rules).
   on both Liberty revisions, its stages judged before routing, and the ECO
   variants that led to release 1.2 and to main's ECO.
 * ``release_1_2.rst``: release 1.2's clean build, what it met and missed.
+* ``kpb_top_route15.rst``: both levels laid out again for the blanking,
+  start-up and reset changes, the top's stages, and the sample clock's
+  sizing margin that the PDK's Liberty called for.
+* ``release_1_3.rst``: release 1.3's build and sign-off.
 * ``kpb_top_route.rst``: the top's floorplan for routing on Metal2 to
   Metal5, its route to GDS, the ECO stage and its sign-off runs.
 * ``kpb_top_closure.rst``: each failing class of run ``top-route-9`` taken
@@ -436,6 +461,14 @@ counts the kit's deck (main and extra rules).
   east trunks (feed, spine, gap trunks and engine trees) in yellow, drawn
   from driver to loads.
 * ``top_route.png``: the top after routing and its ECO, run
-  ``release-1.1``, with the partitions and banks named.
+  ``release-1.3``, with the partitions and banks named.
+* ``top_place.png``: the placed top with its standard cells drawn
+  (``make top-place-png``), run ``release-1.3``.
+* ``beam_route.png``: the routed partition with its two SRAMs named, run
+  ``release-1.3``.
+* ``release_1.3/``: excerpts of run ``release-1.3``: the summary table,
+  both sign-off runs and their ``--release`` runs, both flat timings,
+  budgets, standby power, latency, scan shift, TopMetal2 spacing, the
+  views check, the ECO's log lines and the run's times.
 * ``beam_place.png``: the partition after placement, from ``3_place.odb`` of
   run ``beam-route-final``, with its two SRAMs in green.
