@@ -17,14 +17,17 @@ column at the west of the die, and the eight moment banks with their
 engines lie east of it. The function is specified in *KPB kurtosis and
 pulse-blanking detector* and the ports and registers in *KPB interface*.
 
-The figures in this document are those of release 1.2 (commit 49a5647),
-from run ``release-1.2`` of both levels, unless a figure names another run.
-That run is one ``make signoff`` of the release commit from a clean
-checkout with an empty build folder (*KPB runs*, section 1). The partition
-gives SIGNOFF PASS in it. The top misses setup at the slow corner on one
-path from the AHB input ``hwdata[5]`` by 0.098 ns, so release 1.2 is not
-signed off, and release 1.1 (commit 134df12) stays the last signed-off
-release. Section 10 lists what stays open.
+The figures in this document are those of release 1.3 (commit 8b51499), from
+run ``release-1.3`` of both levels, unless a figure names another run. That
+run is one ``make signoff`` of the release commit in a clean checkout (*KPB
+runs*, section 1). The partition and the top were built in the same checkout
+from an empty build folder, the partition at a commit with the same
+partition inputs. ``make signoff`` found both up to date except for the
+top's ECO, which it ran again. Both levels give SIGNOFF PASS, with and
+without ``--release``. Flat timing of both levels passes with the flow
+platform's Liberty 0.1.3 and with the PDK's 0.1.4, at a setup slack of
++0.225 ns and +0.119 ns at the slow corner. Release 1.3 is therefore signed
+off at both levels. Section 10 lists what remains.
 
 2 Clocks and resets
 ===================
@@ -36,11 +39,11 @@ The block has the two clocks below. They are asynchronous to each other,
 and every path between them passes a synchronizer or a four-phase
 handshake. No phase relation is needed. The insertion delay is the mean
 clock arrival at the registers of the top level, from sign-off of run
-``release-1.2``. The port budgets of section 5 count from the arrival of
+``release-1.3``. The port budgets of section 5 count from the arrival of
 the register nearest this mean, and a neighbour that abuts the block must
 balance its clock tree to it. At the slow corner every port register of
-``smp_clk`` is clocked within 0.077 ns of the mean, and every one of
-``hclk`` within 0.389 ns. The uncertainty below is that of mode ``func``.
+``smp_clk`` is clocked within 0.103 ns of the mean, and every one of
+``hclk`` within 0.361 ns. The uncertainty below is that of mode ``func``.
 In mode ``shift`` the setup uncertainty is 0.5 ns on both clocks. Sign-off
 applies an on-chip variation of 5% to every cell and net delay.
 
@@ -58,13 +61,13 @@ applies an on-chip variation of 5% to every cell and net delay.
      - 7.352 ns (136 MHz)
      - 40 ns
      - 0.2 / 0.05 ns
-     - 3.500 / 1.550 ns
+     - 3.403 / 1.488 ns
    * - ``hclk``
      - north
      - 20 ns (50 MHz)
      - 40 ns
      - 0.5 / 0.05 ns
-     - 3.984 / 1.706 ns
+     - 3.623 / 1.572 ns
 
 2.2 Resets
 ----------
@@ -220,24 +223,24 @@ integrator's share. The drops measured by sign-off are given below.
      - Run
    * - ``kpb_beam``, at its TopMetal1 pins
      - 1.5%
-     - 0.108% (1.30 mV)
-     - 0.105% (1.26 mV)
-     - ``release-1.2``
+     - 0.110% (1.31 mV)
+     - 0.102% (1.23 mV)
+     - ``release-1.3``
    * - ``kpb_top``, at its TopMetal2 pins
      - 1.5%
-     - 0.227% (2.73 mV)
-     - 0.239% (2.87 mV)
-     - ``release-1.2``
+     - 0.194% (2.33 mV)
+     - 0.237% (2.85 mV)
+     - ``release-1.3``
    * - Both levels
      - 3%
-     - 0.335%
-     - 0.344%
+     - 0.304%
+     - 0.340%
      -
 
 The drop of the integrator's grid up to the TopMetal2 pins is not in these
-figures. Sign-off gives 226.8 mW for the testbench's workload at the
-typical corner (about 189 mA) in run ``release-1.2``, with each partition
-counted at the 48.23 mW of its own run and without glitch power.
+figures. Sign-off gives 228.8 mW for the testbench's workload at the
+typical corner (about 191 mA) in run ``release-1.3``, with each partition
+counted at the 48.34 mW of its own run and without glitch power.
 
 5 Timing budgets
 ================
@@ -269,8 +272,7 @@ ports and the partition, which have a quarter of the period at the port and
 no partition share.
 
 Both tables below are written by ``make budgets`` and ``make budgets-doc``
-from run ``release-1.2``. Every budget is met there but the AHB-Lite
-inputs, which miss by the setup of section 10.
+from run ``release-1.3``. Every budget is met there.
 
 .. include:: budgets.rst
 
@@ -283,9 +285,9 @@ cycle at each step. ``det_out`` leaves the register
 combiner's register ``u_combiner.det_comb`` takes it at edge k + 5, and the
 guard's input register ``u_beam<b>/u_guard.det_q`` takes ``det_comb`` at
 edge k + 6. ``make budgets`` fails if a loop path starts or ends at any
-other register. Both steps are single-cycle paths with at least +3.642 ns
-of setup slack at the slow corner and +0.261 ns of hold slack at the fast
-corner in run ``release-1.2``.
+other register. Both steps are single-cycle paths with at least +3.281 ns
+of setup slack at the slow corner and +0.195 ns of hold slack at the fast
+corner in run ``release-1.3``.
 
 6 Standby power and latency
 ===========================
@@ -298,7 +300,7 @@ sustained workload, with all four beams valid in every cycle, noise, and a
 pulse every 2048 cycles on one beam or on all. Standby has every
 ``adc<b>_valid`` low and the bus idle, and its window opens once every
 partition clock has been stopped for 256 cycles. Each window is 4096
-cycles. The standard-cell power of run ``release-1.2`` is given below.
+cycles. The standard-cell power of run ``release-1.3`` is given below.
 The SRAM macros are not counted. They draw 33.508 mW at full load and
 0.007 mW in standby. Every driven net has the parasitics of its level, and
 the two halves of each net that crosses a partition pin are joined.
@@ -310,30 +312,30 @@ the two halves of each net that crosses a partition pin are joined.
      - Full load
      - Standby
    * - Internal
-     - 143.239 mW
-     - 19.100 mW
+     - 144.713 mW
+     - 20.282 mW
    * - Switching
-     - 50.584 mW
-     - 7.445 mW
+     - 51.142 mW
+     - 7.986 mW
    * - Leakage
      - 0.032 mW
      - 0.032 mW
    * - Total
-     - 193.854 mW
-     - 26.576 mW
+     - 195.887 mW
+     - 28.301 mW
    * - Clock tree share
-     - 46.2%
-     - 75.8%
+     - 46.4%
+     - 77.2%
    * - Standby against full load (at most 15%)
      -
-     - 13.71%
+     - 14.45%
 
 The latencies of every beam were measured on the same netlists, without
 delays, by the testbench's ``workload`` run at D = 255
 (``make gate-latency``). The decision latency runs from a sample on the west
 ports to the first blank that it causes at the read side, and the
 west-to-east latency from the west ports to the east ports. The results of
-run ``release-1.2`` are given below.
+run ``release-1.3`` are given below.
 
 .. list-table:: Latency in cycles of smp_clk
    :header-rows: 1
@@ -359,7 +361,7 @@ run ``release-1.2`` are given below.
 
 All registers are scanned except the first stage of each synchronizer. The
 11 chains never mix clocks and are listed below with their lengths in the
-final netlists of run ``release-1.2`` (``make scan-shift``). The SRAMs are
+final netlists of run ``release-1.3`` (``make scan-shift``). The SRAMs are
 on no chain, and their BIST inputs are tied inactive.
 
 .. list-table:: Scan chains
@@ -372,38 +374,38 @@ on no chain, and their BIST inputs are tied inactive.
    * - 0, 1
      - ``smp_clk``
      - ``u_beam0``
-     - 1402 each
+     - 1405, 1404
    * - 2, 3
      - ``smp_clk``
      - ``u_beam1``
-     - 1402 each
+     - 1405, 1404
    * - 4, 5
      - ``smp_clk``
      - ``u_beam2``
-     - 1402 each
+     - 1405, 1404
    * - 6, 7
      - ``smp_clk``
      - ``u_beam3``
-     - 1402 each
+     - 1405, 1404
    * - 8
      - ``smp_clk``
      - Top, sample domain
-     - 1752
+     - 1754
    * - 9
      - ``smp_clk``
      - Top, sample domain
-     - 1752
+     - 1754
    * - 10
      - ``hclk``
      - Top, fabric domain
-     - 659
+     - 663
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. For shift the tester
 sets ``test_mode`` and ``scan_en`` high and runs both clocks at 25 MHz, at
 any phase to each other. It holds ``smp_rst_n`` and ``hresetn`` high for the
 whole of shift (*KPB interface*, section 6), because ``test_mode`` bypasses
 the reset synchronizers and a reset pulse would clear the chains. A full
-load or unload takes 1752 shift cycles. The scan ports have a budget of
+load or unload takes 1754 shift cycles. The scan ports have a budget of
 10 ns of the 40 ns period (section 5.1).
 
 Capture has ``scan_en`` low and ``test_mode`` high, with one pulse on each
@@ -452,52 +454,42 @@ extraction, one corner per session, with propagated clocks and without a
 driving cell on the clock ports. ``make views-check`` compares the top's
 LEF pins with its netlist ports, and the setup, hold and clock-to-output
 of seven port paths in the slow, typical and fast models with flat timing
-of the same paths. On the views of run ``release-1.2`` every pin matches, and every model figure of the slow, typical and fast models lies within 0.003 ns of flat timing, against a tolerance of 0.050 ns.
+of the same paths. On the views of run ``release-1.3`` every pin matches,
+and every model figure of the slow, typical and fast models lies within
+0.003 ns of flat timing, against a tolerance of 0.050 ns.
 
 9 Pin order
 ===========
 
 The pins of every edge are listed below in order, from the final databases
-of run ``release-1.2``.
+of run ``release-1.3``. The order is the same as in release 1.2.
 
 .. include:: pins.rst
 
 10 Open items
 =============
 
-Sign-off lists three open items for release 1.2, in ``signoff/pending``.
-The partition gives SIGNOFF PASS in run ``release-1.2``. The top's sign-off
-fails on one setup path, and the project's two flat timings read it too.
-Scan shift, four-state reset, standby power, latency and TopMetal2 checks
-pass on the same build. The table below gives the open items, the margins
-that the integrator should know and what was not checked.
+``signoff/pending`` lists no open item for release 1.3. Both levels give
+SIGNOFF PASS in run ``release-1.3``, and flat timing, scan shift, four-state
+reset, standby power, latency and TopMetal2 checks pass on the same build.
+The table below gives the margins that the integrator should know and what
+sign-off did not check.
 
-.. list-table:: Open items
+.. list-table:: Margins and unchecked items
    :header-rows: 1
 
    * - Item
      - Finding
-   * - Setup at the AHB inputs
-     - −0.098 ns at the slow corner from ``hwdata[5]`` to
-       ``u_config.shadow_a_min[8]`` with the flow platform's Liberty 0.1.3,
-       and −0.242 ns at 14 endpoints from ``hwdata`` with the PDK's 0.1.4.
-       A 0.77 ns hold delay cell sits behind the input. The ECO on main
-       after the release commit meets it on a dev build (+0.157 ns and
-       +0.034 ns, run ``top-route-14g``), not yet from a clean build
    * - Standard-cell Liberty revision
      - Sign-off and the flow read the platform's revision 0.1.3, and ``make
        signoff`` also times the design with the PDK's 0.1.4
-       (``make flat-timing-kit-lib``). With 0.1.4, engine 0's adder meets
-       at +0.536 ns and the bank fetch at +1.163 ns, and hold at the fast
-       corner at +0.037 ns. No useful-skew pad is used
+       (``make flat-timing-kit-lib``). With 0.1.4, setup at the slow corner
+       meets at +0.119 ns, on the path from ``u_engine1.rec_q_valid`` into
+       a bank macro, and hold at the fast corner at +0.069 ns. No
+       useful-skew pad is used
    * - Standby power
-     - 13.71% against 15% (section 6). Some clock delay cells sit ahead of the
-       clock gates and toggle in standby
-   * - Antenna rule at the partition inputs
-     - Checked by the top's sign-off from the gate areas that the
-       partition's LEF abstract now carries. The partition places an
-       antenna diode at each of its inputs, and the top places one beside
-       each gate that a partition output drives
+     - 14.45% against 15% (section 6), with 77.2% of the standby power in
+       the clock tree
    * - DRC and LVS of the top
      - The partitions and the bank SRAMs are black boxes. Each partition
        passes DRC and LVS in its own sign-off run. Metal density was not
