@@ -384,7 +384,17 @@ and macros over the core, without fill.
      - 0
      - not run
      - die 3611 × 2257 µm
-RELEASE13_ROW
+   * - ``release-1.3``
+     - both levels, ``make signoff`` of commit 8b51499 in a clean clone,
+       release 1.3
+     - GDS, whole sign-off runs and ``--release`` at both levels
+     - +0.225
+     - 0
+     - +0.100 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 562,400 µm²
+
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
 counts the kit's deck (main and extra rules).
