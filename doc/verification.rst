@@ -189,7 +189,8 @@ smoke run and every case pass on the RTL.
 The sign-off tool's mutation check catches 28 of the 30 mutants drawn over
 all modules, and proves one more equivalent, and 17 of the 20 drawn in
 control logic, with one more proved equivalent. These figures are from the
-RTL of commit 4d267e6 with the testbench of section 1. The top's draw
+RTL of commit 4d267e6 with the testbench of section 1, and the sign-off run
+of release 1.3 (run ``release-1.3``) gives the same. The top's draw
 depends on its RTL, so they must be taken again whenever ``kpb_top.sv`` or
 another module of the top changes. On the RTL of commit 098798b the
 testbench without the two cases below was reported at 27 of 30 and 16 of
@@ -271,7 +272,8 @@ The mutation check of ``kpb_beam`` draws its mutants from the partition RTL
 and runs them as ``dut.u_beam0`` in the same testbench. It catches 27 of the
 30 mutants drawn over all modules and 18 of the 20 drawn in control logic,
 and proves two more equivalent. These figures are from the RTL of commit
-4d267e6 with the testbench of section 1. The counts without and with the
+4d267e6 with the testbench of section 1, and run ``release-1.3`` gives the
+same. The counts without and with the
 single-cycle run at W + 2 of ``guards`` are given below.
 
 .. list-table:: Partition mutants caught
