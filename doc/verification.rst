@@ -80,7 +80,13 @@ The runs are listed below.
      - The high half of beam 2 word 40 is fetched after one swap and read
        first again after the next. The second read must wait for a fetch
        and return the new readout bank's half, which differs from the
-       previous integration's
+       previous integration's. At the third and the fourth swap a fetch of
+       the low half of beam 1 word 40 is in flight when the swap reaches
+       the fabric, taken by the sample domain 7 cycles before the third
+       swap and 3 cycles after the fourth. It may return either bank's
+       half and keeps nothing, so the high half of word 40 and, at the
+       fourth swap, the low half of word 41 must each wait for a new fetch
+       and return the new readout bank's values
    * - ``seed``
      - ``SEED`` 0xFFFF, then ``SEED`` 0x4000 with ``ALPHA`` 9, applied on
        running beams. A pulse 20 cycles after the window start that applies

@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from kpb_case import (OP_STORM, BURST_INCR, BURST_INCR4, BURST_WRAP4,  # noqa: E402
-                      CHECK_FETCH, COUNTERS, ID_VALUE, INT_APPLIED, INT_OVERRUN, INT_SWAP,
+                      CHECK_FETCH, CHECK_RANGE, COUNTERS, ID_VALUE, INT_APPLIED, INT_OVERRUN, INT_SWAP,
                       KIND_BUSY, KIND_IDLE, KIND_READ, KIND_WRITE, REG,
                       RESP_ANY, RESP_EITHER, RESP_ERROR, RESP_OKAY, Run,
                       SHADOW, STATUS_APPLY, STATUS_READOUT, STATUS_SMP_RESET,
@@ -1148,12 +1148,50 @@ def bankswap():
     run.seq([rd(bank_addr(2, 40, 1), bw(2, 1, 40, 1), check=CHECK_FETCH),
              rd(bank_addr(2, 40, 0), bw(2, 1, 40, 0)),
              rd(bank_addr(2, 40, 1), bw(2, 1, 40, 1))])
-    run.simulate(swap2 + 400)
+
+    # A fetch of beam 1 word 40 meets each of the next two swaps on its way,
+    # taken by the sample domain about 7 cycles before the third swap and
+    # about 3 after the fourth. It answers from either bank and keeps
+    # nothing, so the kept half and the odd word must be fetched again from
+    # the new readout bank.
+    stim.set_noise(drive_range(run, 256)[0], ALL, 150)
+    stim.set_noise(drive_range(run, 384)[0], ALL, 60)
+
+    def either(integration, word, high):
+        old = bw(1, integration - 1, word, high)
+        new = bw(1, integration, word, high)
+        return lambda: (min(old(), new()), max(old(), new()))
+
+    swap3 = run.swap_cycle(2)
+    run.wait_smp(swap3 - 17)
+    run.seq([rd(bank_addr(1, 40, 0), either(2, 40, 0), check=CHECK_RANGE)])
+    run.seq([rd(bank_addr(1, 40, 1), bw(1, 2, 40, 1), check=CHECK_FETCH),
+             rd(bank_addr(1, 41, 0), bw(1, 2, 41, 0)),
+             rd(bank_addr(1, 41, 1), bw(1, 2, 41, 1))])
+    run.poll(REG["INT_STATUS"], INT_SWAP, INT_SWAP, timeout=80)
+    run.write(REG["INT_STATUS"], INT_SWAP)
+
+    swap4 = run.swap_cycle(3)
+    run.wait_smp(swap4 - 6)
+    run.seq([rd(bank_addr(1, 40, 0), either(3, 40, 0), check=CHECK_RANGE)])
+    run.seq([rd(bank_addr(1, 41, 0), bw(1, 3, 41, 0), check=CHECK_FETCH),
+             rd(bank_addr(1, 41, 1), bw(1, 3, 41, 1)),
+             rd(bank_addr(1, 40, 1), bw(1, 3, 40, 1), check=CHECK_FETCH)])
+    run.poll(REG["INT_STATUS"], INT_SWAP, INT_SWAP, timeout=80)
+    run.write(REG["INT_STATUS"], INT_SWAP)
+    run.simulate(swap4 + 400)
 
     result = run.epochs[0].result
     old = result.banks[(2, 0)][2][8] >> 32
     new = result.banks[(2, 1)][2][8] >> 32
     require(old != new and new != 0, "high half of beam 2 word 40 differs between integrations")
+    for integration in (2, 3):
+        for word, half in ((40, 0), (40, 32), (41, 0), (41, 32)):
+            slot, index = divmod(word, 16)
+            old = (result.banks[(1, integration - 1)][slot][index] >> half) & 0xFFFFFFFF
+            new = (result.banks[(1, integration)][slot][index] >> half) & 0xFFFFFFFF
+            require(old != new,
+                    "beam 1 word %d differs between integrations %d and %d" % (word, integration - 1, integration))
     return run
 
 
