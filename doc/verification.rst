@@ -185,6 +185,26 @@ smoke run and every case pass on the RTL.
      - ``SEED`` 16 applied while the clock is stopped, then a burst, checked
        as in ``seed_running``
      - The same
+   * - ``queue_full``
+     - D 250, ``PRE`` 2, ``POST`` 1, no blank limit. Four runs of two cycles
+       fill the queue, then a fifth and a single-cycle sixth join none and
+       are merged into the last interval. Samples 424 to 447 must be
+       blanked, the gaps between the runs included, and a later run that
+       finds the queue drained is queued alone
+     - A full queue that ends the merged interval at its old end: samples
+       439 to 447 unblanked. A full queue that pushes: 30 samples
+       unblanked
+   * - ``delay_stopped``
+     - ``BLANK_MAX`` 40, ``PAUSE`` 10. D 100 to 40 applied while the clock
+       is stopped, with no valid sample for 470 cycles. The gate must stay
+       open for the 40 edges of the refill, and valid samples from cycle
+       1001, a D of 60 applied while running and a run of 60 cycles of
+       ``det_comb`` must then match a clock that never stops
+     - A refill without a ``busy`` term: stopped at 37 refill edges
+   * - ``delay_stopped_early``
+     - As ``delay_stopped`` with valid samples from cycle W + 2, the first
+       sample that the refill passes
+     - Not run against a fault
 
 2 Mutants
 =========

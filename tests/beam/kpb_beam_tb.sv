@@ -831,6 +831,8 @@ module kpb_beam_case_tb;
   int    last_cycle;
   int    check_from;
   int    stopped_at [$];
+  int    awake_from [$];
+  int    awake_to   [$];
   bit    in_interval [CYCLES];
   int    det_from    [$];
   int    det_to      [$];
@@ -1048,6 +1050,56 @@ module kpb_beam_case_tb;
         last_cycle = 1900;
       end
 
+      // A full queue and two runs that join none, each merged into the
+      // last interval, then a run queued alone once the queue has drained
+      "queue_full": begin
+        from_reset("delay", 250);
+        from_reset("pre", 2);
+        from_reset("post", 1);
+        from_reset("blank_max", 0);
+        stream(2, 1200);
+        for (int run = 0; run < 5; run++) combined(400 + 10 * run, 401 + 10 * run);
+        combined(450, 450);
+        combined(700, 700);
+        blank_samples(394, 398);
+        blank_samples(404, 408);
+        blank_samples(414, 418);
+        blank_samples(424, 447);
+        blank_samples(694, 697);
+        check_from = 300;
+        last_cycle = 1100;
+      end
+
+      // D changed from 100 to 40 while the clock is stopped. The refill
+      // must hold the clock on by itself, and the partition must then
+      // delay, refill and blank as on a clock that never stops. In the
+      // early variant valid samples resume with the first one that the
+      // refill can pass.
+      "delay_stopped", "delay_stopped_early": begin
+        gated = 1'b1;
+        from_reset("delay", 100);
+        from_reset("pre", 20);
+        from_reset("post", 30);
+        from_reset("blank_max", 40);
+        from_reset("pause", 10);
+        stream(2, 300);
+        stopped_at.push_back(720);
+        apply(window_start(3), "delay", 40);
+        stopped_at.push_back(window_start(3) + 1);
+        if (name == "delay_stopped") begin
+          awake_from.push_back(window_start(3) + 2);
+          awake_to.push_back(window_start(3) + 41);
+          stream(1001, 1300);
+        end else begin
+          stream(window_start(3) + 2, 1300);
+        end
+        apply(window_start(4), "delay", 60);
+        combined(1100, 1159);
+        blank_samples(1096 - 20, 1155 + 30);
+        check_from = 200;
+        last_cycle = 1500;
+      end
+
       default: $fatal(1, "unknown case %s", name);
     endcase
   endtask
@@ -1242,6 +1294,11 @@ module kpb_beam_case_tb;
     // The gated cases mean nothing if the partition never stopped
     foreach (stopped_at[i]) begin
       if (clocked[stopped_at[i]]) fail($sformatf("partition not stopped at edge %0d", stopped_at[i]));
+    end
+    foreach (awake_from[i]) begin
+      for (int c = awake_from[i]; c <= awake_to[i]; c++) begin
+        if (!clocked[c]) fail($sformatf("partition stopped at edge %0d of a refill", c));
+      end
     end
     if (errors == 0) begin
       $display("CASE %s PASS", name);

@@ -54,7 +54,8 @@ fi
 
 # Directed cases
 CASES=(reach_back gated_start_one gated_start_two post_lowered post_lowered_short
-       pause_standby seed_running seed_stopped)
+       pause_standby seed_running seed_stopped queue_full delay_stopped
+       delay_stopped_early)
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
   --top-module kpb_beam_case_tb --Mdir "$BUILD/case_obj" -o kpb_beam_case_tb -y rtl \
   "${MACROS[@]}" rtl/kpb_kurtosis.sv rtl/kpb_window_sums.sv "${FILES[@]}" tests/beam/kpb_beam_tb.sv \
