@@ -89,7 +89,7 @@ of the top; the project keeps no ECO script or metal patch outside it.
 Closed: the specification, interface, test protocol and six review rounds;
 the RTL of both levels with the changes after the freeze; the reference
 model, the self-checking testbench (twelve runs, all passing), the
-partition testbench (a smoke run and eight directed cases) and the unit
+partition testbench (a smoke run and eleven directed cases) and the unit
 testbenches; mutation testing and coverage (both in CI); the Icarus
 four-state reset check; constraints of both levels in modes `func` and
 `shift`; the ECO's plan check, derated target and port delay reference
@@ -177,10 +177,11 @@ Open: nothing is listed in `signoff/pending`. The weaknesses below stay.
 - The partition keeps the outline solved at the RTL freeze
   (`KPB_CORE_SIZE`), since the top's die is at its area limit; the solve
   from the new synthesis would have given a 1.1% larger core.
-- No test places a bank fetch in flight at the moment a swap reaches the
-  fabric, changes D on a stopped partition, or fills the guard queue with a
-  run that joins no interval; the clear at a change of D under a running
-  `det_comb` is tested in the partition testbench only.
+- The clear at a change of D under a running `det_comb` is tested in the
+  partition testbench only. The `bankswap` run puts a fetch in flight at two
+  swaps by timing alone, about 7 to 10 sample cycles from the swap at the
+  testbench's clock periods, and does not check by itself that the swap met
+  the fetch.
 - `make scan-shift` and `make tm2-spacing` list final databases as
   prerequisites, so a changed flow input starts the flow again from them.
 
