@@ -78,6 +78,7 @@ module kpb_top (
   logic       smp_far_copy_n;
 
   logic hrst_release_n;
+  logic hrst_first_n;
   logic hrst_sync_n;
   logic hrst_far_copy_n;
   logic far_hrst_n;
@@ -197,7 +198,11 @@ module kpb_top (
     .test_mode  (test_mode),
     .release_n  (smp_release_n),
     .rst_sync_n (smp_rst_copy_n),
-    .far_copy_n (smp_far_copy_n)
+    .far_copy_n (smp_far_copy_n),
+    // The sample domain has no use for the first flop
+    /* verilator lint_off PINCONNECTEMPTY */
+    .first_n    ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   assign beam_rst_n     = smp_rst_copy_n[3:0];
@@ -211,7 +216,8 @@ module kpb_top (
     .test_mode  (test_mode),
     .release_n  (hrst_release_n),
     .rst_sync_n (hrst_sync_n),
-    .far_copy_n (hrst_far_copy_n)
+    .far_copy_n (hrst_far_copy_n),
+    .first_n    (hrst_first_n)
   );
 
   // Far copies, released and asserted through two flops
@@ -726,6 +732,7 @@ module kpb_top (
     .regs_clk         (regs_clk),
     .hrst_n           (hrst_sync_n),
     .release_n        (hrst_release_n),
+    .first_n          (hrst_first_n),
     .test_mode        (test_mode),
     .hsel             (hsel),
     .haddr            (haddr),
