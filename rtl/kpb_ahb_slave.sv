@@ -5,9 +5,9 @@
 module kpb_ahb_slave (
   input  logic        hclk,
   input  logic        regs_clk,
+  input  logic        hresetn,
   input  logic        hrst_n,
   input  logic        release_n,
-  input  logic        first_n,
   input  logic        test_mode,
   input  logic        hsel,
   // Byte lanes, the sequential bit and the upper data bits carry no meaning here
@@ -329,22 +329,21 @@ module kpb_ahb_slave (
   // A master may start a transfer at the first edge that samples hresetn
   // high, while the synchronizer still holds this slave in reset for two
   // edges. Such an address phase is answered with an ERROR and has no effect.
-  // These two flops have no reset, because they must act at those edges.
+  // These two flops have no reset, because they must act at those edges. Each
+  // loads a defined value at every edge, since a master in reset drives IDLE.
   // The release is taken ahead of the test bypass, as the raw port must not
   // reach them. In test_mode the slave's own reset follows the port, so it
   // takes those address phases itself and nothing is refused.
-  //
-  // first_n, the synchronizer's first flop, falls with hresetn and reads
-  // high from edge 1 on. It masks both flops in the response, so no part of
-  // a refusal outlives the assertion of the reset, and refused_last loads
-  // low at edge 1, so nothing loaded in reset reaches the response after it.
   always_ff @(posedge hclk) begin
     refused      <= accept && !release_n && !test_mode;
-    refused_last <= refused && first_n;
+    refused_last <= refused;
   end
 
-  assign hreadyout = ready && !(refused && first_n);
-  assign hresp     = error || ((refused || refused_last) && first_n);
+  // The port itself masks the refusal, so that none of it outlives the
+  // assertion of hresetn. With the master IDLE in reset both flops are low
+  // by the release, which therefore never changes the response.
+  assign hreadyout = ready && !(refused && hresetn);
+  assign hresp     = error || ((refused || refused_last) && hresetn);
 
   // ==========================================================================
   // Interrupts

@@ -10,8 +10,7 @@ module kpb_reset_sync #(
   input  logic                                   test_mode,
   output logic [((COPIES > 0) ? COPIES : 1)-1:0] release_n,
   output logic [((COPIES > 0) ? COPIES : 1)-1:0] rst_sync_n,
-  output logic                                   far_copy_n,
-  output logic                                   first_n
+  output logic                                   far_copy_n
 );
 
   localparam int WIDTH = (COPIES > 0) ? COPIES : 1;
@@ -29,10 +28,6 @@ module kpb_reset_sync #(
       stage2 <= stage1;
     end
   end
-
-  // The first flop falls with the port and reads high from the first edge
-  // that samples the port high
-  assign first_n = stage1;
 
   // ==========================================================================
   // Release stage

@@ -78,7 +78,6 @@ module kpb_top (
   logic       smp_far_copy_n;
 
   logic hrst_release_n;
-  logic hrst_first_n;
   logic hrst_sync_n;
   logic hrst_far_copy_n;
   logic far_hrst_n;
@@ -198,11 +197,7 @@ module kpb_top (
     .test_mode  (test_mode),
     .release_n  (smp_release_n),
     .rst_sync_n (smp_rst_copy_n),
-    .far_copy_n (smp_far_copy_n),
-    // The sample domain has no use for the first flop
-    /* verilator lint_off PINCONNECTEMPTY */
-    .first_n    ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .far_copy_n (smp_far_copy_n)
   );
 
   assign beam_rst_n     = smp_rst_copy_n[3:0];
@@ -216,8 +211,7 @@ module kpb_top (
     .test_mode  (test_mode),
     .release_n  (hrst_release_n),
     .rst_sync_n (hrst_sync_n),
-    .far_copy_n (hrst_far_copy_n),
-    .first_n    (hrst_first_n)
+    .far_copy_n (hrst_far_copy_n)
   );
 
   // Far copies, released and asserted through two flops
@@ -730,9 +724,9 @@ module kpb_top (
   kpb_ahb_slave u_ahb_slave (
     .hclk             (hclk),
     .regs_clk         (regs_clk),
+    .hresetn          (hresetn),
     .hrst_n           (hrst_sync_n),
     .release_n        (hrst_release_n),
-    .first_n          (hrst_first_n),
     .test_mode        (test_mode),
     .hsel             (hsel),
     .haddr            (haddr),
