@@ -80,6 +80,7 @@
       "tests/cases/workload.hex",
       "tests/cases/startup.hex",
       "tests/cases/firstaccess.hex",
+      "tests/cases/refusalreset.hex",
       "tests/cases/bankswap.hex",
       "tests/cases/seed.hex"
     ],
@@ -95,6 +96,7 @@
       "+test=testmode",
       "+test=startup",
       "+test=firstaccess",
+      "+test=refusalreset",
       "+test=bankswap",
       "+test=seed"
     ]

@@ -78,6 +78,7 @@ OP_CHECK_IRQ = 10
 OP_WAIT_RESETS = 11
 OP_END = 12
 OP_FIRST_ACCESS = 13
+OP_REFUSAL_RESET = 14
 
 KIND_READ = 0
 KIND_WRITE = 1
@@ -224,6 +225,8 @@ class Run:
             return arg0 + 2
         if code == OP_FIRST_ACCESS:
             return arg0 + 16
+        if code == OP_REFUSAL_RESET:
+            return arg0 + (payload[1] >> 48) + (payload[3] >> 32) + payload[4] + 6
         if code in (OP_WAIT_HCLK, OP_STORM):
             return arg0 + 2
         return 1
@@ -425,6 +428,31 @@ class Run:
         self.op(OP_FIRST_ACCESS, hclk_cycles, resp,
                 payload=[release_ps, (idle_hclk << 48) | (addr << 32) | (data & 0xFFFFFFFF),
                          reset_value])
+
+    def refusal_reset(self, addr, data, cut_cycle, cut_ps, hclk_cycles=5, release_ps=1000, idle_hclk=0,
+                      hold_hclk=5, again_ps=1000, settle_hclk=2):
+        """A refused first write, and hresetn asserted again cut_ps into cycle cut_cycle of its ERROR."""
+        if hclk_cycles * 20.0 - 1.0 + release_ps / 1000.0 < 80.0:
+            raise ModelError("hresetn shorter than 80 ns")
+        if not 0 < release_ps < 20000:
+            raise ModelError("hresetn must be released between hclk edges")
+        if idle_hclk not in (0, 1):
+            raise ModelError("only address phases at edges 1 and 2 are refused")
+        if cut_cycle not in (1, 2):
+            raise ModelError("an ERROR has two cycles")
+        # The bench drives the bus 1 ns after an edge and checks 0.5 ns
+        # before the next one, so the cut and the second release must lie
+        # between the two.
+        if not (1000 <= cut_ps <= 19000 and 1000 <= again_ps <= 19000):
+            raise ModelError("hresetn must fall and rise 1 to 19 ns after an hclk edge")
+        if hold_hclk < 4 or (20000 - cut_ps) + (hold_hclk - 1) * 20000 + again_ps < 80000:
+            raise ModelError("second hresetn shorter than 80 ns")
+        if settle_hclk < FABRIC_SETTLE_HCLK:
+            raise ModelError("next transfer inside the refusal edges")
+        self.shadow = Config()
+        self.op(OP_REFUSAL_RESET, hclk_cycles, 0,
+                payload=[release_ps, (idle_hclk << 48) | (addr << 32) | (data & 0xFFFFFFFF),
+                         (cut_cycle << 32) | cut_ps, (hold_hclk << 32) | again_ps, settle_hclk])
 
     def wait_resets(self):
         self.op(OP_WAIT_RESETS)

@@ -1108,6 +1108,45 @@ def firstaccess():
 
 
 # ----------------------------------------------------------------------------
+# Fabric reset asserted during the refusal of a first transfer
+# ----------------------------------------------------------------------------
+def refusalreset():
+    run = Run("refusalreset", [0xD192E819, 0xD6990624, 0x510E527F, 0x9B05688C], NUM_LAGS)
+    stim = run.stim
+    run.first_reset(20)
+    e0 = run.epoch.e0
+    stim.set_noise(0, ALL, 40)
+    stim.set_valid(e0 + 2, ALL, MODE_VALID)
+    run.read(REG["ID"], ID_VALUE)
+
+    # The refused write sets every enable bit. The first transfer after the
+    # second release, at edge 3 or 5, reads the reset value back, and a
+    # write of another value must then take effect.
+    enables = (INT_SWAP, INT_OVERRUN, INT_APPLIED, INT_SWAP | INT_APPLIED)
+    releases = (1000, 7000, 13000, 19000)
+    scenario = 0
+    for idle in (0, 1):
+        for cut_cycle in (1, 2):
+            for cut_ps in (1000, 7000, 13000, 19000):
+                later = enables[scenario % 4]
+                run.wait_hclk(3)
+                run.refusal_reset(REG["INT_ENABLE"], INT_SWAP | INT_OVERRUN | INT_APPLIED, cut_cycle, cut_ps,
+                                  release_ps=releases[scenario % 4], idle_hclk=idle,
+                                  hold_hclk=5 + scenario % 2, again_ps=releases[(scenario + 1) % 4],
+                                  settle_hclk=2 + 2 * (scenario % 2))
+                run.read(REG["INT_ENABLE"], 0)
+                run.write(REG["INT_ENABLE"], later)
+                run.read(REG["INT_ENABLE"], later)
+                run.read(REG["ID"], ID_VALUE)
+                expect_int(run, 0)
+                run.check_irq(0)
+                scenario += 1
+    run.wait_smp(int(run.clock) + 100)
+    run.simulate(int(run.clock) + 120)
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Bank read of one word before and after a swap
 # ----------------------------------------------------------------------------
 def bankswap():
@@ -1261,6 +1300,7 @@ SCENARIOS = {
     "testmode": testmode,
     "startup": startup,
     "firstaccess": firstaccess,
+    "refusalreset": refusalreset,
     "bankswap": bankswap,
     "seed": seed,
 }
