@@ -80,7 +80,6 @@
       "tests/cases/workload.hex",
       "tests/cases/startup.hex",
       "tests/cases/firstaccess.hex",
-      "tests/cases/refusalreset.hex",
       "tests/cases/bankswap.hex",
       "tests/cases/seed.hex"
     ],
@@ -96,7 +95,6 @@
       "+test=testmode",
       "+test=startup",
       "+test=firstaccess",
-      "+test=refusalreset",
       "+test=bankswap",
       "+test=seed"
     ]

@@ -132,11 +132,13 @@ RTL was written.
      - ``hreadyout`` high in reset. An address phase at the two edges in
        which the synchronizer still holds the slave is caught by two flops
        without reset and refused with the two-cycle ERROR and no effect.
-       The slave takes address phases on the bus's ``hready`` and asks
-       nothing of the fabric
+       The ``hresetn`` port masks them, so a reset asserted during the
+       refusal ends it at once. The slave takes address phases on the bus's
+       ``hready`` and asks nothing of the fabric
      - ``test=firstaccess``, first transfer at the first edge that samples
        ``hresetn`` high, with ``hready`` high outside this slave's data
-       phases
+       phases, and ``hresetn`` asserted again inside each cycle of such a
+       refusal
    * - S4
      - The root clock gate closes before a sleeping partition has acted on a
        one-cycle ``det_comb``, so a stale blank appears at wake-up

@@ -198,10 +198,11 @@ reset that meets a waiting crossing ends the transfer with ERROR after its
 wait states.
 
 Reset
-   ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low, given
-   that the master drives IDLE then. After power-up this holds from the
-   second ``hclk`` edge of the reset, because two flops of the response have
-   no reset. The slave itself leaves reset two edges after the port, through
+   ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low. They
+   follow its assertion through logic alone, within 10 ns, also in the
+   middle of a response and after power-up. As AHB-Lite asks of it, the
+   master drives IDLE while ``hresetn`` is low, so that no transfer is
+   pending at the release. The slave itself leaves reset two edges after the port, through
    the fabric domain's synchronizer. An address phase taken at either of
    those edges therefore meets the slave in reset and is refused with an
    ERROR response and no effect. Every later address phase is taken normally.

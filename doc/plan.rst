@@ -904,17 +904,25 @@ sample reset that reaches the fabric drops both, and a fetch that a swap
 reaches on its way answers its own transfer but is not kept, because it may
 have read either bank.
 
-The response registers reset to a ready OKAY, so ``hreadyout`` is high and
-``hresp`` low while ``hresetn`` is low, given that the master drives IDLE.
-The slave leaves reset two edges after the port, through the fabric reset's
-synchronizer. Edge 1 below is the first ``hclk`` edge that samples
-``hresetn`` high. An address phase at edge 1 or 2 is caught by two flops
-without reset, ``refused`` and ``refused_last``, which read the
-synchronizer's second flop ahead of the test bypass and refuse nothing in
-``test_mode``, where the slave's own reset follows the port. ``refused``
-drives ``hreadyout`` low and ``hresp`` high in the next cycle, and ``refused_last`` holds ``hresp`` high in the
-cycle after, which gives the two-cycle ERROR with no effect. The flops need
-no reset, because each loads a defined value at every edge.
+The response registers reset to a ready OKAY. The slave leaves reset two
+edges after the port, through the fabric reset's synchronizer. Edge 1 below
+is the first ``hclk`` edge that samples ``hresetn`` high. An address phase
+at edge 1 or 2 is caught by two flops without reset, ``refused`` and
+``refused_last``, which read the synchronizer's second flop ahead of the
+test bypass and refuse nothing in ``test_mode``, where the slave's own
+reset follows the port. ``refused`` drives ``hreadyout`` low and ``hresp``
+high in the next cycle, and ``refused_last`` holds ``hresp`` high in the
+cycle after, which gives the two-cycle ERROR with no effect.
+
+The ``hresetn`` port masks both flops in ``hreadyout`` and ``hresp``, so
+that no part of a refusal outlives the assertion of the reset, and
+``hreadyout`` is high and ``hresp`` low from the assertion on, after
+power-up too. The flops need no reset, because each loads a defined value
+at every edge. The master drives IDLE in reset, so both are low at the
+release and the release never changes the response. The path from the port
+to the two outputs is the only one that does not pass a register. The SDC
+bounds it by the ``hclk`` period, which leaves 10 ns after the output
+budget.
 
 The synchronizers that bring the sample domain's state into the fabric
 domain restart with the fabric reset and hold their true value from edge 4

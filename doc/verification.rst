@@ -14,7 +14,7 @@ bank word that it reads back, every counter snapshot and every AHB response.
 The bus drives ``hready`` from a default slave while no transfer of this
 slave is in its data phase, as a standard AHB-Lite interconnect does, and
 every run checks that ``hreadyout`` is high and ``hresp`` low while
-``hresetn`` is low.
+``hresetn`` is low and 0.5 ns after its release.
 
 The runs are listed below.
 
@@ -76,18 +76,16 @@ The runs are listed below.
        ``hclk`` edge, each followed by a 32-bit write of ``INT_ENABLE``
        whose address phase is at the first edge that samples ``hresetn``
        high. The write must complete with effect or end in the two-cycle
-       ERROR without one, which a read back tells apart
-   * - ``refusalreset``
-     - A 32-bit write of ``INT_ENABLE`` with its address phase at the first
-       or the second edge that samples ``hresetn`` high is refused, and
+       ERROR without one, which a read back tells apart. Then 16 such
+       writes, at the first or the second edge, are refused, and
        ``hresetn`` falls again 1, 7, 13 or 19 ns into the first or the
        second cycle of the ERROR and stays low for at least 80 ns. The
        refusal must be under way as ``hresetn`` falls, and from then on
-       ``hreadyout`` must be high and ``hresp`` low. This is sampled 0.5 ns
-       after the fall, 0.5 ns either side of every edge in reset and before
-       each of the first two or four edges after the next release. The
-       first transfer after them must read ``INT_ENABLE`` at its reset
-       value, and a later write of it must take effect
+       ``hreadyout`` must be high and ``hresp`` low, sampled 0.5 ns after
+       the fall, 0.5 ns either side of every edge in reset, at the release
+       and before each of the first two or four edges after it. The first
+       transfer after them must read ``INT_ENABLE`` at its reset value, and
+       a later write of it must take effect
    * - ``bankswap``
      - The high half of beam 2 word 40 is fetched after one swap and read
        first again after the next. The second read must wait for a fetch

@@ -1102,24 +1102,9 @@ def firstaccess():
         run.read(REG["ID"], ID_VALUE)
         expect_int(run, 0)
         run.check_irq(0)
-    run.wait_smp(int(run.clock) + 100)
-    run.simulate(int(run.clock) + 120)
-    return run
 
-
-# ----------------------------------------------------------------------------
-# Fabric reset asserted during the refusal of a first transfer
-# ----------------------------------------------------------------------------
-def refusalreset():
-    run = Run("refusalreset", [0xD192E819, 0xD6990624, 0x510E527F, 0x9B05688C], NUM_LAGS)
-    stim = run.stim
-    run.first_reset(20)
-    e0 = run.epoch.e0
-    stim.set_noise(0, ALL, 40)
-    stim.set_valid(e0 + 2, ALL, MODE_VALID)
-    run.read(REG["ID"], ID_VALUE)
-
-    # The refused write sets every enable bit. The first transfer after the
+    # hresetn asserted again inside either cycle of the ERROR that refuses
+    # such a write, which sets every enable bit. The first transfer after the
     # second release, at edge 3 or 5, reads the reset value back, and a
     # write of another value must then take effect.
     enables = (INT_SWAP, INT_OVERRUN, INT_APPLIED, INT_SWAP | INT_APPLIED)
@@ -1300,7 +1285,6 @@ SCENARIOS = {
     "testmode": testmode,
     "startup": startup,
     "firstaccess": firstaccess,
-    "refusalreset": refusalreset,
     "bankswap": bankswap,
     "seed": seed,
 }

@@ -88,7 +88,7 @@ of the top; the project keeps no ECO script or metal patch outside it.
 
 Closed: the specification, interface, test protocol and six review rounds;
 the RTL of both levels with the changes after the freeze; the reference
-model, the self-checking testbench (thirteen runs, all passing), the
+model, the self-checking testbench (twelve runs, all passing), the
 partition testbench (a smoke run and eleven directed cases) and the unit
 testbenches; mutation testing and coverage (both in CI); the Icarus
 four-state reset check; constraints of both levels in modes `func` and
