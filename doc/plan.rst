@@ -1262,3 +1262,21 @@ given below, from the flow's synthesis in run ``release-1.3``.
      - 4,184
    * - Cells in all, four partitions and the top
      - 110,340
+
+A last top change, at commit 0dff73f, lets the ``hresetn`` port mask the AHB
+slave's two refusal flops, so that a reset asserted during a refusal ends it
+at once (section 5.4). The partition is unchanged. The top's sizes after it
+are given below, from the flow's synthesis in run ``release-1.4``. The
+outline is unchanged.
+
+.. list-table:: Top sizes after the change of the slave's response in reset
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``kpb_top`` own cells without buffers, cell area
+     - 15,033, 312,151 µm²
+   * - ``kpb_top`` flops
+     - 4,184
+   * - Cells in all, four partitions and the top
+     - 110,329

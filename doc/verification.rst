@@ -225,8 +225,9 @@ smoke run and every case pass on the RTL.
 The sign-off tool's mutation check catches 28 of the 30 mutants drawn over
 all modules, and proves one more equivalent, and 17 of the 20 drawn in
 control logic, with one more proved equivalent. These figures are from the
-RTL of commit 4d267e6 with the testbench of section 1, and the sign-off run
-of release 1.3 (run ``release-1.3``) gives the same. The top's draw
+RTL of commit 4d267e6 with the testbench of section 1. The sign-off runs
+of release 1.3 (run ``release-1.3``) and release 1.4 (run ``release-1.4``)
+give the same, and the mutants that survive are the same five. The top's draw
 depends on its RTL, so they must be taken again whenever ``kpb_top.sv`` or
 another module of the top changes. On the RTL of commit 098798b the
 testbench without the two cases below was reported at 27 of 30 and 16 of

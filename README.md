@@ -15,8 +15,9 @@ chip integration in `doc/integration.rst`. Run records are in `runs/`. The
 RTL was frozen at commit 8157cbe. Two top changes called for by the sign-off
 timing report followed at commit 585f9f0, the engine and bank fetch change
 at commit 1c098cc, and the mends of blanking, start-up, SEED, the bank
-fetch's kept word and the AHB slave's reset at commits db1209c to 163ec4f
-(plan, section 9), each with a test that fails without it.
+fetch's kept word and the AHB slave's reset at commits db1209c to 163ec4f,
+and the slave's response under a reset asserted during a refusal at commit
+0dff73f (plan, section 9), each with a test that fails without it.
 
 ![Top level after routing and its ECO, run release-1.3](runs/top_route.png)
 
@@ -170,10 +171,16 @@ Open: nothing is listed in `signoff/pending`. The weaknesses below stay.
   fails (first `win_start` in cycle 3, expected 2, then a time-out, and its
   checks of `hreadyout` low in reset, which the AHB slave's mend made
   untrue), and was not mended.
-- `hreadyout` is high in reset only while the master drives IDLE, as
-  AHB-Lite asks of it, because the two flops that refuse an address phase at
-  the first two edges after `hresetn` have no reset; after power-up it holds
-  from the second `hclk` edge of the reset.
+- The two flops that refuse an address phase at the first two edges after
+  `hresetn` have no reset. The port masks them while it is low, and they
+  are low at its release only if the master drove IDLE in reset, as
+  AHB-Lite asks of it. The testbench's master always does, so a master that
+  drives a transfer in reset is not tested.
+- The `firstaccess` scenarios that assert `hresetn` inside a refusal read
+  `INT_ENABLE` back after that second reset, which clears it anyway, so
+  they do not show that the refused write had no effect; the scenarios
+  without a second reset show it. Their response checks sample fixed points
+  of a zero-delay simulation, which shows no glitch.
 - The partition keeps the outline solved at the RTL freeze
   (`KPB_CORE_SIZE`), since the top's die is at its area limit; the solve
   from the new synthesis would have given a 1.1% larger core.
