@@ -110,8 +110,10 @@ section 5).
 The slave takes an address phase on the bus's ``hready``, as AHB-Lite
 asks, and the bus needs no special handling at the release. ``hreadyout``
 is high and ``hresp`` low while ``hresetn`` is low. Both follow its
-assertion through logic within 10 ns, the only path from ``hresetn`` to an
-output, and the master drives IDLE then, as a master in reset does. A transfer whose address phase falls at
+assertion through logic, with no clock edge, and the master drives IDLE
+then, as a master in reset does. This path from ``hresetn`` to the two
+outputs has no setup check, because the master is in reset when the port
+falls and the release never changes the response. A transfer whose address phase falls at
 one of the first two ``hclk`` edges that sample ``hresetn`` high is refused
 with the two-cycle ERROR response and has no effect. Later transfers are
 taken normally, except that a register read at the third edge takes a

@@ -199,8 +199,8 @@ wait states.
 
 Reset
    ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low. They
-   follow its assertion through logic alone, within 10 ns, also in the
-   middle of a response and after power-up. As AHB-Lite asks of it, the
+   follow its assertion through logic alone, with no clock edge, also in
+   the middle of a response and after power-up. As AHB-Lite asks of it, the
    master drives IDLE while ``hresetn`` is low, so that no transfer is
    pending at the release. The slave itself leaves reset two edges after the port, through
    the fabric domain's synchronizer. An address phase taken at either of

@@ -920,9 +920,10 @@ that no part of a refusal outlives the assertion of the reset, and
 power-up too. The flops need no reset, because each loads a defined value
 at every edge. The master drives IDLE in reset, so both are low at the
 release and the release never changes the response. The path from the port
-to the two outputs is the only one that does not pass a register. The SDC
-bounds it by the ``hclk`` period, which leaves 10 ns after the output
-budget.
+to the two outputs, the only one from ``hresetn`` that does not pass a
+register, therefore has no setup check in the SDC. Its fall reaches a
+master that is itself in reset, and the testbench checks at every release
+that the response stays a ready OKAY.
 
 The synchronizers that bring the sample domain's state into the fabric
 domain restart with the fabric reset and hold their true value from edge 4
