@@ -17,16 +17,16 @@ kpb_beam,wire_length_um,1.25736e+06
 kpb_top,bench_decision_latency_cycles,8
 kpb_top,bench_latency_cycles,259
 kpb_top,bench_throughput_pct,100
-kpb_top,cell_area_um2,562370
+kpb_top,cell_area_um2,557355
 kpb_top,core_area_um2,7.92293e+06
 kpb_top,die_area_um2,8.14889e+06
-kpb_top,excepted_endpoints,2358
-kpb_top,exceptions,11
-kpb_top,hold_slack_ns,0.100395
+kpb_top,excepted_endpoints,2370
+kpb_top,exceptions,12
+kpb_top,hold_slack_ns,0.100594
 kpb_top,max_delays_ns,7.352
 kpb_top,period_ns,7.352
-kpb_top,power_mw,228.788
-kpb_top,setup_slack_ns,0.112255
-kpb_top,synth_cells,16087
-kpb_top,timed_endpoints,20745
-kpb_top,wire_length_um,3.64753e+06
+kpb_top,power_mw,228.185
+kpb_top,setup_slack_ns,0.266358
+kpb_top,synth_cells,16086
+kpb_top,timed_endpoints,20748
+kpb_top,wire_length_um,3.51271e+06
