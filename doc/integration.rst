@@ -256,7 +256,8 @@ arrival of section 2.1. The minimum delay of every port is 0.0 ns. In mode
 ``func`` the scan ports get a quarter of their clock's period. The resets
 are asynchronous inputs and have no port budget. Sign-off bounds the path
 from each reset port to its synchronizer by 7.352 ns without clock
-latency, with no hold check. In mode ``shift`` the scan ports and the
+latency, with no hold check. The path from ``hresetn`` to ``hreadyout`` and
+``hresp`` has neither check (section 2.2). In mode ``shift`` the scan ports and the
 functional ports have a budget of 10 ns, and ``test_mode``, ``scan_en`` and
 both resets are held constant and not timed. In mode ``func``,
 ``test_mode`` and ``scan_en`` are held at 0. For an input group the slack

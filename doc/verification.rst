@@ -85,7 +85,8 @@ The runs are listed below.
        the fall, 0.5 ns either side of every edge in reset, at the release
        and before each of the first two or four edges after it. The first
        transfer after them must read ``INT_ENABLE`` at its reset value, and
-       a later write of it must take effect
+       a later write of it must take effect. A slave whose refusal flops are
+       not masked by the port fails this half with 40 errors
    * - ``bankswap``
      - The high half of beam 2 word 40 is fetched after one swap and read
        first again after the next. The second read must wait for a fetch

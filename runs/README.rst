@@ -471,9 +471,9 @@ counts the kit's deck (main and extra rules).
   east trunks (feed, spine, gap trunks and engine trees) in yellow, drawn
   from driver to loads.
 * ``top_route.png``: the top after routing and its ECO, run
-  ``release-1.3``, with the partitions and banks named.
+  ``release-1.4``, with the partitions and banks named.
 * ``top_place.png``: the placed top with its standard cells drawn
-  (``make top-place-png``), run ``release-1.3``.
+  (``make top-place-png``), run ``release-1.4``.
 * ``beam_route.png``: the routed partition with its two SRAMs named, run
   ``release-1.3``.
 * ``release_1.3/``: excerpts of run ``release-1.3``: the summary table,
