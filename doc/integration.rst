@@ -17,16 +17,16 @@ column at the west of the die, and the eight moment banks with their
 engines lie east of it. The function is specified in *KPB kurtosis and
 pulse-blanking detector* and the ports and registers in *KPB interface*.
 
-The figures in this document are those of release 1.3 (commit 8b51499), from
-run ``release-1.3`` of both levels, unless a figure names another run. That
+The figures in this document are those of release 1.4 (commit cf4ffa5), from
+run ``release-1.4`` of both levels, unless a figure names another run. That
 run is one ``make signoff`` of the release commit in a clean checkout (*KPB
-runs*, section 1). The partition and the top were built in the same checkout
-from an empty build folder, the partition at a commit with the same
-partition inputs. ``make signoff`` found both up to date except for the
-top's ECO, which it ran again. Both levels give SIGNOFF PASS, with and
+runs*, section 1). Both levels were built in the same checkout from an
+empty build folder, at a commit with the same partition and top inputs,
+and ``make signoff`` found them up to date. The partition is the layout of
+release 1.3, byte for byte. Both levels give SIGNOFF PASS, with and
 without ``--release``. Flat timing of both levels passes with the flow
 platform's Liberty 0.1.3 and with the PDK's 0.1.4, at a setup slack of
-+0.225 ns and +0.119 ns at the slow corner. Release 1.3 is therefore signed
++0.266 ns and +0.122 ns at the slow corner. Release 1.4 is therefore signed
 off at both levels. Section 10 lists what remains.
 
 2 Clocks and resets
@@ -39,11 +39,11 @@ The block has the two clocks below. They are asynchronous to each other,
 and every path between them passes a synchronizer or a four-phase
 handshake. No phase relation is needed. The insertion delay is the mean
 clock arrival at the registers of the top level, from sign-off of run
-``release-1.3``. The port budgets of section 5 count from the arrival of
+``release-1.4``. The port budgets of section 5 count from the arrival of
 the register nearest this mean, and a neighbour that abuts the block must
 balance its clock tree to it. At the slow corner every port register of
-``smp_clk`` is clocked within 0.103 ns of the mean, and every one of
-``hclk`` within 0.361 ns. The uncertainty below is that of mode ``func``.
+``smp_clk`` is clocked within 0.092 ns of the mean, and every one of
+``hclk`` within 0.378 ns. The uncertainty below is that of mode ``func``.
 In mode ``shift`` the setup uncertainty is 0.5 ns on both clocks. Sign-off
 applies an on-chip variation of 5% to every cell and net delay.
 
@@ -61,13 +61,13 @@ applies an on-chip variation of 5% to every cell and net delay.
      - 7.352 ns (136 MHz)
      - 40 ns
      - 0.2 / 0.05 ns
-     - 3.403 / 1.488 ns
+     - 3.434 / 1.495 ns
    * - ``hclk``
      - north
      - 20 ns (50 MHz)
      - 40 ns
      - 0.5 / 0.05 ns
-     - 3.623 / 1.572 ns
+     - 3.909 / 1.690 ns
 
 2.2 Resets
 ----------
@@ -228,21 +228,21 @@ integrator's share. The drops measured by sign-off are given below.
      - 1.5%
      - 0.110% (1.31 mV)
      - 0.102% (1.23 mV)
-     - ``release-1.3``
+     - ``release-1.4``
    * - ``kpb_top``, at its TopMetal2 pins
      - 1.5%
-     - 0.194% (2.33 mV)
-     - 0.237% (2.85 mV)
-     - ``release-1.3``
+     - 0.196% (2.35 mV)
+     - 0.230% (2.76 mV)
+     - ``release-1.4``
    * - Both levels
      - 3%
-     - 0.304%
-     - 0.340%
+     - 0.306%
+     - 0.332%
      -
 
 The drop of the integrator's grid up to the TopMetal2 pins is not in these
-figures. Sign-off gives 228.8 mW for the testbench's workload at the
-typical corner (about 191 mA) in run ``release-1.3``, with each partition
+figures. Sign-off gives 228.2 mW for the testbench's workload at the
+typical corner (about 190 mA) in run ``release-1.4``, with each partition
 counted at the 48.34 mW of its own run and without glitch power.
 
 5 Timing budgets
@@ -276,7 +276,7 @@ ports and the partition, which have a quarter of the period at the port and
 no partition share.
 
 Both tables below are written by ``make budgets`` and ``make budgets-doc``
-from run ``release-1.3``. Every budget is met there.
+from run ``release-1.4``. Every budget is met there.
 
 .. include:: budgets.rst
 
@@ -289,9 +289,9 @@ cycle at each step. ``det_out`` leaves the register
 combiner's register ``u_combiner.det_comb`` takes it at edge k + 5, and the
 guard's input register ``u_beam<b>/u_guard.det_q`` takes ``det_comb`` at
 edge k + 6. ``make budgets`` fails if a loop path starts or ends at any
-other register. Both steps are single-cycle paths with at least +3.281 ns
-of setup slack at the slow corner and +0.195 ns of hold slack at the fast
-corner in run ``release-1.3``.
+other register. Both steps are single-cycle paths with at least +3.881 ns
+of setup slack at the slow corner and +0.177 ns of hold slack at the fast
+corner in run ``release-1.4``.
 
 6 Standby power and latency
 ===========================
@@ -304,7 +304,7 @@ sustained workload, with all four beams valid in every cycle, noise, and a
 pulse every 2048 cycles on one beam or on all. Standby has every
 ``adc<b>_valid`` low and the bus idle, and its window opens once every
 partition clock has been stopped for 256 cycles. Each window is 4096
-cycles. The standard-cell power of run ``release-1.3`` is given below.
+cycles. The standard-cell power of run ``release-1.4`` is given below.
 The SRAM macros are not counted. They draw 33.508 mW at full load and
 0.007 mW in standby. Every driven net has the parasitics of its level, and
 the two halves of each net that crosses a partition pin are joined.
@@ -316,23 +316,23 @@ the two halves of each net that crosses a partition pin are joined.
      - Full load
      - Standby
    * - Internal
-     - 144.713 mW
-     - 20.282 mW
+     - 144.396 mW
+     - 19.851 mW
    * - Switching
-     - 51.142 mW
-     - 7.986 mW
+     - 50.735 mW
+     - 7.553 mW
    * - Leakage
      - 0.032 mW
      - 0.032 mW
    * - Total
-     - 195.887 mW
-     - 28.301 mW
+     - 195.163 mW
+     - 27.435 mW
    * - Clock tree share
-     - 46.4%
-     - 77.2%
+     - 46.2%
+     - 76.5%
    * - Standby against full load (at most 15%)
      -
-     - 14.45%
+     - 14.06%
 
 The latencies of every beam were measured on the same netlists, without
 delays, by the testbench's ``workload`` run at D = 255
@@ -365,7 +365,7 @@ run ``release-1.3`` are given below.
 
 All registers are scanned except the first stage of each synchronizer. The
 11 chains never mix clocks and are listed below with their lengths in the
-final netlists of run ``release-1.3`` (``make scan-shift``). The SRAMs are
+final netlists of run ``release-1.4`` (``make scan-shift``). The SRAMs are
 on no chain, and their BIST inputs are tied inactive.
 
 .. list-table:: Scan chains
@@ -458,7 +458,7 @@ extraction, one corner per session, with propagated clocks and without a
 driving cell on the clock ports. ``make views-check`` compares the top's
 LEF pins with its netlist ports, and the setup, hold and clock-to-output
 of seven port paths in the slow, typical and fast models with flat timing
-of the same paths. On the views of run ``release-1.3`` every pin matches,
+of the same paths. On the views of run ``release-1.4`` every pin matches,
 and every model figure of the slow, typical and fast models lies within
 0.003 ns of flat timing, against a tolerance of 0.050 ns.
 
@@ -466,15 +466,15 @@ and every model figure of the slow, typical and fast models lies within
 ===========
 
 The pins of every edge are listed below in order, from the final databases
-of run ``release-1.3``. The order is the same as in release 1.2.
+of run ``release-1.4``. The order is the same as in release 1.3.
 
 .. include:: pins.rst
 
 10 Open items
 =============
 
-``signoff/pending`` lists no open item for release 1.3. Both levels give
-SIGNOFF PASS in run ``release-1.3``, and flat timing, scan shift, four-state
+``signoff/pending`` lists no open item for release 1.4. Both levels give
+SIGNOFF PASS in run ``release-1.4``, and flat timing, scan shift, four-state
 reset, standby power, latency and TopMetal2 checks pass on the same build.
 The table below gives the margins that the integrator should know and what
 sign-off did not check.
@@ -488,11 +488,11 @@ sign-off did not check.
      - Sign-off and the flow read the platform's revision 0.1.3, and ``make
        signoff`` also times the design with the PDK's 0.1.4
        (``make flat-timing-kit-lib``). With 0.1.4, setup at the slow corner
-       meets at +0.119 ns, on the path from ``u_engine1.rec_q_valid`` into
-       a bank macro, and hold at the fast corner at +0.069 ns. No
+       meets at +0.122 ns, on the path from ``u_engine2.rec_q_valid`` into
+       a bank macro, and hold at the fast corner at +0.066 ns. No
        useful-skew pad is used
    * - Standby power
-     - 14.45% against 15% (section 6), with 77.2% of the standby power in
+     - 14.06% against 15% (section 6), with 76.5% of the standby power in
        the clock tree
    * - DRC and LVS of the top
      - The partitions and the bank SRAMs are black boxes. Each partition

@@ -394,6 +394,27 @@ and macros over the core, without fill.
      - 0
      - 0
      - die 3611 × 2257 µm, cells 562,400 µm²
+   * - ``top-route-16``
+     - ``kpb_top``, clean clone, the slave's response in reset (commit
+       0dff73f), partition as in release 1.3
+     - GDS, ECO, sign-off parasitics, slack and clocks; figures recorded
+       with the files of de19bf4
+     - +0.266
+     - 0
+     - +0.101 ns
+     - 0
+     - not run
+     - die 3611 × 2257 µm, cells 557,355 µm²
+   * - ``release-1.4``
+     - both levels, ``make signoff`` of commit cf4ffa5 in a clean clone,
+       release 1.4
+     - GDS, whole sign-off runs and ``--release`` at both levels
+     - +0.266
+     - 0
+     - +0.101 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 557,355 µm²
 
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
@@ -423,6 +444,9 @@ counts the kit's deck (main and extra rules).
   start-up and reset changes, the top's stages, and the sample clock's
   sizing margin that the PDK's Liberty called for.
 * ``release_1_3.rst``: release 1.3's build and sign-off.
+* ``kpb_top_route16.rst``: the top laid out again for the slave's response
+  in reset, the SDC change that followed, and the recorded figures.
+* ``release_1_4.rst``: release 1.4's build and sign-off.
 * ``kpb_top_route.rst``: the top's floorplan for routing on Metal2 to
   Metal5, its route to GDS, the ECO stage and its sign-off runs.
 * ``kpb_top_closure.rst``: each failing class of run ``top-route-9`` taken
@@ -476,6 +500,8 @@ counts the kit's deck (main and extra rules).
   (``make top-place-png``), run ``release-1.4``.
 * ``beam_route.png``: the routed partition with its two SRAMs named, run
   ``release-1.3``.
+* ``release_1.4/``: excerpts of run ``release-1.4``, as for release 1.3
+  below.
 * ``release_1.3/``: excerpts of run ``release-1.3``: the summary table,
   both sign-off runs and their ``--release`` runs, both flat timings,
   budgets, standby power, latency, scan shift, TopMetal2 spacing, the

@@ -19,58 +19,61 @@ fetch's kept word and the AHB slave's reset at commits db1209c to 163ec4f,
 and the slave's response under a reset asserted during a refusal at commit
 0dff73f (plan, section 9), each with a test that fails without it.
 
-![Top level after routing and its ECO, run release-1.3](runs/top_route.png)
+![Top level after routing and its ECO, run release-1.4](runs/top_route.png)
 
 ## Targets and results
 
-Figures are from run `release-1.3`, one `make signoff` of commit 8b51499,
-the release 1.3 commit, in a clean clone with the locked limits beside it,
-on 8 threads (`runs/release_1_3.rst`). Its build folder began empty in that
-clone: the partition was built first at commit bdc6bf2, whose partition
-inputs are those of 8b51499, and the top at 163ec4f, whose top inputs
-differ from 8b51499 only in the ECO's repair script; `make signoff` found
-the partition and the top's route up to date by their content stamps and
-rebuilt the ECO.
+Figures are from run `release-1.4`, one `make signoff` of commit cf4ffa5,
+the release 1.4 commit, in a clean clone with the locked limits beside it,
+on 8 threads (`runs/release_1_4.rst`). Its build folder began empty in that
+clone: both levels were built there first at commit de19bf4, whose
+partition and top inputs are those of cf4ffa5, and `make signoff` found
+them up to date by their content stamps. The partition's database is that
+of release 1.3, byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% | 100% | `release-1.3`, sign-off testbench `test=workload` |
-| Decision latency | at most 10 cycles | 8 cycles, every beam | `release-1.3`, gate level |
-| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | `release-1.3`, gate level |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `release-1.3` |
-| Partition setup / hold | slack ≥ 0 | +0.274 / +0.050 ns | `release-1.3`, sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS | `release-1.3` |
-| Top setup, slow corner | slack ≥ 0 | +0.225 ns, `u_engine1.rec_q_valid` to a bank macro's address | `release-1.3`, sign-off |
-| Top hold, every corner and mode | slack ≥ 0 | +0.100 ns | `release-1.3`, sign-off |
-| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.103 / 0.361 ns at slow, slew 71 ps | `release-1.3`, sign-off |
-| Top electrical, routing, LVS, DRC, antenna | clean | clean: electrical, routing, LVS, DRC and antenna pass | `release-1.3`, sign-off |
-| Static IR drop, partition / top | 1.5% each | 0.110% / 0.237% (worst rail) | `release-1.3`, sign-off |
-| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `release-1.3`, sign-off |
-| Flat timing, Liberty 0.1.3 | slack ≥ 0, both modes and corners | pass: setup +0.225 ns, hold +0.100 ns | `release-1.3`, `make flat-timing` |
-| Flat timing, Liberty 0.1.4 | slack ≥ 0, both modes and corners | pass: setup +0.119 ns, hold +0.069 ns | `release-1.3`, `make flat-timing-kit-lib` |
-| Boundary clock skew | 0.3 ns | pass: −0.204 to +0.166 ns at slow, −0.092 to +0.120 ns at fast | `release-1.3`, `make flat-timing` |
-| Useful skew | no ECO pad ahead of a clock pin for setup | `ECO useful skew pads: 0` | `release-1.3`, ECO log |
-| Partition and port budgets | slack ≥ 0 | all met; least margin +0.554 ns at the AHB-Lite inputs | `release-1.3`, `make budgets` |
-| Standby power | at most 15% of full load | 14.45% (28.301 of 195.887 mW) | `release-1.3`, `make standby-power` |
-| TopMetal2 rule TM2.bR | no violation | none | `release-1.3`, `make tm2-spacing` |
-| Scan shift, 11 chains | every flop in chain order | pass, 13 of 13 chains (kpb_beam 2, kpb_top 11), both final netlists | `release-1.3`, `make scan-shift` |
-| Four-state reset check | no unknown control output | pass | `release-1.3`, `make xcheck` |
-| Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS, within 0.003 ns at slow, typical and fast | `release-1.3`, `make views-check` |
-| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `release-1.3`, sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `release-1.3`, sign-off |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `release-1.3`, sign-off |
-| Cells (estimate 82,000) | | 110,340 after synthesis, without ABC buffers | `release-1.3`, synthesis |
+| Throughput | 100% | 100% | `release-1.4`, sign-off testbench `test=workload` |
+| Decision latency | at most 10 cycles | 8 cycles, every beam | `release-1.4`, gate level |
+| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | `release-1.4`, gate level |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `release-1.4` |
+| Partition setup / hold | slack ≥ 0 | +0.274 / +0.050 ns | `release-1.4`, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS | `release-1.4` |
+| Top setup, slow corner | slack ≥ 0 | +0.266 ns, `u_engine2.rec_q_valid` to a bank macro's memory enable | `release-1.4`, sign-off |
+| Top hold, every corner and mode | slack ≥ 0 | +0.101 ns | `release-1.4`, sign-off |
+| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.092 / 0.378 ns at slow, slew 82 ps | `release-1.4`, sign-off |
+| Top electrical, routing, LVS, DRC, antenna | clean | clean: electrical, routing, LVS, DRC and antenna pass | `release-1.4`, sign-off |
+| Static IR drop, partition / top | 1.5% each | 0.110% / 0.230% (worst rail) | `release-1.4`, sign-off |
+| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `release-1.4`, sign-off |
+| Flat timing, Liberty 0.1.3 | slack ≥ 0, both modes and corners | pass: setup +0.266 ns, hold +0.101 ns | `release-1.4`, `make flat-timing` |
+| Flat timing, Liberty 0.1.4 | slack ≥ 0, both modes and corners | pass: setup +0.122 ns, hold +0.066 ns | `release-1.4`, `make flat-timing-kit-lib` |
+| Boundary clock skew | 0.3 ns | pass: −0.212 to +0.174 ns at slow, −0.106 to +0.150 ns at fast | `release-1.4`, `make flat-timing` |
+| Useful skew | no ECO pad ahead of a clock pin for setup | `ECO useful skew pads: 0` | `release-1.4`, ECO log |
+| Partition and port budgets | slack ≥ 0 | all met; least margin +0.389 ns at the AHB-Lite inputs | `release-1.4`, `make budgets` |
+| Standby power | at most 15% of full load | 14.06% (27.435 of 195.163 mW) | `release-1.4`, `make standby-power` |
+| TopMetal2 rule TM2.bR | no violation | none | `release-1.4`, `make tm2-spacing` |
+| Scan shift, 11 chains | every flop in chain order | pass, 13 of 13 chains (kpb_beam 2, kpb_top 11), both final netlists | `release-1.4`, `make scan-shift` |
+| Four-state reset check | no unknown control output | pass | `release-1.4`, `make xcheck` |
+| Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS, within 0.003 ns at slow, typical and fast | `release-1.4`, `make views-check` |
+| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `release-1.4`, sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `release-1.4`, sign-off |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `release-1.4`, sign-off |
+| Cells (estimate 82,000) | | 110,329 after synthesis, without ABC buffers | `release-1.4`, synthesis |
 
 ## Releases
 
-**Release 1.3** is commit 8b51499, and it is signed off: `make signoff` of
+**Release 1.4** is commit cf4ffa5, and it is signed off: `make signoff` of
 that commit gave SIGNOFF PASS at both levels and a passing summary table,
 and `signoff run --release` gave SIGNOFF PASS at both levels on the same
-build (`runs/release_1_3.rst`). It carries the mends of blanking, start-up,
-SEED, the bank fetch's kept word and the AHB slave's reset, laid out anew
-at both levels with the partition's outline kept, and the ECO's sizing
-margin on both clocks. `signoff/pending` is empty. Commits after 8b51499
-change records and documents only.
+build (`runs/release_1_4.rst`). It carries the mend of the AHB slave's
+response under a reset asserted during a refusal, with the top laid out
+anew and the partition as laid out for release 1.3. `signoff/pending` is
+empty. Commits after cf4ffa5 change records and documents only.
+
+**Release 1.3** is commit 8b51499, and it is signed off
+(`runs/release_1_3.rst`). An `hresetn` asserted while its slave refuses a
+first transfer leaves the refusal on `hreadyout` and `hresp` for one or two
+`hclk` edges into the reset.
 
 **Release 1.2** is commit 49a5647, and it is not signed off: its top missed
 setup by 0.098 ns on one AHB input path (`runs/release_1_2.rst`).
@@ -94,7 +97,7 @@ partition testbench (a smoke run and eleven directed cases) and the unit
 testbenches; mutation testing and coverage (both in CI); the Icarus
 four-state reset check; constraints of both levels in modes `func` and
 `shift`; the ECO's plan check, derated target and port delay reference
-(review cases G2, G3 and G11), with no useful skew; release 1.3 signed off
+(review cases G2, G3 and G11), with no useful skew; release 1.4 signed off
 at both levels, with both flat timings passing.
 
 Open: nothing is listed in `signoff/pending`. The weaknesses below stay.
@@ -123,8 +126,9 @@ Open: nothing is listed in `signoff/pending`. The weaknesses below stay.
   restores the SDC's values afterwards by constants.
 - A register that the clock part cannot reach through its clock cell's pads
   gets pads at its own clock pin, for the fabric clock's port skew, not for
-  setup (none in release 1.3, 4 in release 1.2). Its hold repair then delays
-  that register's inputs, which are shared with others.
+  setup (7 pads at 3 registers in release 1.4, none in release 1.3). Its
+  hold repair then delays that register's inputs, which are shared with
+  others.
 - The fabric clock's target is its single latest register less 0.40 ns,
   and its branch to `u_config` is not rebuilt; every other branch is padded
   up to it.
@@ -140,13 +144,13 @@ Open: nothing is listed in `signoff/pending`. The weaknesses below stay.
 - The engine's adder is a carry chain of about 33 gates: a hand-written
   prefix adder did not survive synthesis with the area script (review case
   H2). It met with +0.536 ns at the slow corner with Liberty 0.1.4 in
-  release 1.2; in release 1.3 the path was not tabulated, and flat timing
-  with that Liberty passes with +0.119 ns over all paths.
+  release 1.2; since then the path was not tabulated, and flat timing with
+  that Liberty passes with +0.122 ns over all paths in release 1.4.
 - The engine's unit test found two outcomes outside its contract, which no
   test checks: a pair read of the bank being written, across the slot's
   first write, returns 0 for the odd word, and records into one slot a few
   cycles apart are written rather than added.
-- Sign-off counts five top mutants as survivors in release 1.3: the
+- Sign-off counts five top mutants as survivors in release 1.4: the
   engine's unit test catches two, the kurtosis unit test one, and two have
   proofs that they change no output (`make mutant-proofs`), which sign-off
   does not read. The partition's survivors and their reasons are in
@@ -171,6 +175,10 @@ Open: nothing is listed in `signoff/pending`. The weaknesses below stay.
   fails (first `win_start` in cycle 3, expected 2, then a time-out, and its
   checks of `hreadyout` low in reset, which the AHB slave's mend made
   untrue), and was not mended.
+- The path from `hresetn` to `hreadyout` and `hresp` has no setup check.
+  Its fall reaches a master in reset, and that its release never changes
+  the response rests on the testbench's check at every release, not on a
+  proof.
 - The two flops that refuse an address phase at the first two edges after
   `hresetn` have no reset. The port masks them while it is low, and they
   are low at its release only if the master drove IDLE in reset, as
