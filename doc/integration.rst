@@ -339,7 +339,7 @@ delays, by the testbench's ``workload`` run at D = 255
 (``make gate-latency``). The decision latency runs from a sample on the west
 ports to the first blank that it causes at the read side, and the
 west-to-east latency from the west ports to the east ports. The results of
-run ``release-1.3`` are given below.
+run ``release-1.4`` are given below.
 
 .. list-table:: Latency in cycles of smp_clk
    :header-rows: 1

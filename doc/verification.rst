@@ -310,8 +310,8 @@ The mutation check of ``kpb_beam`` draws its mutants from the partition RTL
 and runs them as ``dut.u_beam0`` in the same testbench. It catches 27 of the
 30 mutants drawn over all modules and 18 of the 20 drawn in control logic,
 and proves two more equivalent. These figures are from the RTL of commit
-4d267e6 with the testbench of section 1, and run ``release-1.3`` gives the
-same. The counts without and with the
+4d267e6 with the testbench of section 1, and runs ``release-1.3`` and
+``release-1.4`` give the same. The counts without and with the
 single-cycle run at W + 2 of ``guards`` are given below.
 
 .. list-table:: Partition mutants caught
