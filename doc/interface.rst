@@ -202,8 +202,8 @@ Reset
    follow its assertion through logic alone, with no clock edge, also in
    the middle of a response and after power-up. As AHB-Lite asks of it, the
    master drives IDLE while ``hresetn`` is low, so that no transfer is
-   pending at the release. The slave itself leaves reset two edges after the port, through
-   the fabric domain's synchronizer. An address phase taken at either of
+   pending at the release. The slave itself leaves reset two edges after
+   the port, through the fabric domain's synchronizer. An address phase taken at either of
    those edges therefore meets the slave in reset and is refused with an
    ERROR response and no effect. Every later address phase is taken normally.
    In ``test_mode`` the slave's reset follows ``hresetn`` itself, so nothing

@@ -68,7 +68,9 @@ and `signoff run --release` gave SIGNOFF PASS at both levels on the same
 build (`runs/release_1_4.rst`). It carries the mend of the AHB slave's
 response under a reset asserted during a refusal, with the top laid out
 anew and the partition as laid out for release 1.3. `signoff/pending` is
-empty. Commits after cf4ffa5 change records and documents only.
+empty. Commits after cf4ffa5 change records and documents, and move the
+first-transfer set-up that two testbench tasks shared into one task, with
+the same checks and the same results.
 
 **Release 1.3** is commit 8b51499, and it is signed off
 (`runs/release_1_3.rst`). An `hresetn` asserted while its slave refuses a
