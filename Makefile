@@ -120,7 +120,8 @@ $(STAMPS)/beam-cts.sum: $(STAMPS)/beam-place.sum FORCE
 	$(call stamp,$< flow/kpb_beam/route.mk flow/common/cts.tcl flow/common/corner_rc.tcl)
 
 $(STAMPS)/beam-route.sum: $(STAMPS)/beam-cts.sum FORCE
-	$(call stamp,$< flow/common/grt.tcl flow/common/port_diodes.tcl)
+	$(call stamp,$< flow/common/grt.tcl flow/common/diodes.tcl flow/common/port_diodes.tcl \
+	  flow/common/block_diodes.tcl)
 
 $(STAMPS)/beam-final.sum: $(STAMPS)/beam-route.sum FORCE
 	$(call stamp,$<)
@@ -148,8 +149,8 @@ $(STAMPS)/top-cts.sum: $(STAMPS)/top-place.sum FORCE
 	  flow/kpb_top/rebuffer_chains.tcl flow/kpb_top/grt_repair.tcl flow/kpb_top/grt_layers.tcl)
 
 $(STAMPS)/top-route.sum: $(STAMPS)/top-cts.sum FORCE
-	$(call stamp,$< flow/kpb_top/grt.tcl flow/common/grt.tcl flow/common/port_diodes.tcl \
-	  flow/common/block_diodes.tcl flow/kpb_top/grt_layers.tcl)
+	$(call stamp,$< flow/kpb_top/grt.tcl flow/common/grt.tcl flow/common/diodes.tcl \
+	  flow/common/port_diodes.tcl flow/common/block_diodes.tcl flow/kpb_top/grt_layers.tcl)
 
 $(STAMPS)/top-final.sum: $(STAMPS)/top-route.sum FORCE
 	$(call stamp,$<)

@@ -33,7 +33,7 @@ file delete $scratch
 
 # Net sums per block pin
 # Gate area counts the input pins on the net. Diffusion counts every pin on
-# it, which takes in the port diodes as well as the drivers.
+# it, which takes in the gate diodes of the inputs as well as the drivers.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -1,16 +1,14 @@
 # ----------------------------------------------------------------------------
 # port_diodes.tcl
-# Antenna diodes on the input ports of a partition
+# Antenna diodes on the input ports of a level
 # ----------------------------------------------------------------------------
 
-# The abstract of a hardened partition carries no antenna gate area, so the
-# parent's wire to an input pin is never checked against the gates inside.
-# Every input except the clock gets a diode beside its pin before global
-# routing, which protects the net whatever the parent routes to it.
+# The parent's wire to an input pin is routed after this level and may
+# reach its driver only through a higher metal, so every gate behind an
+# input gets a diode beside it. The clocks are left out. A diode beside the
+# pin itself is no help here: the pins lie closer together than a diode is
+# wide, and the detailed placer moved such diodes up to 84 um away.
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -19,24 +17,11 @@ foreach clock [all_clocks] {
   }
 }
 
-set diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
   if {[$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {[diode_exempt $net]} continue
 
-  set box [$bterm getBBox]
-  set x [expr {max([$core xMin], min([$core xMax] - [$diode getWidth], [$box xMin]))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$diode getHeight], [$box yMin]))}]
-
-  set inst [odb::dbInst_create $block $diode "port_diode_[incr diodes]"]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
+  protect_gates $net
 }
-puts "Port diodes: $diodes"
-
-global_connect
-detailed_placement
-check_placement -verbose

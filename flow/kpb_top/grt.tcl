@@ -5,7 +5,6 @@
 
 source [file dirname [info script]]/grt_layers.tcl
 source $::env(KPB_FLOW_DIR)/common/grt.tcl
-source $::env(KPB_FLOW_DIR)/common/block_diodes.tcl
 
 # Metal4 keeps more of its tracks in the final global route. The east
 # spine's upright status and configuration wires overflowed one cell of the
