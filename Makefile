@@ -642,6 +642,24 @@ tm2-spacing: $(BEAM_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.gds
 tm2-selftest:
 	PYTHON_EXE=$(PYTHON_EXE) bash tests/tm2/run.sh
 
+# Antenna ratios of both GDS files, macros included, with a driver or diode
+# counted only from the metal that joins it. The kit's deck counts any
+# diffusion on the net at every level, and check_antennas sees no wire
+# inside an SRAM or a partition. Both levels run before the verdict.
+ANTENNA_OUT ?= $(BUILD)/antenna
+
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(BEAM_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.gds
+	@status=0; \
+	PYTHON_EXE=$(PYTHON_EXE) scripts/antenna_strict.sh $(BEAM_RESULTS)/6_final.gds kpb_beam \
+	  $(ANTENNA_OUT)/kpb_beam $(BEAM_RESULTS)/6_final.odb || status=1; \
+	PYTHON_EXE=$(PYTHON_EXE) scripts/antenna_strict.sh $(TOP_ECO_RESULTS)/6_final.gds kpb_top \
+	  $(ANTENNA_OUT)/kpb_top $(TOP_ECO_RESULTS)/6_final.odb $(BEAM_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+antenna-strict-selftest:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/antenna/run.sh
+
 # ============================================================================
 # Hand-off views and the whole sign-off
 # ============================================================================
@@ -675,7 +693,7 @@ pin-order:
 # failed build is not started again by each step that reads it.
 SIGNOFF_BUILDS  := beam-final beam-abstract-final top-final top-eco
 SIGNOFF_CHECKS  := signoff-beam signoff-top flat-timing flat-timing-kit-lib scan-shift xcheck \
-                   standby-power gate-latency tm2-spacing
+                   standby-power gate-latency tm2-spacing antenna-strict
 SIGNOFF_FINAL   := $(BEAM_RESULTS)/6_final.odb $(BEAM_RESULTS)/6_final.gds $(BEAM_FINAL)/kpb_beam_slow.lib \
                    $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
                    $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.gds
@@ -744,7 +762,7 @@ early: $(BEAM_RESULTS)/3_place.odb $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/kpb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/kpb_top.early
 
 ci: bench mutants coverage xcheck unit-tests tm2-selftest mutant-proofs-selftest signoff-summary-selftest \
-    budgets-doc-selftest \
+    budgets-doc-selftest antenna-strict-selftest \
     ci-flow check-floorplan check-floorplan-selftest early
 
 # Placement picture of the top with its standard cells drawn

@@ -16,7 +16,7 @@ import tempfile
 BUILDS = ["beam-final", "beam-abstract-final", "top-final", "top-eco"]
 LEVELS = [("signoff-beam", "kpb_beam"), ("signoff-top", "kpb_top")]
 CHECKS = ["flat-timing", "flat-timing-kit-lib", "scan-shift", "xcheck", "standby-power", "gate-latency",
-          "tm2-spacing"]
+          "tm2-spacing", "antenna-strict"]
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 
@@ -103,6 +103,15 @@ def parse_tm2_spacing(text):
     return verdicts == ["PASS", "PASS"] and sum(violations) == 0, figure
 
 
+def parse_antenna_strict(text):
+    verdicts = re.findall(r"^ANTENNA STRICT (PASS|FAIL)\s*$", text, re.M)
+    violations = [int(value) for value in re.findall(r"^violations\s+(\d+)\s*$", text, re.M)]
+    if len(verdicts) != 2 or len(violations) != 2:
+        return False, None
+    figure = "strict antenna ratios: kpb_beam %d, kpb_top %d violations" % tuple(violations)
+    return verdicts == ["PASS", "PASS"] and sum(violations) == 0, figure
+
+
 PARSERS = {
     "flat-timing": parse_flat_timing,
     "flat-timing-kit-lib": parse_flat_timing,
@@ -111,6 +120,7 @@ PARSERS = {
     "standby-power": parse_standby_power,
     "gate-latency": parse_gate_latency,
     "tm2-spacing": parse_tm2_spacing,
+    "antenna-strict": parse_antenna_strict,
 }
 
 
@@ -227,6 +237,8 @@ PASSING_LOGS = {
     "tm2-spacing": "TopMetal2 merged polygons                   0\nTM2 SPACING PASS\n"
                    "TopMetal2 merged polygons                   56\n"
                    "violations (under 5.0 um, run over 50.0 um) 0\nTM2 SPACING PASS\n",
+    "antenna-strict": "violations                                  0\nANTENNA STRICT PASS\n"
+                      "violations                                  0\nANTENNA STRICT PASS\n",
 }
 
 
