@@ -184,13 +184,31 @@ proc route_eco {} {
 
 # Diodes are inserted only once the route exists: placed from the global
 # route before it, they took the pin access of their neighbours.
+# The rounds hold each metal's cumulative ratio to 90% of its limit, which
+# is restored before the database is written. The PDK's KLayout deck also
+# counts the cells' own Metal1, which check_antennas leaves out, and read
+# 200.1 to 201.1 on three nets that check_antennas put at 198.6 to 199.5.
+set antenna_limits {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue
+  set rule  [$layer getDefaultAntennaRule]
+  set limit [$rule getCAR]
+  if {$limit <= 0} continue
+  lappend antenna_limits $rule $limit
+  $rule setCAR [expr {0.9 * $limit}]
+}
+
 set_thread_count $::env(NUM_CORES)
 for {set round 1} {$round <= 3} {incr round} {
   route_eco
   set violations [check_antennas -report_file $::env(KPB_ECO_REPORTS)/eco_antenna_$round.rpt]
-  puts "ECO antenna round $round: $violations nets over the ratio"
+  puts "ECO antenna round $round: $violations nets over 90% of the ratio"
   if {$violations == 0} break
   repair_antennas -ratio_margin 30
+}
+
+foreach {rule limit} $antenna_limits {
+  $rule setCAR $limit
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
