@@ -211,8 +211,14 @@ foreach {section name} $listed {
   if {![llength $pin]} {
     fail "unannotated driver $name is not in the design"
   }
-  # An unconnected pin gives the net NULL
-  set net [get_nets -quiet -of_objects $pin]
+  # An unconnected pin gives the net NULL. A port's net is found by its
+  # name, since get_nets takes no port as an object, and an unused input
+  # port has no pin on it.
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
   if {$section eq "full" && ($net in {{} NULL} || [llength [get_pins -quiet -of_objects $net]] <= 1)} {
     incr floating
   } else {
