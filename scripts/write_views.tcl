@@ -33,11 +33,14 @@ if {[info exists ::env(VIEW_SPEF)]} {
     if {[regexp {^Found (\d+) (partially )?unannotated drivers\.} $line]} {
       incr found
     } elseif {[regexp {^ (\S+)$} $line -> name]} {
+      # get_nets takes no port as an object, so a port's net is found by
+      # its name. An unused input port has no pin on it.
       set pin [get_pins -quiet $name]
-      if {![llength $pin]} {
-        set pin [get_ports -quiet $name]
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        set net [get_nets -quiet $name]
       }
-      set net [get_nets -quiet -of_objects $pin]
       if {$net ni {{} NULL} && [llength [get_pins -quiet -of_objects $net]] > 1} {
         lappend loaded $name
       }
