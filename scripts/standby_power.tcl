@@ -55,6 +55,14 @@ close $file
 set file [open $report.parasitics a]
 foreach name $unannotated {
   set pin [get_pins -quiet $name]
+  # An unused input port drives no pin, and its net is found by its name
+  if {![llength $pin] && [llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]} {
+      puts $file "No load $name"
+    }
+    continue
+  }
   if {[llength $pin] != 1} {
     puts $file "Unknown pin $name"
     continue
