@@ -196,6 +196,24 @@ wire is not in the block's extracted parasitics. The supply wires that
 join the strap ends over the margin of section 4 are the only other
 TopMetal2 over the block.
 
+3.3 Antenna protection
+----------------------
+
+From commit 5ab2de5 on, each gate behind an input port has an antenna
+diode (``sg13g2_antennanp``) placed beside it. So has each gate on a net to
+an SRAM or partition pin, and each SRAM or partition input pin that logic
+drives. A tied input has its tie cell beside it instead. The diffusion
+area that the top's LEF gives an input pin (``ANTENNADIFFAREA``) is
+therefore that of these diodes, and its gate area (``ANTENNAGATEAREA``)
+that of the gates behind them. ``make antenna-strict`` checks both GDS
+files with the SRAMs and partitions in them, and counts a driver or diode
+only from the metal level that joins it to the gate. That layout passes
+it at both levels (run ``top-route-18``) but is not signed off
+(section 10). The layout of release 1.4 fails it at the top, on 26 cells,
+24 of them on nets into a partition input, with ratios up to 2208.8
+against 200 (run ``antenna-base``). The integrator's wire to the pins is
+not in that check.
+
 4 Power
 =======
 
@@ -476,14 +494,23 @@ of run ``release-1.4``. The order is the same as in release 1.3.
 ``signoff/pending`` lists no open item for release 1.4. Both levels give
 SIGNOFF PASS in run ``release-1.4``, and flat timing, scan shift, four-state
 reset, standby power, latency and TopMetal2 checks pass on the same build.
-The table below gives the margins that the integrator should know and what
-sign-off did not check.
+Main's layout after the antenna change (run ``top-route-18``) has one
+pending item, the top's slew at the diodes beside the partition input pins
+(94 pins over 2.507 ns at the slow corner, worst 4.911 ns). The
+configuration nets from ``u_config`` run past all four partitions, and the
+partition's view sets no slew limit on its inputs, so the same slew at the
+partition pins of release 1.4 was not checked. The table below gives the
+margins that the integrator should know and what sign-off did not check.
 
 .. list-table:: Margins and unchecked items
    :header-rows: 1
 
    * - Item
      - Finding
+   * - Antenna ratios inside the macros
+     - Sign-off's ``check_antennas`` sees no wire inside an SRAM or a
+       partition. ``make antenna-strict`` finds release 1.4's top over the
+       limit (section 3.3), and main's layout clean
    * - Standard-cell Liberty revision
      - Sign-off and the flow read the platform's revision 0.1.3, and ``make
        signoff`` also times the design with the PDK's 0.1.4

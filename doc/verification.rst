@@ -561,6 +561,14 @@ faults of its self-test.
    * - TopMetal2 spacing (``make tm2-spacing``)
      - KLayout region checks of rule TM2.bR on both GDS files
      - 16 drawn cases (``make tm2-selftest``, in CI)
+   * - Strict antenna ratios (``make antenna-strict``)
+     - the PDK's KLayout antenna deck on both GDS files, SRAMs and
+       partitions included, changed at run time so that a driver or diode
+       counts only at the metal levels that join it to the gate, and every
+       gate is held to the ratio of 200 without a diode
+     - 19 drawn cases, among them a diode joined only above the plate,
+       which the unchanged deck passes (``make antenna-strict-selftest``,
+       in CI)
    * - Budget tables (``make budgets-doc``)
      - the budget report of ``make budgets`` written as the integration
        notes' list-tables, every line read or the run fails

@@ -415,6 +415,39 @@ and macros over the core, without fill.
      - 0
      - 0
      - die 3611 × 2257 µm, cells 557,355 µm²
+   * - ``antenna-base``
+     - both levels of commit ae73936 in a clean clone, the layout of
+       release 1.4 (databases equal by SHA-256)
+     - GDS, ECO, ``make antenna-strict``: partition clean, top 26 cells
+       over 200, worst 2208.8
+     - +0.266
+     - 0
+     - +0.101 ns
+     - 0
+     - not run
+     - as release 1.4
+   * - ``top-route-17``
+     - both levels, antenna diodes at gates and macro pins (commit
+       5ab2de5), clean clone
+     - GDS, ECO, partition sign-off PASS, top's figure groups with
+       ``--record``; strict antenna: top 7 gate shapes at 200.08 to 201.07
+     - +0.155
+     - 0
+     - +0.101 ns
+     - 0
+     - not run
+     - die 3611 × 2257 µm, cells 569,660 µm²
+   * - ``top-route-18``
+     - ``kpb_top``, ECO antenna rounds at 90% (commit 08e3013) on the
+       build of ``top-route-17``, ``make signoff`` of commit e667b85
+     - GDS, whole sign-off runs: partition PASS, top FAIL on slew at the
+       diodes of the partition pins (94 pins); strict antenna clean
+     - +0.189
+     - 0
+     - +0.088 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 569,921 µm²
 
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
@@ -447,6 +480,9 @@ counts the kit's deck (main and extra rules).
 * ``kpb_top_route16.rst``: the top laid out again for the slave's response
   in reset, the SDC change that followed, and the recorded figures.
 * ``release_1_4.rst``: release 1.4's build and sign-off.
+* ``kpb_top_route18.rst``: the antenna faults inside the macros of
+  release 1.4's layout, the diodes and ECO antenna rounds that clear them,
+  and the sign-off of that layout, which fails on slew at the new diodes.
 * ``kpb_top_route.rst``: the top's floorplan for routing on Metal2 to
   Metal5, its route to GDS, the ECO stage and its sign-off runs.
 * ``kpb_top_closure.rst``: each failing class of run ``top-route-9`` taken
@@ -495,11 +531,15 @@ counts the kit's deck (main and extra rules).
   east trunks (feed, spine, gap trunks and engine trees) in yellow, drawn
   from driver to loads.
 * ``top_route.png``: the top after routing and its ECO, run
-  ``release-1.4``, with the partitions and banks named.
+  ``top-route-18``, with the partitions and banks named.
 * ``top_place.png``: the placed top with its standard cells drawn
   (``make top-place-png``), run ``release-1.4``.
 * ``beam_route.png``: the routed partition with its two SRAMs named, run
-  ``release-1.3``.
+  ``top-route-17``.
+* ``kpb_top_route18/``: excerpts of run ``top-route-18``, as for release
+  1.3 below, with the strict antenna checks of runs ``antenna-base`` and
+  ``top-route-18`` and the flat timing and standby power re-run with the
+  fixed scripts.
 * ``release_1.4/``: excerpts of run ``release-1.4``, as for release 1.3
   below.
 * ``release_1.3/``: excerpts of run ``release-1.3``: the summary table,

@@ -19,7 +19,7 @@ fetch's kept word and the AHB slave's reset at commits db1209c to 163ec4f,
 and the slave's response under a reset asserted during a refusal at commit
 0dff73f (plan, section 9), each with a test that fails without it.
 
-![Top level after routing and its ECO, run release-1.4](runs/top_route.png)
+![Top level after routing and its ECO, run top-route-18](runs/top_route.png)
 
 ## Targets and results
 
@@ -43,6 +43,7 @@ of release 1.3, byte for byte.
 | Top hold, every corner and mode | slack ≥ 0 | +0.101 ns | `release-1.4`, sign-off |
 | Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.092 / 0.378 ns at slow, slew 82 ps | `release-1.4`, sign-off |
 | Top electrical, routing, LVS, DRC, antenna | clean | clean: electrical, routing, LVS, DRC and antenna pass | `release-1.4`, sign-off |
+| Antenna ratios with the macros' metal and gates, diffusion counted from the metal that joins it | none over 200 | partition clean; top 26 cells over, worst 2208.8 at Metal4 (`u_beam3/hold4111`, `cfg_blank_max[9]`) | `antenna-base` (the layout of release 1.4), `make antenna-strict` |
 | Static IR drop, partition / top | 1.5% each | 0.110% / 0.230% (worst rail) | `release-1.4`, sign-off |
 | Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `release-1.4`, sign-off |
 | Flat timing, Liberty 0.1.3 | slack ≥ 0, both modes and corners | pass: setup +0.266 ns, hold +0.101 ns | `release-1.4`, `make flat-timing` |
@@ -60,6 +61,28 @@ of release 1.3, byte for byte.
 | Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `release-1.4`, sign-off |
 | Cells (estimate 82,000) | | 110,329 after synthesis, without ABC buffers | `release-1.4`, synthesis |
 
+### Main after release 1.4
+
+Main places antenna diodes beside every gate behind a level's inputs and
+at every SRAM and partition input pin (commit 5ab2de5), and its ECO
+repairs antennas at 90% of each limit (commit 08e3013). Run `top-route-18`
+built that layout in a clean clone and ran `make signoff` of commit
+e667b85 (`runs/kpb_top_route18.rst`). It is not a release: the top's
+sign-off fails its electrical check on slew, which `signoff/pending`
+lists. Its figures are given below.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Antenna ratios with the macros' metal and gates, diffusion counted from the metal that joins it | none over 200 | none, both levels | `top-route-18`, `make antenna-strict` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `top-route-18` |
+| Partition setup / hold | slack ≥ 0 | +0.344 / +0.066 ns | `top-route-18`, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, electrical only (30 checks pass), a pending item since | `top-route-18` |
+| Top slew | 2.507 ns at cell pins | 94 pins over at slow, worst 4.911 ns at `block_diode_521/A` | `top-route-18`, sign-off |
+| Top setup / hold | slack ≥ 0 | +0.189 / +0.088 ns | `top-route-18`, sign-off |
+| Flat timing, Liberty 0.1.3 / 0.1.4 | slack ≥ 0 | setup +0.189 / +0.006 ns, hold +0.088 / +0.072 ns | `top-route-18`, re-run with the fixed script |
+| Standby power | at most 15% of full load | 14.32% (28.013 of 195.688 mW) | `top-route-18`, re-run with the fixed script |
+| Latency, scan shift, reset check, TopMetal2 | as for release 1.4 | 8 / 259 cycles on every beam, 13 of 13 chains, pass, no violation | `top-route-18`, `make signoff` |
+
 ## Releases
 
 **Release 1.4** is commit cf4ffa5, and it is signed off: `make signoff` of
@@ -67,10 +90,12 @@ that commit gave SIGNOFF PASS at both levels and a passing summary table,
 and `signoff run --release` gave SIGNOFF PASS at both levels on the same
 build (`runs/release_1_4.rst`). It carries the mend of the AHB slave's
 response under a reset asserted during a refusal, with the top laid out
-anew and the partition as laid out for release 1.3. `signoff/pending` is
-empty. Commits after cf4ffa5 change records and documents, and move the
-first-transfer set-up that two testbench tasks shared into one task, with
-the same checks and the same results.
+anew and the partition as laid out for release 1.3. `signoff/pending` was
+empty at that commit. Its top fails the strict antenna check that came later (run
+`antenna-base`), which sign-off's own antenna check does not make. Commits
+after cf4ffa5 change records and documents, move the first-transfer set-up
+that two testbench tasks shared into one task, with the same checks and
+the same results, and from 5ab2de5 on change the layout (section above).
 
 **Release 1.3** is commit 8b51499, and it is signed off
 (`runs/release_1_3.rst`). An `hresetn` asserted while its slave refuses a
@@ -100,9 +125,12 @@ testbenches; mutation testing and coverage (both in CI); the Icarus
 four-state reset check; constraints of both levels in modes `func` and
 `shift`; the ECO's plan check, derated target and port delay reference
 (review cases G2, G3 and G11), with no useful skew; release 1.4 signed off
-at both levels, with both flat timings passing.
+at both levels, with both flat timings passing; the strict antenna check
+and main's antenna diodes, with which both levels pass it.
 
-Open: nothing is listed in `signoff/pending`. The weaknesses below stay.
+Open: the top's slew at the diodes of the partition input pins, listed in
+`signoff/pending`, so main's layout is not signed off, and release 1.4 has
+the antenna faults of the table above. The weaknesses below stay.
 
 ## Known weaknesses
 
@@ -160,6 +188,29 @@ Open: nothing is listed in `signoff/pending`. The weaknesses below stay.
 - The partition LEF's antenna figures are the largest gate and diffusion
   area of each cell pin's default model; no partial metal area is given,
   and outputs get no gate area.
+- Sign-off's antenna check (`check_antennas`) sees neither the wire
+  inside an SRAM or a partition nor the cells' own Metal1, and the PDK's
+  KLayout deck counts any diffusion on a net at every metal level.
+  `make antenna-strict` closes both gaps but has weaknesses of its own. It
+  takes the ratio over the gate area of the whole net, not gate by gate.
+  Any diffusion over 0.16 µm² on the net protects it, drivers included,
+  even when it is made of several small pieces. A failing gate is listed
+  again at each higher level, and KLayout lists the items of a repeated
+  cell once, with one of its placements. Its step that names the cells
+  is not in its self-test.
+- Antenna diodes are placed at their gate or pin and then legalized. The
+  detailed placer moved them by up to 49 µm in the partition and up to
+  36 µm at the top, where the diodes of SRAM and partition pins lie at
+  least the 10 µm macro halo away from the pin (median 16 µm). A diode far
+  from its gate may be joined to it only through a higher metal. That none
+  is, in this layout, rests on `make antenna-strict`.
+- The integrator's wire to the top's pins is in no antenna check of this
+  block.
+- The partition's timing view sets no slew limit on its inputs, so the
+  top's slew check does not see a partition pin. The configuration nets
+  from `u_config` run past all four partitions and reach their pins with
+  up to 4.9 ns of slew at the slow corner; in main's layout the diodes
+  beside those pins show it, and it is the open sign-off item.
 - The testbench takes its latency figures from beam 0 alone; the gate-level
   latency check measures every beam.
 - The gate-level simulations have no delays, so glitch power is not in the
@@ -201,6 +252,11 @@ Open: nothing is listed in `signoff/pending`. The weaknesses below stay.
   the fetch.
 - `make scan-shift` and `make tm2-spacing` list final databases as
   prerequisites, so a changed flow input starts the flow again from them.
+- One make call that names the partition's and the top's targets together
+  synthesizes the top on the partition's placed views, since the Makefile
+  chooses the views when it starts; run `antenna-base` saw that top stop
+  in the clock tree stage (DPL-0036). Each level needs a call of its own,
+  as `make signoff` makes them.
 
 ## Tools
 
@@ -232,12 +288,13 @@ proofs. Layout pictures need `xvfb-run`.
     make standby-power   # standby against full-load power, gate level
     make gate-latency    # decision and west-to-east latency of every beam, gate level
     make tm2-spacing     # TopMetal2 spacing rule TM2.bR on both GDS files
+    make antenna-strict  # antenna ratios of both GDS files, macros included, diffusion counted from the metal that joins it
     make scan-shift      # scan shift simulation of the final netlists, chain order checked
     make mutant-proofs   # equivalence proofs of surviving mutants
     bash tb/run.sh       # testbench runs alone
 
 Each own check has a self-test target that must see it fail on a bad input
 (`flat-timing-selftest`, `top-eco-selftest`, `standby-power-selftest`, `gate-latency-selftest`,
-`tm2-selftest`, `scan-shift-selftest`, `views-check-selftest`,
+`tm2-selftest`, `antenna-strict-selftest`, `scan-shift-selftest`, `views-check-selftest`,
 `budgets-selftest`, `budgets-doc-selftest`, `mutant-proofs-selftest`, `signoff-summary-selftest`).
 Stages run with `NUM_CORES=8`, and results repeat at that thread count.
