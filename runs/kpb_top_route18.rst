@@ -97,7 +97,8 @@ the top 2,835 (1,066 before). Run ``top-route-17``, the top of that
 commit with its ECO, left 7 gate shapes on three nets at 200.08 to 201.07:
 a scan input of ``u_engine2.write_sum[57]``, ``fanout7998`` and the hold
 cell on ``u_engine0.u_bank0.wdata[32]``. ``check_antennas`` put them at
-198.6 to 199.5, since it leaves out the cells' own Metal1. Commit 08e3013
+198.62, 199.49 and 196.62, mostly since it leaves out the cells' own
+Metal1, which the KLayout deck counts. Commit 08e3013
 makes the ECO's antenna rounds repair at 90% of each metal's cumulative
 limit (17 nets in the first round) and restore the limits before it writes
 the database.
@@ -189,7 +190,12 @@ either level (KLayout took 471 s on the partition and 1336 s on the top).
 4 Not checked
 =============
 
-Main's layout is not signed off, since the top's slew is open. The views
-check, budgets and pin order were not run again after the script fixes.
+Main's layout is not signed off, since the top's slew is open. A later
+commit corrects a figure in a comment of the ECO script, which changes the
+ECO's content stamp, so a build of main after it runs the ECO again; that
+run was not made. The
+hand-off views were written again with the fixed script on the same build,
+and the views check then passed (``kpb_top_route18/views_check.txt``); the
+budgets and pin order ran once, before the fixes, and passed.
 The standby power figure of the re-run is not the summary table's. No run
 measured the worst strict antenna ratio below the limit in main's layout.

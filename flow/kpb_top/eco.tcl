@@ -187,7 +187,7 @@ proc route_eco {} {
 # The rounds hold each metal's cumulative ratio to 90% of its limit, which
 # is restored before the database is written. The PDK's KLayout deck also
 # counts the cells' own Metal1, which check_antennas leaves out, and read
-# 200.1 to 201.1 on three nets that check_antennas put at 198.6 to 199.5.
+# 200.1 to 201.1 on three nets that check_antennas put at 196.6 to 199.5.
 set antenna_limits {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue

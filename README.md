@@ -76,7 +76,7 @@ lists. Its figures are given below.
 | Antenna ratios with the macros' metal and gates, diffusion counted from the metal that joins it | none over 200 | none, both levels | `top-route-18`, `make antenna-strict` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `top-route-18` |
 | Partition setup / hold | slack ≥ 0 | +0.344 / +0.066 ns | `top-route-18`, sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, electrical only (30 checks pass), a pending item since | `top-route-18` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on electrical alone (30 checks pass); the item is now pending | `top-route-18` |
 | Top slew | 2.507 ns at cell pins | 94 pins over at slow, worst 4.911 ns at `block_diode_521/A` | `top-route-18`, sign-off |
 | Top setup / hold | slack ≥ 0 | +0.189 / +0.088 ns | `top-route-18`, sign-off |
 | Flat timing, Liberty 0.1.3 / 0.1.4 | slack ≥ 0 | setup +0.189 / +0.006 ns, hold +0.088 / +0.072 ns | `top-route-18`, re-run with the fixed script |
