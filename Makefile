@@ -114,7 +114,8 @@ $(STAMPS)/beam-place.sum: $(STAMPS)/beam-gplace.sum FORCE
 	$(call stamp,$< flow/common/repair.tcl)
 
 $(STAMPS)/beam-abstract.sum: $(STAMPS)/beam-place.sum FORCE
-	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl flow/common/lef_antenna.tcl)
+	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl flow/common/lef_antenna.tcl \
+	  flow/common/view_slew.tcl)
 
 $(STAMPS)/beam-cts.sum: $(STAMPS)/beam-place.sum FORCE
 	$(call stamp,$< flow/kpb_beam/route.mk flow/common/cts.tcl flow/common/corner_rc.tcl)
@@ -127,7 +128,8 @@ $(STAMPS)/beam-final.sum: $(STAMPS)/beam-route.sum FORCE
 	$(call stamp,$<)
 
 $(STAMPS)/beam-abstract-final.sum: $(STAMPS)/beam-final.sum FORCE
-	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl flow/common/lef_antenna.tcl)
+	$(call stamp,$< flow/common/abstract.tcl flow/common/liberty.tcl flow/common/lef_antenna.tcl \
+	  flow/common/view_slew.tcl)
 
 $(STAMPS)/top-synth.sum: $(TOP_BEAM_STAMP) FORCE
 	$(call stamp,$< $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) flow/common/cell_count.tcl)

@@ -39,6 +39,7 @@ if {$propagated} {
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(KPB_CORNER) \
   -cell_name $::env(DESIGN_NAME) $::env(KPB_VIEW_LIB)
+source [file dirname [info script]]/view_slew.tcl
 
 if {[info exists ::env(KPB_VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(KPB_VIEW_LEF)
