@@ -473,7 +473,12 @@ mode. In function, ``test_mode`` and ``scan_en`` must be held at 0.
 
 The Liberty models are written from the routed database with sign-off's
 extraction, one corner per session, with propagated clocks and without a
-driving cell on the clock ports. ``make views-check`` compares the top's
+driving cell on the clock ports. Each input pin of a model, the clock
+included, carries a ``max_transition``: the least limit of the cells that
+the input drives inside its level, which is the standard cells' 2.5074 ns
+at every corner in the routed views. The top's repair and sign-off check
+the slew at the partition pins against it, and the integrator's wire to
+the top's inputs must keep within it. ``make views-check`` compares the top's
 LEF pins with its netlist ports, and the setup, hold and clock-to-output
 of seven port paths in the slow, typical and fast models with flat timing
 of the same paths. On the views of run ``release-1.4`` every pin matches,
