@@ -17,16 +17,16 @@ kpb_beam,wire_length_um,1.25619e+06
 kpb_top,bench_decision_latency_cycles,8
 kpb_top,bench_latency_cycles,259
 kpb_top,bench_throughput_pct,100
-kpb_top,cell_area_um2,569921
+kpb_top,cell_area_um2,573819
 kpb_top,core_area_um2,7.92293e+06
 kpb_top,die_area_um2,8.14889e+06
-kpb_top,excepted_endpoints,2368
+kpb_top,excepted_endpoints,2364
 kpb_top,exceptions,12
-kpb_top,hold_slack_ns,0.088463
+kpb_top,hold_slack_ns,0.097845
 kpb_top,max_delays_ns,7.352
 kpb_top,period_ns,7.352
-kpb_top,power_mw,228.682
-kpb_top,setup_slack_ns,0.188644
+kpb_top,power_mw,229.338
+kpb_top,setup_slack_ns,0.304033
 kpb_top,synth_cells,16086
-kpb_top,timed_endpoints,20747
-kpb_top,wire_length_um,3.64324e+06
+kpb_top,timed_endpoints,20745
+kpb_top,wire_length_um,3.66116e+06
