@@ -448,6 +448,38 @@ and macros over the core, without fill.
      - 0
      - 0
      - die 3611 × 2257 µm, cells 569,921 µm²
+   * - ``views-limit-18``, ``views-limit-14``
+     - ``kpb_top``, the partition views with a slew limit on their inputs
+       read on the layouts of ``top-route-18`` and release 1.4
+     - sign-off's electrical check only: 186 and 16 pins over at slow,
+       worst partition pins 4.912 and 2.980 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as ``top-route-18`` and release 1.4
+   * - ``top-route-19``
+     - ``kpb_top`` of commit c45ffb6 (views with a slew limit), partition
+       of ``top-route-18``
+     - GDS, ECO, top's figure groups with ``--record``; no pin over the
+       slew limit
+     - +0.304
+     - 0
+     - +0.098 ns
+     - 0
+     - not run
+     - die 3611 × 2257 µm, cells 573,819 µm²
+   * - ``release-1.5``
+     - both levels, ``make signoff`` of commit e095fff on the build of
+       ``top-route-19``, release 1.5
+     - GDS, whole sign-off runs and ``--release`` at both levels
+     - +0.304
+     - 0
+     - +0.098 ns
+     - 0
+     - 0
+     - die 3611 × 2257 µm, cells 573,819 µm²
 
 Setup of the ``beam-route`` runs is the sign-off tool's, with extracted
 parasitics, at the slow corner. Overflow is that of global routing and DRC
@@ -483,6 +515,9 @@ counts the kit's deck (main and extra rules).
 * ``kpb_top_route18.rst``: the antenna faults inside the macros of
   release 1.4's layout, the diodes and ECO antenna rounds that clear them,
   and the sign-off of that layout, which fails on slew at the new diodes.
+* ``kpb_top_route19.rst``: the slew limit of the timing views' inputs, the
+  check that it makes fail on older layouts, the top laid out with it, and
+  release 1.5's sign-off.
 * ``kpb_top_route.rst``: the top's floorplan for routing on Metal2 to
   Metal5, its route to GDS, the ECO stage and its sign-off runs.
 * ``kpb_top_closure.rst``: each failing class of run ``top-route-9`` taken
@@ -531,11 +566,14 @@ counts the kit's deck (main and extra rules).
   east trunks (feed, spine, gap trunks and engine trees) in yellow, drawn
   from driver to loads.
 * ``top_route.png``: the top after routing and its ECO, run
-  ``top-route-18``, with the partitions and banks named.
+  ``top-route-19``, with the partitions and banks named.
 * ``top_place.png``: the placed top with its standard cells drawn
   (``make top-place-png``), run ``release-1.4``.
 * ``beam_route.png``: the routed partition with its two SRAMs named, run
   ``top-route-17``.
+* ``kpb_top_route19/``: excerpts of runs ``release-1.5`` (as for release
+  1.3 below, with the strict antenna check), ``top-route-19`` (slew before
+  and after the ECO) and ``views-limit-18`` and ``views-limit-14``.
 * ``kpb_top_route18/``: excerpts of run ``top-route-18``, as for release
   1.3 below, with the strict antenna checks of runs ``antenna-base`` and
   ``top-route-18`` and the flat timing and standby power re-run with the

@@ -19,83 +19,67 @@ fetch's kept word and the AHB slave's reset at commits db1209c to 163ec4f,
 and the slave's response under a reset asserted during a refusal at commit
 0dff73f (plan, section 9), each with a test that fails without it.
 
-![Top level after routing and its ECO, run top-route-18](runs/top_route.png)
+![Top level after routing and its ECO, run top-route-19](runs/top_route.png)
 
 ## Targets and results
 
-Figures are from run `release-1.4`, one `make signoff` of commit cf4ffa5,
-the release 1.4 commit, in a clean clone with the locked limits beside it,
-on 8 threads (`runs/release_1_4.rst`). Its build folder began empty in that
-clone: both levels were built there first at commit de19bf4, whose
-partition and top inputs are those of cf4ffa5, and `make signoff` found
-them up to date by their content stamps. The partition's database is that
-of release 1.3, byte for byte.
+Figures are from run `release-1.5`, one `make signoff` of commit e095fff,
+the release 1.5 commit, in a clone with the locked limits beside it, on
+8 threads (`runs/kpb_top_route19.rst`). Its build folder held the
+partition laid out in run `top-route-17` (commit 5ab2de5), with its views
+written again at commit c45ffb6, and the top laid out there at that commit,
+whose flow inputs are those of e095fff; `make signoff` found both up to
+date by their content stamps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% | 100% | `release-1.4`, sign-off testbench `test=workload` |
-| Decision latency | at most 10 cycles | 8 cycles, every beam | `release-1.4`, gate level |
-| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | `release-1.4`, gate level |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `release-1.4` |
-| Partition setup / hold | slack ≥ 0 | +0.274 / +0.050 ns | `release-1.4`, sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS | `release-1.4` |
-| Top setup, slow corner | slack ≥ 0 | +0.266 ns, `u_engine2.rec_q_valid` to a bank macro's memory enable | `release-1.4`, sign-off |
-| Top hold, every corner and mode | slack ≥ 0 | +0.101 ns | `release-1.4`, sign-off |
-| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.092 / 0.378 ns at slow, slew 82 ps | `release-1.4`, sign-off |
-| Top electrical, routing, LVS, DRC, antenna | clean | clean: electrical, routing, LVS, DRC and antenna pass | `release-1.4`, sign-off |
-| Antenna ratios with the macros' metal and gates, diffusion counted from the metal that joins it | none over 200 | partition clean; top 26 cells over, worst 2208.8 at Metal4 (`u_beam3/hold4111`, `cfg_blank_max[9]`) | `antenna-base` (the layout of release 1.4), `make antenna-strict` |
-| Static IR drop, partition / top | 1.5% each | 0.110% / 0.230% (worst rail) | `release-1.4`, sign-off |
-| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `release-1.4`, sign-off |
-| Flat timing, Liberty 0.1.3 | slack ≥ 0, both modes and corners | pass: setup +0.266 ns, hold +0.101 ns | `release-1.4`, `make flat-timing` |
-| Flat timing, Liberty 0.1.4 | slack ≥ 0, both modes and corners | pass: setup +0.122 ns, hold +0.066 ns | `release-1.4`, `make flat-timing-kit-lib` |
-| Boundary clock skew | 0.3 ns | pass: −0.212 to +0.174 ns at slow, −0.106 to +0.150 ns at fast | `release-1.4`, `make flat-timing` |
-| Useful skew | no ECO pad ahead of a clock pin for setup | `ECO useful skew pads: 0` | `release-1.4`, ECO log |
-| Partition and port budgets | slack ≥ 0 | all met; least margin +0.389 ns at the AHB-Lite inputs | `release-1.4`, `make budgets` |
-| Standby power | at most 15% of full load | 14.06% (27.435 of 195.163 mW) | `release-1.4`, `make standby-power` |
-| TopMetal2 rule TM2.bR | no violation | none | `release-1.4`, `make tm2-spacing` |
-| Scan shift, 11 chains | every flop in chain order | pass, 13 of 13 chains (kpb_beam 2, kpb_top 11), both final netlists | `release-1.4`, `make scan-shift` |
-| Four-state reset check | no unknown control output | pass | `release-1.4`, `make xcheck` |
-| Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS, within 0.003 ns at slow, typical and fast | `release-1.4`, `make views-check` |
-| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `release-1.4`, sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `release-1.4`, sign-off |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `release-1.4`, sign-off |
-| Cells (estimate 82,000) | | 110,329 after synthesis, without ABC buffers | `release-1.4`, synthesis |
-
-### Main after release 1.4
-
-Main places antenna diodes beside every gate behind a level's inputs and
-at every SRAM and partition input pin (commit 5ab2de5), and its ECO
-repairs antennas at 90% of each limit (commit 08e3013). Run `top-route-18`
-built that layout in a clean clone and ran `make signoff` of commit
-e667b85 (`runs/kpb_top_route18.rst`). It is not a release: the top's
-sign-off fails its electrical check on slew, which `signoff/pending`
-lists. Its figures are given below.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Antenna ratios with the macros' metal and gates, diffusion counted from the metal that joins it | none over 200 | none, both levels | `top-route-18`, `make antenna-strict` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `top-route-18` |
-| Partition setup / hold | slack ≥ 0 | +0.344 / +0.066 ns | `top-route-18`, sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on electrical alone (30 checks pass); the item is now pending | `top-route-18` |
-| Top slew | 2.507 ns at cell pins | 94 pins over at slow, worst 4.911 ns at `block_diode_521/A` | `top-route-18`, sign-off |
-| Top setup / hold | slack ≥ 0 | +0.189 / +0.088 ns | `top-route-18`, sign-off |
-| Flat timing, Liberty 0.1.3 / 0.1.4 | slack ≥ 0 | setup +0.189 / +0.006 ns, hold +0.088 / +0.072 ns | `top-route-18`, re-run with the fixed script |
-| Standby power | at most 15% of full load | 14.32% (28.013 of 195.688 mW) | `top-route-18`, re-run with the fixed script |
-| Latency, scan shift, reset check, TopMetal2 | as for release 1.4 | 8 / 259 cycles on every beam, 13 of 13 chains, pass, no violation | `top-route-18`, `make signoff` |
+| Throughput | 100% | 100% | `release-1.5`, sign-off testbench `test=workload` |
+| Decision latency | at most 10 cycles | 8 cycles, every beam | `release-1.5`, gate level |
+| West-to-east latency at D = 255 | at most 260 cycles | 259 cycles, every beam | `release-1.5`, gate level |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `release-1.5` |
+| Partition setup / hold | slack ≥ 0 | +0.344 / +0.066 ns | `release-1.5`, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS | `release-1.5` |
+| Top setup, slow corner | slack ≥ 0 | +0.304 ns, `u_engine0.select_valid` to the clock gate of engine 0 | `release-1.5`, sign-off |
+| Top hold, every corner and mode | slack ≥ 0 | +0.098 ns | `release-1.5`, sign-off |
+| Top clocks | port skew 0.5 / 0.6 ns, slew 150 ps | 0.132 / 0.339 ns at slow, slew 78 ps | `release-1.5`, sign-off |
+| Top slew at every cell and partition input pin | 2.507 ns | none over at any corner; worst 2.398 ns at slow, at `u_beam1/cfg_seed[15]` and the diode beside it | `release-1.5`, sign-off |
+| Top electrical, routing, LVS, DRC, antenna | clean | clean | `release-1.5`, sign-off |
+| Antenna ratios with the macros' metal and gates, diffusion counted from the metal that joins it | none over 200 | none, both levels | `release-1.5`, `make antenna-strict` |
+| Static IR drop, partition / top | 1.5% each | 0.109% / 0.275% (worst rail) | `release-1.5`, sign-off |
+| Top outline | at most 8,149,000 µm² | 3611.04 × 2256.66 µm, 8,148,890 µm² | `release-1.5`, sign-off |
+| Flat timing, Liberty 0.1.3 | slack ≥ 0, both modes and corners | pass: setup +0.304 ns, hold +0.096 ns | `release-1.5`, `make flat-timing` |
+| Flat timing, Liberty 0.1.4 | slack ≥ 0, both modes and corners | pass: setup +0.178 ns, hold +0.042 ns | `release-1.5`, `make flat-timing-kit-lib` |
+| Boundary clock skew | 0.3 ns | pass: −0.210 to +0.175 ns | `release-1.5`, `make flat-timing` |
+| Useful skew | no ECO pad ahead of a clock pin for setup | `ECO useful skew pads: 0` | `top-route-19`, ECO log |
+| Partition and port budgets | slack ≥ 0 | all met; least setup margin +0.485 ns at the AHB-Lite inputs, least hold margin +0.096 ns at `u_beam3`'s scan ports (fast) | `release-1.5`, `make budgets` |
+| Standby power | at most 15% of full load | 14.57% (28.603 of 196.348 mW) | `release-1.5`, `make standby-power` |
+| TopMetal2 rule TM2.bR | no violation | none | `release-1.5`, `make tm2-spacing` |
+| Scan shift, 11 chains | every flop in chain order | pass, 13 of 13 chains (kpb_beam 2, kpb_top 11), both final netlists | `release-1.5`, `make scan-shift` |
+| Four-state reset check | no unknown control output | pass | `release-1.5`, `make xcheck` |
+| Hand-off views | LEF pins and top model against flat timing | VIEWS CHECK PASS, within 0.003 ns at slow, typical and fast | `release-1.5`, `make views-check` |
+| Coverage, partition / top | 90% lines and branches | 99.9%, 99.7% / 99.9%, 99.8% | `release-1.5`, sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `release-1.5`, sign-off |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `release-1.5`, sign-off |
+| Cells (estimate 82,000) | | 110,329 after synthesis, without ABC buffers | `release-1.4`, synthesis; the synthesized netlists of release 1.5 are the same |
 
 ## Releases
 
-**Release 1.4** is commit cf4ffa5, and it is signed off: `make signoff` of
-that commit gave SIGNOFF PASS at both levels and a passing summary table,
-and `signoff run --release` gave SIGNOFF PASS at both levels on the same
-build (`runs/release_1_4.rst`). It carries the mend of the AHB slave's
-response under a reset asserted during a refusal, with the top laid out
-anew and the partition as laid out for release 1.3. `signoff/pending` was
-empty at that commit. Its top fails the strict antenna check that came later (run
-`antenna-base`), which sign-off's own antenna check does not make. Commits
-after cf4ffa5 change records and documents, move the first-transfer set-up
-that two testbench tasks shared into one task, with the same checks and
-the same results, and from 5ab2de5 on change the layout (section above).
+**Release 1.5** is commit e095fff, and it is signed off: `make signoff`
+of that commit gave SIGNOFF PASS at both levels and a passing summary table, and
+`signoff run --release` gave SIGNOFF PASS at both levels on the same build
+(`runs/kpb_top_route19.rst`). It places antenna diodes beside every gate
+behind a level's inputs and at every SRAM and partition input pin, repairs
+antennas in the ECO at 90% of each limit, and gives the timing views a slew
+limit on every input, which the top's repair and sign-off check at the
+partition pins. `signoff/pending` is empty at that commit. Commits after
+e095fff change records and documents only.
+
+**Release 1.4** is commit cf4ffa5, and it was signed off with the checks of
+its time (`runs/release_1_4.rst`). Two later checks fail on its layout:
+the strict antenna check finds 26 cells over the limit at the top (worst
+2208.8, run `antenna-base`), and sign-off with the views' slew limit finds
+16 partition input pins over 2.507 ns at the slow corner (worst
+`u_beam3/cfg_thresh[6]` at 2.980 ns, run `views-limit-14`).
 
 **Release 1.3** is commit 8b51499, and it is signed off
 (`runs/release_1_3.rst`). An `hresetn` asserted while its slave refuses a
@@ -124,13 +108,13 @@ partition testbench (a smoke run and eleven directed cases) and the unit
 testbenches; mutation testing and coverage (both in CI); the Icarus
 four-state reset check; constraints of both levels in modes `func` and
 `shift`; the ECO's plan check, derated target and port delay reference
-(review cases G2, G3 and G11), with no useful skew; release 1.4 signed off
-at both levels, with both flat timings passing; the strict antenna check
-and main's antenna diodes, with which both levels pass it.
+(review cases G2, G3 and G11), with no useful skew; the strict antenna
+check, and the slew limit on the timing views' inputs; release 1.5 signed
+off at both levels, with both flat timings, the strict antenna check and the summary table's own checks passing.
 
-Open: the top's slew at the diodes of the partition input pins, listed in
-`signoff/pending`, so main's layout is not signed off, and release 1.4 has
-the antenna faults of the table above. The weaknesses below stay.
+Open: no sign-off item (`signoff/pending` is empty). Release 1.4 has the
+antenna faults and partition pin slews given under Releases. The
+weaknesses below stay.
 
 ## Known weaknesses
 
@@ -200,17 +184,22 @@ the antenna faults of the table above. The weaknesses below stay.
   is not in its self-test.
 - Antenna diodes are placed at their gate or pin and then legalized. The
   detailed placer moved them by up to 49 µm in the partition and up to
-  36 µm at the top, where the diodes of SRAM and partition pins lie at
+  36 µm at the top (run `top-route-18`; the top of release 1.5 was not
+  measured), where the diodes of SRAM and partition pins lie at
   least the 10 µm macro halo away from the pin (median 16 µm). A diode far
   from its gate may be joined to it only through a higher metal. That none
   is, in this layout, rests on `make antenna-strict`.
 - The integrator's wire to the top's pins is in no antenna check of this
   block.
-- The partition's timing view sets no slew limit on its inputs, so the
-  top's slew check does not see a partition pin. The configuration nets
-  from `u_config` run past all four partitions and reach their pins with
-  up to 4.9 ns of slew at the slow corner; in main's layout the diodes
-  beside those pins show it, and it is the open sign-off item.
+- A timing view's slew limit at an input is that of the cells behind it
+  (2.5074 ns), taken at the pin. The partition's own wire from the pin to
+  those cells is in neither level's slew check: the partition's sign-off
+  drives its inputs with a `buf_4`, and the top's checks the pin. The
+  partition input with the least margin has 0.109 ns (`u_beam1/cfg_seed[15]`,
+  2.398 ns at slow, run `top-route-19`).
+- The partition view's setup and hold figures are single values, not tables
+  of input slew, so a slow slew at a partition pin changes no arc of the
+  view; only flat timing of both netlists counts it.
 - The testbench takes its latency figures from beam 0 alone; the gate-level
   latency check measures every beam.
 - The gate-level simulations have no delays, so glitch power is not in the
