@@ -17,17 +17,18 @@ column at the west of the die, and the eight moment banks with their
 engines lie east of it. The function is specified in *KPB kurtosis and
 pulse-blanking detector* and the ports and registers in *KPB interface*.
 
-The figures in this document are those of release 1.4 (commit cf4ffa5), from
-run ``release-1.4`` of both levels, unless a figure names another run. That
+The figures in this document are those of release 1.5 (commit e095fff), from
+run ``release-1.5`` of both levels, unless a figure names another run. That
 run is one ``make signoff`` of the release commit in a clean checkout (*KPB
-runs*, section 1). Both levels were built in the same checkout from an
-empty build folder, at a commit with the same partition and top inputs,
-and ``make signoff`` found them up to date. The partition is the layout of
-release 1.3, byte for byte. Both levels give SIGNOFF PASS, with and
-without ``--release``. Flat timing of both levels passes with the flow
-platform's Liberty 0.1.3 and with the PDK's 0.1.4, at a setup slack of
-+0.266 ns and +0.122 ns at the slow corner. Release 1.4 is therefore signed
-off at both levels. Section 10 lists what remains.
+runs*, section 1). The partition's database is that of run
+``top-route-18``, byte for byte, and only its timing views were written
+again. The top was built on it in the same checkout, at a commit with the
+same top inputs, and ``make signoff`` found both levels up to date. Both
+levels give SIGNOFF PASS, with and without ``--release``. Flat timing of
+both levels passes with the flow platform's Liberty 0.1.3 and with the
+PDK's 0.1.4, at a setup slack of +0.304 ns and +0.178 ns at the slow
+corner. Release 1.5 is therefore signed off at both levels. Section 10
+lists what remains.
 
 2 Clocks and resets
 ===================
@@ -39,11 +40,11 @@ The block has the two clocks below. They are asynchronous to each other,
 and every path between them passes a synchronizer or a four-phase
 handshake. No phase relation is needed. The insertion delay is the mean
 clock arrival at the registers of the top level, from sign-off of run
-``release-1.4``. The port budgets of section 5 count from the arrival of
+``release-1.5``. The port budgets of section 5 count from the arrival of
 the register nearest this mean, and a neighbour that abuts the block must
 balance its clock tree to it. At the slow corner every port register of
-``smp_clk`` is clocked within 0.092 ns of the mean, and every one of
-``hclk`` within 0.378 ns. The uncertainty below is that of mode ``func``.
+``smp_clk`` is clocked within 0.132 ns of the mean, and every one of
+``hclk`` within 0.339 ns. The uncertainty below is that of mode ``func``.
 In mode ``shift`` the setup uncertainty is 0.5 ns on both clocks. Sign-off
 applies an on-chip variation of 5% to every cell and net delay.
 
@@ -61,13 +62,13 @@ applies an on-chip variation of 5% to every cell and net delay.
      - 7.352 ns (136 MHz)
      - 40 ns
      - 0.2 / 0.05 ns
-     - 3.434 / 1.495 ns
+     - 3.393 / 1.488 ns
    * - ``hclk``
      - north
      - 20 ns (50 MHz)
      - 40 ns
      - 0.5 / 0.05 ns
-     - 3.909 / 1.690 ns
+     - 3.290 / 1.412 ns
 
 2.2 Resets
 ----------
@@ -207,12 +208,11 @@ area that the top's LEF gives an input pin (``ANTENNADIFFAREA``) is
 therefore that of these diodes, and its gate area (``ANTENNAGATEAREA``)
 that of the gates behind them. ``make antenna-strict`` checks both GDS
 files with the SRAMs and partitions in them, and counts a driver or diode
-only from the metal level that joins it to the gate. That layout passes
-it at both levels (run ``top-route-18``) but is not signed off
-(section 10). The layout of release 1.4 fails it at the top, on 26 cells,
-24 of them on nets into a partition input, with ratios up to 2208.8
-against 200 (run ``antenna-base``). The integrator's wire to the pins is
-not in that check.
+only from the metal level that joins it to the gate. The layout of
+release 1.5 passes it at both levels. The layout of release 1.4 fails it at
+the top, on 26 cells, 24 of them on nets into a partition input, with
+ratios up to 2208.8 against 200 (run ``antenna-base``). The integrator's
+wire to the pins is not in that check.
 
 4 Power
 =======
@@ -244,24 +244,24 @@ integrator's share. The drops measured by sign-off are given below.
      - Run
    * - ``kpb_beam``, at its TopMetal1 pins
      - 1.5%
-     - 0.110% (1.31 mV)
-     - 0.102% (1.23 mV)
-     - ``release-1.4``
+     - 0.109% (1.31 mV)
+     - 0.099% (1.19 mV)
+     - ``release-1.5``
    * - ``kpb_top``, at its TopMetal2 pins
      - 1.5%
-     - 0.196% (2.35 mV)
-     - 0.230% (2.76 mV)
-     - ``release-1.4``
+     - 0.209% (2.51 mV)
+     - 0.275% (3.31 mV)
+     - ``release-1.5``
    * - Both levels
      - 3%
-     - 0.306%
-     - 0.332%
+     - 0.318%
+     - 0.375%
      -
 
 The drop of the integrator's grid up to the TopMetal2 pins is not in these
-figures. Sign-off gives 228.2 mW for the testbench's workload at the
-typical corner (about 190 mA) in run ``release-1.4``, with each partition
-counted at the 48.34 mW of its own run and without glitch power.
+figures. Sign-off gives 229.3 mW for the testbench's workload at the
+typical corner (about 191 mA) in run ``release-1.5``, with each partition
+counted at the 48.35 mW of its own run and without glitch power.
 
 5 Timing budgets
 ================
@@ -294,7 +294,7 @@ ports and the partition, which have a quarter of the period at the port and
 no partition share.
 
 Both tables below are written by ``make budgets`` and ``make budgets-doc``
-from run ``release-1.4``. Every budget is met there.
+from run ``release-1.5``. Every budget is met there.
 
 .. include:: budgets.rst
 
@@ -307,9 +307,9 @@ cycle at each step. ``det_out`` leaves the register
 combiner's register ``u_combiner.det_comb`` takes it at edge k + 5, and the
 guard's input register ``u_beam<b>/u_guard.det_q`` takes ``det_comb`` at
 edge k + 6. ``make budgets`` fails if a loop path starts or ends at any
-other register. Both steps are single-cycle paths with at least +3.881 ns
-of setup slack at the slow corner and +0.177 ns of hold slack at the fast
-corner in run ``release-1.4``.
+other register. Both steps are single-cycle paths with at least +3.686 ns
+of setup slack at the slow corner and +0.479 ns of hold slack at the fast
+corner in run ``release-1.5``.
 
 6 Standby power and latency
 ===========================
@@ -322,10 +322,11 @@ sustained workload, with all four beams valid in every cycle, noise, and a
 pulse every 2048 cycles on one beam or on all. Standby has every
 ``adc<b>_valid`` low and the bus idle, and its window opens once every
 partition clock has been stopped for 256 cycles. Each window is 4096
-cycles. The standard-cell power of run ``release-1.4`` is given below.
+cycles. The standard-cell power of run ``release-1.5`` is given below.
 The SRAM macros are not counted. They draw 33.508 mW at full load and
 0.007 mW in standby. Every driven net has the parasitics of its level, and
-the two halves of each net that crosses a partition pin are joined.
+the two halves of each net that crosses a partition pin are joined, except
+the ``test_mode`` net of each partition (four nets).
 
 .. list-table:: Standby power, standard cells, typical corner
    :header-rows: 1
@@ -334,30 +335,30 @@ the two halves of each net that crosses a partition pin are joined.
      - Full load
      - Standby
    * - Internal
-     - 144.396 mW
-     - 19.851 mW
+     - 144.633 mW
+     - 20.140 mW
    * - Switching
-     - 50.735 mW
-     - 7.553 mW
+     - 51.683 mW
+     - 8.431 mW
    * - Leakage
      - 0.032 mW
      - 0.032 mW
    * - Total
-     - 195.163 mW
-     - 27.435 mW
+     - 196.348 mW
+     - 28.603 mW
    * - Clock tree share
-     - 46.2%
-     - 76.5%
+     - 46.5%
+     - 77.4%
    * - Standby against full load (at most 15%)
      -
-     - 14.06%
+     - 14.57%
 
 The latencies of every beam were measured on the same netlists, without
 delays, by the testbench's ``workload`` run at D = 255
 (``make gate-latency``). The decision latency runs from a sample on the west
 ports to the first blank that it causes at the read side, and the
 west-to-east latency from the west ports to the east ports. The results of
-run ``release-1.4`` are given below.
+run ``release-1.5`` are given below.
 
 .. list-table:: Latency in cycles of smp_clk
    :header-rows: 1
@@ -383,7 +384,7 @@ run ``release-1.4`` are given below.
 
 All registers are scanned except the first stage of each synchronizer. The
 11 chains never mix clocks and are listed below with their lengths in the
-final netlists of run ``release-1.4`` (``make scan-shift``). The SRAMs are
+final netlists of run ``release-1.5`` (``make scan-shift``). The SRAMs are
 on no chain, and their BIST inputs are tied inactive.
 
 .. list-table:: Scan chains
@@ -481,7 +482,7 @@ the slew at the partition pins against it, and the integrator's wire to
 the top's inputs must keep within it. ``make views-check`` compares the top's
 LEF pins with its netlist ports, and the setup, hold and clock-to-output
 of seven port paths in the slow, typical and fast models with flat timing
-of the same paths. On the views of run ``release-1.4`` every pin matches,
+of the same paths. On the views of run ``release-1.5`` every pin matches,
 and every model figure of the slow, typical and fast models lies within
 0.003 ns of flat timing, against a tolerance of 0.050 ns.
 
@@ -489,23 +490,27 @@ and every model figure of the slow, typical and fast models lies within
 ===========
 
 The pins of every edge are listed below in order, from the final databases
-of run ``release-1.4``. The order is the same as in release 1.3.
+of run ``release-1.5``. The order is the same as in release 1.4.
 
 .. include:: pins.rst
 
 10 Open items
 =============
 
-``signoff/pending`` lists no open item for release 1.4. Both levels give
-SIGNOFF PASS in run ``release-1.4``, and flat timing, scan shift, four-state
-reset, standby power, latency and TopMetal2 checks pass on the same build.
-Main's layout after the antenna change (run ``top-route-18``) has one
-pending item, the top's slew at the diodes beside the partition input pins
-(94 pins over 2.507 ns at the slow corner, worst 4.911 ns). The
-configuration nets from ``u_config`` run past all four partitions, and the
-partition's view sets no slew limit on its inputs, so the same slew at the
-partition pins of release 1.4 was not checked. The table below gives the
-margins that the integrator should know and what sign-off did not check.
+``signoff/pending`` lists no open item for release 1.5. Both levels give
+SIGNOFF PASS in run ``release-1.5``, and flat timing, scan shift, four-state
+reset, standby power, latency, TopMetal2 and strict antenna checks pass on
+the same build.
+
+With the slew limit of the partition's views (section 8), sign-off finds 16
+partition input pins of release 1.4's layout over 2.507 ns at the slow
+corner, worst ``u_beam3/cfg_thresh[6]`` at 2.980 ns (run
+``views-limit-14``). Release 1.4's sign-off did not check them. Release 1.5
+has none: its worst partition pin is ``u_beam1/cfg_seed[15]`` at 2.398 ns,
+with a margin of 0.109 ns (run ``top-route-19``).
+
+The table below gives the margins that the integrator should know and what
+sign-off did not check.
 
 .. list-table:: Margins and unchecked items
    :header-rows: 1
@@ -515,16 +520,16 @@ margins that the integrator should know and what sign-off did not check.
    * - Antenna ratios inside the macros
      - Sign-off's ``check_antennas`` sees no wire inside an SRAM or a
        partition. ``make antenna-strict`` finds release 1.4's top over the
-       limit (section 3.3), and main's layout clean
+       limit (section 3.3), and release 1.5 clean
    * - Standard-cell Liberty revision
      - Sign-off and the flow read the platform's revision 0.1.3, and ``make
        signoff`` also times the design with the PDK's 0.1.4
        (``make flat-timing-kit-lib``). With 0.1.4, setup at the slow corner
-       meets at +0.122 ns, on the path from ``u_engine2.rec_q_valid`` into
-       a bank macro, and hold at the fast corner at +0.066 ns. No
+       meets at +0.178 ns, on the path from ``u_engine2.rec_q_valid`` into
+       a bank macro, and hold at the fast corner at +0.042 ns. No
        useful-skew pad is used
    * - Standby power
-     - 14.06% against 15% (section 6), with 76.5% of the standby power in
+     - 14.57% against 15% (section 6), with 77.4% of the standby power in
        the clock tree
    * - DRC and LVS of the top
      - The partitions and the bank SRAMs are black boxes. Each partition

@@ -592,11 +592,12 @@ the pin as a node, and its inner half in the partition's SPEF, with the port
 as a node. OpenSTA keeps one parasitic network per net, under the top net,
 so a driver saw at most one half. ``scripts/spef_join.py`` joins the two
 halves of every such net at the hierarchical pin, and the joined nets are
-read after both levels' files. All 1000 boundary nets are joined: 324 driven
-from the top and 676 from the partitions.
+read after both levels' files. In run ``release-1.5`` 1113 boundary nets
+are joined and 4 are not: the ``test_mode`` input of each partition, which
+has no net inside it.
 
 The check fails when more than 0.5% of the driven nets lack parasitics or
-have them only in part. The 1000 boundary nets are 0.71% of the driven nets,
+have them only in part. The 1000 boundary nets of run ``top-route-9`` were 0.71% of the driven nets,
 and long ones, and leaving their halves unjoined moved the ratio by 0.04
 points. A share of 0.5% is therefore worth well under 0.1 points, against a
 margin of about 4 points to the limit. The check names up to 20 of the
