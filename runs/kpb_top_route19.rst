@@ -90,9 +90,8 @@ the partition pins. In run ``top-route-19``:
 
 After the ECO no pin is over the slew limit at any corner or mode. The
 worst at slow is ``block_diode_271/A`` at 2.398 ns, the diode beside
-``u_beam1/cfg_seed[15]``, which has the same figure and is the worst of
-the 644 partition input pins (read with OpenSTA on sign-off's slow
-extraction). The margin there is 0.109 ns.
+``u_beam1/cfg_seed[15]``, which has the same figure and is the worst of the
+partition input pins (read with OpenSTA on sign-off's slow extraction). The margin there is 0.109 ns.
 
 4 Sign-off
 ==========
